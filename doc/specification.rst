@@ -1,0 +1,262 @@
+Specification
+=============
+
+Ingleton-MFNR merges a burst of up to eight aligned Bayer raw frames, one 16x16
+tile of one Bayer plane at a time, in the frequency domain. Each alternate
+spectrum is shrunk toward the reference spectrum by a Wiener gain, the spectra
+are summed and normalised, and the inverse transform is overlap-added at half
+overlap into the merged plane. The block is one flat ASAP7 level, ``mfnr``,
+closed at 888.8 ps (1.125 GHz) at SS, 0.63 V, 100 C. Ports, registers and
+resets are in :doc:`interface`.
+
+The reference model (``model/mfnr_model.py``) implements every step on this
+page with integers. The RTL must match it bit for bit.
+
+Notation
+--------
+
+- ``>>>`` is an arithmetic right shift. ``rnd(x, s) = (x + 2^(s-1)) >>> s`` rounds
+  half up. Every scaling step rounds this way, on each component of a complex value.
+- ``sat16(x)`` limits ``x`` to -32768 to 32767.
+- Complex values are pairs of integers ``(re, im)``. ``conj`` negates ``im``.
+- ``bitrev4(k)`` reverses the four bits of ``k``.
+
+Throughput and size
+-------------------
+
+A 12.5-megapixel Bayer frame has four planes of 2,048 x 1,526 samples. Strips
+are 120 columns apart with one redundant tile column, so a plane is 18 strips,
+274 tile columns and 192 tile rows, and a burst of eight frames is 210,432
+tiles. At 888.8 ps the 0.2 s budget allows 1,069 cycles a tile. The requirements
+give (N+1) x 256 / LANES = 1,152 cycles for eight frames at two lanes, which is
+the locked bound on the measured figure ``tile_cycles``. The schedule below
+reaches about 720 cycles at eight frames.
+
+``LANES`` is 2. The nine macros serve exactly two lanes: two bins in each
+transpose word, and two banks of two lanes of accumulators. One lane would miss
+the budget, and four would need wider transpose words and twice the
+accumulator macros. Trial synthesis reports cells at ``LANES`` = 1 and 2 in the
+run record; the plan's estimate of 50,000 cells stands corrected by that figure.
+
+Window
+------
+
+The window is separable raised cosine, ``w(n) = 0.5 - 0.5 cos(2 pi (n + 0.5) / 16)``,
+whose half-overlapped copies sum to 1 in each dimension. The coefficient of
+sample ``(r, c)`` is ``H(r, c) = floor(w(r) w(c) 2^16 + 0.5)`` (unsigned 16-bit,
+at most 64,283), computed in double precision. The windowed sample is
+``v(r, c) = rnd(x(r, c) H(r, c), 16)``, from 0 to 4,017.
+
+Forward transform
+-----------------
+
+``F`` is the 16-point radix-2^2 decimation-in-frequency transform of the
+hardware. On a complex array ``a(0..15)``:
+
+1. Stage 1, span 8: for ``n < 8``, ``b(n) = rnd(a(n) + a(n+8), 1)`` and
+   ``b(n+8) = rnd(a(n) - a(n+8), 1)``.
+2. Stage 2, span 4, exact: for each half ``h`` in {0, 8} and ``n < 4``, with
+   ``u = b(h+n)`` and ``t = b(h+n+4)``, and ``t`` replaced by ``-j t`` (that is
+   ``(t.im, -t.re)``) in the half ``h = 8``: ``c(h+n) = u + t``, ``c(h+n+4) = u - t``.
+3. Twiddle: ``d(4q + m) = c(4q + m) W(e)`` with ``e = m E(q)``, ``E = (0, 2, 1, 3)``,
+   and ``W(e) = (C(e), -S(e))``, ``C(e) = floor(cos(2 pi e / 16) 2^14 + 0.5)``,
+   ``S(e) = floor(sin(2 pi e / 16) 2^14 + 0.5)``. The product is
+   ``re = rnd(d.re C + d.im S, 14)``, ``im = rnd(d.im C - d.re S, 14)``, also for ``e = 0``.
+4. Stage 3, span 2: within each quarter ``4q``, for ``m < 2``,
+   ``f(4q+m) = rnd(d(4q+m) + d(4q+m+2), 1)`` and ``f(4q+m+2) = rnd(d(4q+m) - d(4q+m+2), 1)``.
+5. Stage 4, span 1, exact: within each quarter, ``g(4q) = f(4q) + f(4q+1)``,
+   ``g(4q+1) = f(4q) - f(4q+1)``, and with ``t = -j f(4q+3)``,
+   ``g(4q+2) = f(4q+2) + t``, ``g(4q+3) = f(4q+2) - t``.
+6. Output: ``F(a)(k) = sat16(g(bitrev4(k)))``.
+
+``F`` is the DFT divided by 4, up to rounding. The inverse transform is
+``G(a) = conj(F(conj(a)))``, the inverse DFT without its 1/16, divided by 4.
+Internal values fit in 19 bits.
+
+Forward path of a frame
+-----------------------
+
+1. Row pairs. For ``p = 0..7``, the packed input is ``y(c) = (v(2p, c), v(2p+1, c))``
+   and ``Y = F(y)``.
+2. Split. For ``k = 0..8``, with ``U = Y(k)`` and ``V = Y((16-k) % 16)``:
+   ``X(2p, k) = (rnd(U.re + V.re, 1), rnd(U.im - V.im, 1))`` and
+   ``X(2p+1, k) = (rnd(U.im + V.im, 1), rnd(V.re - U.re, 1))``.
+   These are the row spectra, bins 0 to 8, 144 values a frame.
+3. Columns. For ``k = 0..8``, ``B(., k) = F(X(., k))`` over the 16 rows. ``B(kr, k)``
+   is the frame's spectrum at row frequency ``kr`` and column frequency ``k``.
+
+For 12-bit input every value of steps 1 to 3 lies within +-16,400, so no
+saturation acts on the forward path.
+
+Merge
+-----
+
+Frame 0 of a tile is the reference, ``R = B``. For each alternate frame and each
+of its 144 bins, with ``A = B(kr, k)`` and ``R = R(kr, k)``:
+
+- ``D = R - A`` (17-bit), ``P = D.re^2 + D.im^2`` (unsigned).
+- ``DC`` is bits 14:0 of ``R(0, 0).re``, which is never negative.
+- ``sigma2 = ((SCALE(plane) DC) >> 8) + OFFSET(plane)`` and ``Q = (C sigma2 + 8) >> 4``,
+  formed once a tile from the tile's plane and configuration.
+- ``g = 0`` if ``P + Q = 0``, else ``g = min(4095, floor(4096 P / (P + Q)))``, unsigned 0.12.
+  ``g`` reaches 4095 only where ``Q = 0`` or ``P`` is far above ``Q``.
+- ``M = A + rnd(g D, 12)`` on each component.
+
+The reference frame's bins enter the sum unchanged, ``M = R``.
+
+Accumulation and inverse path
+-----------------------------
+
+1. Sum. ``S(kr, k) = sum of M`` over the ``N`` frames, 20-bit signed, which cannot
+   overflow (eight 17-bit values).
+2. Normalise. ``Z = sat16(rnd(S K(N), 16))`` with ``K(N) = floor(65536 / N + 0.5)``:
+   65536, 32768, 21845, 16384, 13107, 10923, 9362, 8192.
+3. Columns. For ``k = 0..8``, ``P(., k) = G(Z(., k))``. For ``k`` = 0 and 8 the
+   imaginary part is set to 0, since those columns are real.
+4. Row pairs. For ``p = 0..7``, ``T(k) = (P(2p, k).re - P(2p+1, k).im, P(2p, k).im + P(2p+1, k).re)``
+   for ``k = 0..8``, and ``T(k) = (P(2p, 16-k).re + P(2p+1, 16-k).im, P(2p+1, 16-k).re - P(2p, 16-k).im)``
+   for ``k = 9..15``. That is ``T(k) = P(2p, k) + j P(2p+1, k)``, with bins 9 to 15
+   rebuilt from the conjugates of bins 7 to 1. Then ``t = G(T)``, and the merged
+   tile is ``u(2p, c) = t(c).re``, ``u(2p+1, c) = t(c).im``.
+
+With ``N = 1`` the output is the windowed input ``v``, up to rounding.
+
+Strips and overlap-add
+----------------------
+
+A strip is a band of one plane, at most 128 columns of buffer, processed top to
+bottom. With ``COLS`` and ``ROWS`` from the strip's configuration, tile ``(j, c)``
+covers strip rows ``8j-8`` to ``8j+7`` and strip columns ``8c-8`` to ``8c+7``,
+for ``c = 0..COLS`` and ``j = 0..ROWS``. The strip's output area is block columns
+``0..COLS-1`` and block rows ``0..ROWS-1`` (8x8 blocks). Strips are placed 120
+columns apart (``COLS = 15``), so the last tile column of one strip and the
+first of the next cover the same plane columns, and every output sample has
+all four of its contributions with no seam.
+
+The output sample at strip row ``y`` and column ``x`` is
+``out(y, x) = sat16(sum of u_t(y - 8j_t + 8, x - 8c_t + 8))`` over the four tiles
+``t`` that cover it. Block ``(J, I)`` is complete, and is sent, once tile
+``(J+1, I+1)`` has been merged. Parts of tiles outside the output area are
+dropped.
+
+Strip buffer
+~~~~~~~~~~~~
+
+The strip buffer holds 16 rows of strip columns 0 to 127 as 16-bit partial
+sums, in two macros of 8 rows each, ``u_ola0`` and ``u_ola1``. The upper macro of
+tile row ``j`` is ``u_ola(j % 2)`` and holds strip rows ``8j-8`` to ``8j-1``; the
+lower one holds rows ``8j`` to ``8j+7``. The roles exchange at each tile row.
+Word address ``32 row + col / 4`` holds columns ``col`` to ``col+3`` of one row,
+the lowest column in bits 15:0. For tile ``(j, c)`` with quadrants of 8x8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quadrant
+     - macro and columns
+     - operation
+   * - top left
+     - upper, ``8c-8..8c-1``
+     - sum with the stored value; if ``j > 0`` and ``0 < c <= COLS`` the sum is
+       the output block ``(j-1, c-1)``; nothing is stored
+   * - top right
+     - upper, ``8c..8c+7``
+     - store stored value + ``u``, or ``u`` alone where ``j = 0``
+   * - bottom left
+     - lower, ``8c-8..8c-1``
+     - store stored value + ``u``; dropped where ``c = 0``
+   * - bottom right
+     - lower, ``8c..8c+7``
+     - store ``u``
+
+Partial sums are kept as ``sat16`` of the running sum.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - ports
+     - contents and address map
+   * - ``u_tr0``, ``u_tr1``
+     - ``fakeram7_128x64``
+     - 1RW
+     - transpose ping-pong. Word ``8k + p`` holds bin ``k`` of rows ``2p`` (bits 31:0) and ``2p+1``
+       (bits 63:32), each ``re`` in the low half. The forward path writes ``X``, the inverse path ``P``.
+   * - ``u_ref``
+     - ``fakeram7_128x64``
+     - 1RW
+     - reference spectrum. Word ``8k + kr/2`` holds ``R(kr, k)`` in bits 31:0 for even ``kr`` and 63:32 for odd.
+   * - ``u_acc0`` to ``u_acc3``
+     - ``fakeregfile_128x64``
+     - 1R1W
+     - ``u_acc(2b + l)``: bank ``b``, lane ``l``. Lane 0 holds columns 0, 2, 4, 6, 8 and lane 1
+       columns 1, 3, 5, 7. Word ``16 (k/2) + kr`` holds ``S(kr, k)``, ``re`` in bits 19:0 and ``im`` in 39:20.
+   * - ``u_ola0``, ``u_ola1``
+     - ``fakeram_256x64``
+     - 1RW
+     - the strip buffer
+
+Ping-pong transposes alternate by job: pipe A writes one while pipe B reads the
+other. A tile's accumulator bank is ``b = t % 2`` in order of tiles. Each bank
+carries its tile's context (``N``, plane, ``COLS``, ``ROWS``, ``j``, ``c``).
+
+Schedule
+--------
+
+Each lane of a pipe is a 16-point radix-2^2 single-path delay feedback pipeline
+that takes one complex sample a cycle. Pipe A lane ``l`` takes row pairs
+``p % 2 = l`` forward and columns ``k % 2 = l`` inverse. Pipe B lane ``l`` takes
+columns ``k % 2 = l`` forward and row pairs ``p % 2 = l`` inverse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - pipe A
+     - pipe B
+     - bound by
+   * - forward
+     - 8 row pairs, 72 transpose writes
+     - 9 columns, 5 rounds of 16 cycles
+     - pipe B, 80 cycles
+   * - inverse
+     - 9 columns, 5 rounds of 16 cycles
+     - 8 row pairs, 72 transpose reads
+     - pipe A, 80 cycles
+
+Columns 0 and 8 are transformed on their own in the inverse path rather than
+packed into one transform. That costs no throughput, since the forward column
+pass takes 5 rounds too, and it lets each lane read one bin a cycle from its own
+accumulator macro.
+
+The inverse of tile ``t`` enters pipe A as soon as the last accumulation of
+tile ``t`` has been written, ahead of any forward job that is waiting, so the
+last tile of a burst comes out without more input. A job starts in pipe B once
+pipe A has written all of it, and a job starts in pipe A once pipe B has read
+the previous job from the same transpose macro.
+
+The accumulator update reads the bank at the two-port read port, registers the
+data at once, adds, registers the sum and writes it three cycles after the read,
+replaying the read address. A bin is read again at the earliest one job later.
+The testbench asserts that no read of an address falls within four cycles of a
+pending write to it.
+
+Clocks, resets and modes
+------------------------
+
+- ``clk`` and ``pclk`` are asynchronous. The configuration crosses by a request and
+  acknowledge handshake, with the committed set held unchanged until the next
+  commit. ``STATUS`` bits come from ``clk`` through two-stage synchronizers.
+- Each domain's reset passes a two-stage synchronizer for assertion and release.
+  Every other register has a synchronous reset or none. The handshake outputs are
+  forced low by the synchronized reset.
+- Every unit has its own clock gate (``mfnr_clock_gate``). Its enable is forced on
+  while the domain's reset is asserted, and its test enable is ``scan_en``.
+- Full scan with eight chains, chains 0 to 6 on ``clk`` and chain 7 on ``pclk``.
+  No chain ends on a synchronizer's first stage. ``scan_mode`` bypasses the reset
+  synchronizers. The ``shift`` mode sets ``scan_en`` and ``scan_mode`` to 1 and runs
+  both clocks at 10 ns.
