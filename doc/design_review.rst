@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each finding below has a failing case, the
+fix that the specification carries, and the test or run that covers it. A
+second reading of the plan added the cases R-1 to R-3. Bench runs are named as
+in the test plan (:doc:`verification`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - DR-1
+     - high
+     - With 128-column strips and tiles at 8c only columns 0 to 119 complete, so
+       seamless output needs a redundant tile column a strip. The burst grows to
+       210,432 tiles, which misses 0.2 s at 1,152 cycles a tile.
+     - Strips 120 columns apart with one redundant tile column, counted in the
+       burst. Two real rows a complex transform, so a forward job is 72 cycles on
+       pipe A and 80 on pipe B.
+     - ``workload`` run (figure ``tile_cycles``, goal ``burst_ms``); ``seam`` run
+       against the model across a strip seam.
+   * - DR-2
+     - high
+     - The inverse of tile t-1 waited for frame 1 of tile t, so the last tile of a
+       burst never came out.
+     - The inverse enters pipe A as soon as its bank is complete, ahead of waiting
+       forward jobs.
+     - ``n1_small`` and ``n8_small`` runs, which end the input with the last tile
+       and count every output beat.
+   * - DR-3
+     - high
+     - A burst at N = 8 followed by one at N = 4 divided the last eight-frame sum by 4.
+     - Each accumulator bank carries its tile's context, latched at the first
+       reference beat.
+     - ``nsweep`` run, with N and geometry changed at every strip.
+   * - DR-4
+     - high
+     - A toggle handshake lost or repeated a configuration when one side alone
+       was reset.
+     - Four-phase request and acknowledge with a committed set held until the next
+       commit. After a core reset the core asks for the committed set again.
+     - ``core_reset``, ``apb_reset`` and ``transfer_resets`` runs.
+   * - DR-5
+     - high
+     - ``s_axis_tready`` stayed high for a cycle after ``rst_n`` fell, and a beat
+       was accepted and lost.
+     - The handshake outputs are registered and forced low by the synchronized
+       reset. See also R-3.
+     - ``transfer_resets`` run (ports low while the internal reset is in effect).
+   * - DR-6
+     - high
+     - Unit clock gates closed during a synchronous reset left idle units with
+       stale state.
+     - Every gate's enable is forced on while its domain is in reset.
+     - ``both_resets`` run from a random start state at the minimum reset lengths.
+   * - DR-7
+     - medium
+     - Nine columns on two lanes take 5 rounds of 16, not 72 cycles.
+     - Budgets use 80 cycles. The inverse column pass also takes 5 rounds, since
+       columns 0 and 8 are transformed on their own.
+     - RTL assertion of one access per macro per cycle; ``workload`` figure.
+   * - DR-8
+     - medium
+     - An LVT clock tree from the southwest corner reached about 340 ps against
+       the 350 ps insertion cap.
+     - Clock buffers and clock gates are SLVT, and the southwest corner is kept
+       free of macros.
+     - Insertion and skew script on the routed database (not yet run).
+   * - DR-9
+     - medium
+     - Macros in R0 put their pins against the core edge with no room for read
+       registers or hold buffers.
+     - Each macro is mirrored until its pins face its logic, with room in front.
+     - Floorplan check of macro orientation and pin side.
+   * - R-1
+     - high
+     - Strip settings sampled live at each tile could change inside a running
+       strip, since software cannot time a write to the last tile of a strip.
+     - A commit queues a complete set. The core loads it only at the first tile of
+       the next strip and holds ``s_axis_tready`` low there until one has arrived.
+     - ``nsweep`` run (one commit a strip, written while the previous strip runs).
+   * - R-2
+     - high
+     - After ``rst_n`` alone the first tile was merged with reset-value settings
+       while the transfer of the programmed set was still on its way.
+     - After a core reset the core has no set and holds ``s_axis_tready`` low
+       until the committed set has been passed again.
+     - ``core_reset`` run (a beat offered in the first cycle after reset is not
+       accepted before the set arrives).
+   * - R-3
+     - high
+     - An asynchronously asserted reset dropped ``s_axis_tready`` at an arbitrary
+       time, inside the neighbours' setup window.
+     - Both resets are synchronized for assertion as well as release, and the
+       handshake outputs fall at a clock edge. The minimum reset lengths include
+       the two synchronizer cycles.
+     - ``transfer_resets`` run; static timing of the handshake outputs.
