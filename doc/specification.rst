@@ -115,11 +115,20 @@ Accumulation and inverse path
    imaginary part is set to 0, since those columns are real.
 4. Row pairs. For ``p = 0..7``, ``T(k) = (P(2p, k).re - P(2p+1, k).im, P(2p, k).im + P(2p+1, k).re)``
    for ``k = 0..8``, and ``T(k) = (P(2p, 16-k).re + P(2p+1, 16-k).im, P(2p+1, 16-k).re - P(2p, 16-k).im)``
-   for ``k = 9..15``. That is ``T(k) = P(2p, k) + j P(2p+1, k)``, with bins 9 to 15
-   rebuilt from the conjugates of bins 7 to 1. Then ``t = G(T)``, and the merged
+   for ``k = 9..15``, each component limited by ``sat16``. That is
+   ``T(k) = P(2p, k) + j P(2p+1, k)``, with bins 9 to 15 rebuilt from the
+   conjugates of bins 7 to 1. Then ``t = G(T)``, and the merged
    tile is ``u(2p, c) = t(c).re``, ``u(2p+1, c) = t(c).im``.
 
 With ``N = 1`` the output is the windowed input ``v``, up to rounding.
+
+Rounding half up at every step leaves a mean error of about +0.5 LSB in every
+bin, which the inverse transform gathers into sample (0, 0) and into row and
+column 0 of each tile. On a smooth plane at ``N = 1`` the model's output is on
+average 13.7 LSB high where both the row and the column are multiples of 8,
+4.8 LSB high elsewhere on those lines, and 1.0 LSB high everywhere else. The
+requirements fix the rounding mode, so this is a property of the specified
+arithmetic and not a fault of the RTL.
 
 Strips and overlap-add
 ----------------------
