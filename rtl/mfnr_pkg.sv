@@ -35,8 +35,8 @@ package mfnr_pkg;
   } mfnr_tile_t;
 
   // PIPELINE LATENCIES
-  localparam int FFT_LATENCY   = 40;  // first input sample of a block to first output sample
-  localparam int SPLIT_LATENCY = 2;   // first sample pair to first word
+  localparam int FFT_LATENCY   = 39;  // first input sample of a block to first output sample
+  localparam int SPLIT_LATENCY = 1;   // first sample to first word
   localparam int MERGE_LATENCY = 12;  // bin in to merged bin out
 
 endpackage

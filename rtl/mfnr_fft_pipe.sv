@@ -1,0 +1,49 @@
+// Two FFT lanes behind one clock gate.
+module mfnr_fft_pipe (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic [1:0]       in_valid,
+  input  logic [1:0]       in_inverse,
+  input  logic [1:0]       in_split,
+  input  logic [1:0][15:0] in_re,
+  input  logic [1:0][15:0] in_im,
+  output logic [1:0]       out_valid,
+  output logic [1:0][3:0]  out_index,
+  output logic [1:0][15:0] out_re,
+  output logic [1:0][15:0] out_im
+);
+
+  // CLOCK GATE
+  logic       gclk;
+  logic       enable;
+  logic [1:0] lane_busy;
+
+  assign enable = (|in_valid) | (|lane_busy) | !rst_n;
+
+  mfnr_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  // LANES
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    mfnr_fft_lane u_lane (
+      .clk        (gclk),
+      .rst_n      (rst_n),
+      .in_valid   (in_valid[lane]),
+      .in_inverse (in_inverse[lane]),
+      .in_split   (in_split[lane]),
+      .in_re      (in_re[lane]),
+      .in_im      (in_im[lane]),
+      .out_valid  (out_valid[lane]),
+      .out_index  (out_index[lane]),
+      .out_re     (out_re[lane]),
+      .out_im     (out_im[lane]),
+      .busy       (lane_busy[lane])
+    );
+  end
+
+endmodule
