@@ -1,0 +1,600 @@
+// Reference store, merge feed, accumulator update and normalised inverse read.
+module mfnr_accum
+  import mfnr_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic [1:0]       b_valid,
+  input  logic [1:0][3:0]  b_index,
+  input  logic [1:0][15:0] b_re,
+  input  logic [1:0][15:0] b_im,
+  input  logic [1:0][7:0]  b_tag,          // inverse, column, bank, ref, last
+
+  input  logic [1:0][1:0]  bank_plane,
+  input  logic [1:0][7:0]  bank_shrink,
+  input  logic [1:0][15:0] bank_scale,
+  input  logic [1:0][15:0] bank_offset,
+
+  output logic             q_load,
+  output logic [14:0]      q_dc,
+  output logic [1:0]       q_plane,
+  output mfnr_cfg_t        q_cfg,
+  output logic [1:0]       merge_valid,
+  output logic [1:0]       merge_ref,
+  output logic [1:0][15:0] merge_a_re,
+  output logic [1:0][15:0] merge_a_im,
+  output logic [1:0][15:0] merge_r_re,
+  output logic [1:0][15:0] merge_r_im,
+  input  logic [1:0]       merged_valid,
+  input  logic [1:0][16:0] merged_re,
+  input  logic [1:0][16:0] merged_im,
+
+  output logic             ref_ce,
+  output logic             ref_we,
+  output logic [6:0]       ref_addr,
+  output logic [63:0]      ref_wdata,
+  input  logic [63:0]      ref_rdata,
+
+  output logic [3:0]       acc_read_enable,
+  output logic [3:0][6:0]  acc_read_addr,
+  input  logic [3:0][63:0] acc_read_data,
+  output logic [3:0]       acc_write_enable,
+  output logic [3:0][6:0]  acc_write_addr,
+  output logic [3:0][63:0] acc_write_data,
+  output logic [1:0]       bank_complete,
+
+  input  logic             inv_start,
+  input  logic             inv_bank,
+  input  logic [2:0]       inv_frames_m1,
+  output logic [1:0]       inv_valid,
+  output logic [1:0]       inv_first,
+  output logic [1:0][3:0]  inv_column,
+  output logic [1:0][15:0] inv_re,
+  output logic [1:0][15:0] inv_im
+);
+
+  // Q is loaded this many cycles after the DC bin, so that the last alternate
+  // bins of the previous tile have left the merge before Q changes, and the
+  // first alternate bin of this tile is still at least 48 cycles away.
+  localparam int Q_DELAY    = 16;
+  localparam int READ_STAGE = MERGE_LATENCY - 2;
+
+  // CLOCK GATE
+  logic gclk;
+  logic enable;
+  logic active;
+
+  assign enable = active | !rst_n;
+
+  mfnr_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  // FORWARD BINS
+  logic [1:0]       forward;
+  logic [1:0]       ref_read;
+  logic [1:0]       ref_write;
+  logic [1:0][31:0] even_bin;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      forward[l]   = b_valid[l] & !b_tag[l][7];
+      ref_read[l]  = forward[l] & !b_tag[l][1] & !b_index[l][0];
+      ref_write[l] = forward[l] & b_tag[l][1] & b_index[l][0];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (forward[l] && !b_index[l][0]) begin
+        even_bin[l] <= {b_im[l], b_re[l]};
+      end
+    end
+  end
+
+  // REFERENCE MACRO
+  // Lane 0 reads on even and writes on odd bins and lane 1, one cycle behind,
+  // the other way round, so the single port serves both lanes.
+  logic [1:0][63:0] ref_word;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      ref_ce <= 1'b0;
+      ref_we <= 1'b0;
+    end else begin
+      ref_ce <= |{ref_read, ref_write};
+      ref_we <= |ref_write;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (ref_read[0] || ref_write[0]) begin
+      ref_addr <= {b_tag[0][6:3], b_index[0][3:1]};
+    end else begin
+      ref_addr <= {b_tag[1][6:3], b_index[1][3:1]};
+    end
+    if (ref_write[0]) begin
+      ref_wdata <= {b_im[0], b_re[0], even_bin[0]};
+    end else begin
+      ref_wdata <= {b_im[1], b_re[1], even_bin[1]};
+    end
+  end
+
+  logic [1:0]       ref_return;
+  logic [1:0]       ref_return_lane;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      ref_return <= '0;
+    end else begin
+      ref_return <= {ref_return[0], |ref_read};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    ref_return_lane <= {ref_return_lane[0], ref_read[1]};
+    for (int l = 0; l < 2; l++) begin
+      if (ref_return[1] && ref_return_lane[1] == 1'(l)) begin
+        ref_word[l] <= ref_rdata;
+      end
+    end
+  end
+
+  // DELAY TO THE MERGE
+  logic [1:0][2:0]       delay_valid;
+  logic [1:0][3:0]       delay_index [3];
+  logic [1:0][31:0]      delay_bin [3];
+  logic [1:0][7:0]       delay_tag [3];
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      delay_valid <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        delay_valid[l] <= {delay_valid[l][1:0], forward[l]};
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    delay_index[0] <= b_index;
+    delay_tag[0]   <= b_tag;
+    for (int l = 0; l < 2; l++) begin
+      delay_bin[0][l] <= {b_im[l], b_re[l]};
+    end
+    for (int s = 1; s < 3; s++) begin
+      delay_index[s] <= delay_index[s-1];
+      delay_bin[s]   <= delay_bin[s-1];
+      delay_tag[s]   <= delay_tag[s-1];
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      merge_valid[l] = delay_valid[l][2];
+      merge_ref[l]   = delay_tag[2][l][1];
+      merge_a_re[l]  = delay_bin[2][l][15:0];
+      merge_a_im[l]  = delay_bin[2][l][31:16];
+      merge_r_re[l]  = delay_index[2][l][0] ? ref_word[l][47:32] : ref_word[l][15:0];
+      merge_r_im[l]  = delay_index[2][l][0] ? ref_word[l][63:48] : ref_word[l][31:16];
+    end
+  end
+
+  // NOISE OF THE TILE
+  logic             dc_seen;
+  logic [4:0]       q_wait;
+  logic             q_bank;
+
+  assign dc_seen = merge_valid[0] & merge_ref[0] & (delay_tag[2][0][6:3] == 4'd0) & (delay_index[2][0] == 4'd0);
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      q_wait <= '0;
+      q_load <= 1'b0;
+    end else begin
+      q_load <= q_wait == 5'd1;
+      if (dc_seen) begin
+        q_wait <= 5'(Q_DELAY);
+      end else if (q_wait != 5'd0) begin
+        q_wait <= q_wait - 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (dc_seen) begin
+      q_dc   <= merge_a_re[0][14:0];
+      q_bank <= delay_tag[2][0][2];
+    end
+  end
+
+  always_comb begin
+    q_plane            = bank_plane[q_bank];
+    q_cfg              = '0;
+    q_cfg.shrink       = bank_shrink[q_bank];
+    q_cfg.noise_scale  = {4{bank_scale[q_bank]}};
+    q_cfg.noise_offset = {4{bank_offset[q_bank]}};
+  end
+
+  // MERGE TO ACCUMULATOR
+  logic [1:0][READ_STAGE:1] stage_valid;
+  logic [1:0][3:0]          stage_index [READ_STAGE+1];
+  logic [1:0][6:0]          block_tag;
+  logic [1:0][6:0]          decide_tag;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        stage_valid[l] <= {stage_valid[l][READ_STAGE-1:1], merge_valid[l]};
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int l = 0; l < 2; l++) begin
+      stage_index[1][l] <= delay_index[2][l];
+      if (merge_valid[l] && delay_index[2][l] == 4'd0) begin
+        block_tag[l] <= delay_tag[2][l][6:0];
+      end
+    end
+    for (int s = 2; s <= READ_STAGE; s++) begin
+      stage_index[s] <= stage_index[s-1];
+    end
+  end
+
+  // A lane's blocks are 16 cycles apart, so the tag taken at the merge input is
+  // still that of a block when its first bin reaches the read stage.
+  logic [1:0][6:0]  decide_tag_q;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      decide_tag[l] = (stage_index[READ_STAGE][l] == 4'd0) ? block_tag[l] : decide_tag_q[l];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (stage_valid[l][READ_STAGE] && stage_index[READ_STAGE][l] == 4'd0) begin
+        decide_tag_q[l] <= block_tag[l];
+      end
+    end
+  end
+
+  logic [1:0]       decide;
+  logic [1:0]       decide_read;
+  logic [1:0][1:0]  decide_macro;
+  logic [1:0][6:0]  decide_addr;
+  logic [1:0]       decide_final;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      decide[l]       = stage_valid[l][READ_STAGE];
+      decide_read[l]  = decide[l] & !decide_tag[l][1];
+      decide_macro[l] = {decide_tag[l][2], 1'(l)};
+      decide_addr[l]  = {decide_tag[l][6:4], stage_index[READ_STAGE][l]};
+      decide_final[l] = (l == 0) & decide_tag[l][0] & (decide_tag[l][6:3] == 4'd8)
+                      & (stage_index[READ_STAGE][l] == 4'd15);
+    end
+  end
+
+  // WRITE REPLAY
+  // Stages 0 to 2 are the read, the read data and the sum.
+  logic [1:0][2:0]  replay_valid;
+  logic [1:0]       replay_ref [3];
+  logic [1:0]       replay_final [3];
+  logic [1:0][1:0]  replay_macro [3];
+  logic [1:0][6:0]  replay_addr [3];
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      replay_valid <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        replay_valid[l] <= {replay_valid[l][1:0], decide[l]};
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int l = 0; l < 2; l++) begin
+      replay_ref[0][l]   <= decide_tag[l][1];
+      replay_final[0][l] <= decide_final[l];
+      replay_macro[0][l] <= decide_macro[l];
+      replay_addr[0][l]  <= decide_addr[l];
+    end
+    for (int s = 1; s < 3; s++) begin
+      replay_ref[s]   <= replay_ref[s-1];
+      replay_final[s] <= replay_final[s-1];
+      replay_macro[s] <= replay_macro[s-1];
+      replay_addr[s]  <= replay_addr[s-1];
+    end
+  end
+
+  // ACCUMULATOR READ DATA
+  logic [1:0][39:0] lane_read;
+  logic [1:0][16:0] merged_re_q;
+  logic [1:0][16:0] merged_im_q;
+
+  always_ff @(posedge gclk) begin
+    for (int l = 0; l < 2; l++) begin
+      lane_read[l]   <= acc_read_data[replay_macro[1][l]][39:0];
+      merged_re_q[l] <= merged_re[l];
+      merged_im_q[l] <= merged_im[l];
+    end
+  end
+
+  // SUM AND WRITE
+  logic [1:0][19:0] old_re;
+  logic [1:0][19:0] old_im;
+  logic [1:0][19:0] new_re;
+  logic [1:0][19:0] new_im;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      old_re[l] = replay_ref[2][l] ? 20'd0 : lane_read[l][19:0];
+      old_im[l] = replay_ref[2][l] ? 20'd0 : lane_read[l][39:20];
+      new_re[l] = old_re[l] + {{3{merged_re_q[l][16]}}, merged_re_q[l]};
+      new_im[l] = old_im[l] + {{3{merged_im_q[l][16]}}, merged_im_q[l]};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      acc_write_enable <= '0;
+      bank_complete    <= '0;
+    end else begin
+      acc_write_enable <= '0;
+      bank_complete    <= '0;
+      for (int l = 0; l < 2; l++) begin
+        if (replay_valid[l][2]) begin
+          acc_write_enable[replay_macro[2][l]] <= 1'b1;
+          if (replay_final[2][l]) begin
+            bank_complete[replay_macro[2][l][1]] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Each macro is written by one lane only, so the word and address are held per lane.
+  logic [1:0][39:0] write_word;
+  logic [1:0][6:0]  write_addr;
+
+  always_ff @(posedge gclk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (replay_valid[l][2]) begin
+        write_addr[l] <= replay_addr[2][l];
+        write_word[l] <= {new_im[l], new_re[l]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      acc_write_addr[m] = write_addr[m[0]];
+      acc_write_data[m] = {24'd0, write_word[m[0]]};
+    end
+  end
+
+  // INVERSE READ
+  logic             inverse_active;
+  logic [6:0]       inverse_count;
+  logic             inverse_bank;
+  logic [16:0]      gain;
+  logic             lane1_request;
+  logic [6:0]       lane1_count;
+  logic             lane1_bank;
+  logic [16:0]      lane1_gain;
+  logic [1:0]       inverse_request;
+  logic [1:0][6:0]  inverse_addr;
+  logic [1:0][1:0]  inverse_macro;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      inverse_active <= 1'b0;
+      lane1_request  <= 1'b0;
+    end else begin
+      lane1_request <= inverse_request[0] & (inverse_count < 7'd64);
+      if (inv_start) begin
+        inverse_active <= 1'b1;
+      end else if (inverse_active && inverse_count == 7'd79) begin
+        inverse_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    lane1_count <= inverse_count;
+    lane1_bank  <= inverse_bank;
+    lane1_gain  <= gain;
+    if (inv_start) begin
+      inverse_count <= '0;
+      inverse_bank  <= inv_bank;
+      case (inv_frames_m1)
+        3'd0:    gain <= 17'd65536;
+        3'd1:    gain <= 17'd32768;
+        3'd2:    gain <= 17'd21845;
+        3'd3:    gain <= 17'd16384;
+        3'd4:    gain <= 17'd13107;
+        3'd5:    gain <= 17'd10923;
+        3'd6:    gain <= 17'd9362;
+        default: gain <= 17'd8192;
+      endcase
+    end else if (inverse_active) begin
+      inverse_count <= inverse_count + 7'd1;
+    end
+  end
+
+  assign inverse_request[0] = inverse_active;
+  assign inverse_request[1] = lane1_request;
+  assign inverse_addr[0]    = inverse_count;
+  assign inverse_addr[1]    = lane1_count;
+  assign inverse_macro[0]   = {inverse_bank, 1'b0};
+  assign inverse_macro[1]   = {lane1_bank, 1'b1};
+
+  // ACCUMULATOR READ PORTS
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      acc_read_enable <= '0;
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        acc_read_enable[m] <= (decide_read[m[0]] & (decide_macro[m[0]] == 2'(m)))
+                            | (inverse_request[m[0]] & (inverse_macro[m[0]] == 2'(m)));
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (inverse_request[m[0]] && inverse_macro[m[0]] == 2'(m)) begin
+        acc_read_addr[m] <= inverse_addr[m[0]];
+      end else begin
+        acc_read_addr[m] <= decide_addr[m[0]];
+      end
+    end
+  end
+
+  // NORMALISATION
+  logic [1:0][3:0]       norm_valid;
+  logic [1:0][3:0]       norm_first;
+  logic [1:0][3:0]       norm_column [4];
+  logic [1:0][19:0]      norm_re;
+  logic [1:0][19:0]      norm_im;
+  logic signed [25:0]    low_re [2];
+  logic signed [25:0]    low_im [2];
+  logic signed [25:0]    middle_re [2];
+  logic signed [25:0]    middle_im [2];
+  logic signed [24:0]    high_re [2];
+  logic signed [24:0]    high_im [2];
+  logic signed [36:0]    scaled_re [2];
+  logic signed [36:0]    scaled_im [2];
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      norm_valid <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        norm_valid[l] <= {norm_valid[l][2:0], inverse_request[l]};
+      end
+    end
+  end
+
+  // A second inverse job may start while the last reads of the first are in
+  // flight, so the bank and gain travel with each read.
+  logic [1:0][1:0]       norm_bank;
+  logic [16:0]           norm_gain [2][3];
+
+  always_ff @(posedge gclk) begin
+    for (int l = 0; l < 2; l++) begin
+      norm_first[l]     <= {norm_first[l][2:0], inverse_addr[l][3:0] == 4'd0};
+      norm_column[0][l] <= {inverse_addr[l][6:4], 1'(l)};
+      norm_bank[l]      <= {norm_bank[l][0], inverse_macro[l][1]};
+      norm_gain[l][0]   <= (l == 0) ? gain : lane1_gain;
+      norm_gain[l][1]   <= norm_gain[l][0];
+      norm_gain[l][2]   <= norm_gain[l][1];
+    end
+    for (int s = 1; s < 4; s++) begin
+      norm_column[s] <= norm_column[s-1];
+    end
+  end
+
+  // The bank is selected as the read data is registered, so the products start
+  // from a register.
+  always_ff @(posedge gclk) begin
+    for (int l = 0; l < 2; l++) begin
+      norm_re[l] <= acc_read_data[{norm_bank[l][1], 1'(l)}][19:0];
+      norm_im[l] <= acc_read_data[{norm_bank[l][1], 1'(l)}][39:20];
+    end
+  end
+
+  // The gain is split into slices of 6, 6 and 5 bits, so that no product in
+  // this stage is wider than 20 x 6.
+  always_ff @(posedge gclk) begin
+    for (int l = 0; l < 2; l++) begin
+      low_re[l]    <= $signed(norm_re[l]) * $signed({1'b0, norm_gain[l][2][5:0]});
+      low_im[l]    <= $signed(norm_im[l]) * $signed({1'b0, norm_gain[l][2][5:0]});
+      middle_re[l] <= $signed(norm_re[l]) * $signed({1'b0, norm_gain[l][2][11:6]});
+      middle_im[l] <= $signed(norm_im[l]) * $signed({1'b0, norm_gain[l][2][11:6]});
+      high_re[l]   <= $signed(norm_re[l]) * $signed({1'b0, norm_gain[l][2][16:12]});
+      high_im[l]   <= $signed(norm_im[l]) * $signed({1'b0, norm_gain[l][2][16:12]});
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      scaled_re[l] = ((37'(high_re[l]) <<< 12) + (37'(middle_re[l]) <<< 6) + 37'(low_re[l]) + 37'sd32768) >>> 16;
+      scaled_im[l] = ((37'(high_im[l]) <<< 12) + (37'(middle_im[l]) <<< 6) + 37'(low_im[l]) + 37'sd32768) >>> 16;
+    end
+  end
+
+  function automatic logic [15:0] saturate(input logic signed [36:0] value);
+    if (value > 37'sd32767) begin
+      return 16'h7fff;
+    end else if (value < -37'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      inv_valid <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        inv_valid[l] <= norm_valid[l][3];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int l = 0; l < 2; l++) begin
+      inv_first[l]  <= norm_first[l][3];
+      inv_column[l] <= norm_column[3][l];
+      inv_re[l]     <= saturate(scaled_re[l]);
+      inv_im[l]     <= saturate(scaled_im[l]);
+    end
+  end
+
+  // ACTIVITY
+  assign active = (|b_valid) | (|delay_valid) | (|ref_return) | ref_ce | (q_wait != 5'd0) | q_load | (|stage_valid)
+                | (|replay_valid) | (|acc_read_enable) | (|acc_write_enable) | (|bank_complete) | (|merged_valid)
+                | inv_start | inverse_active | lane1_request | (|norm_valid) | (|inv_valid);
+
+  // ASSERTIONS
+  // Checks start once a reset has been seen, because a random power-up state
+  // breaks these invariants until then.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst_n && checks_armed) begin
+      ref_port_single: assert (!(|ref_read && |ref_write) && !(&ref_read) && !(&ref_write));
+      for (int l = 0; l < 2; l++) begin
+        // one read per macro and cycle, and the merge latency as planned
+        assert (!(decide_read[l] && inverse_request[l] && decide_macro[l] == inverse_macro[l]));
+        assert (merged_valid[l] == replay_valid[l][1]);
+        // no read of an address with a write pending
+        for (int s = 0; s < 3; s++) begin
+          assert (!(decide_read[l] && replay_valid[l][s]
+                    && replay_macro[s][l] == decide_macro[l] && replay_addr[s][l] == decide_addr[l]));
+          assert (!(inverse_request[l] && replay_valid[l][s]
+                    && replay_macro[s][l] == inverse_macro[l] && replay_addr[s][l] == inverse_addr[l]));
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,16 @@
+// Clock gate of one unit, an ASAP7 integrated clock gate cell.
+module mfnr_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  ICGx2_ASAP7_75t_SL u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule

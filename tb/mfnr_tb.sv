@@ -1,0 +1,1084 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of the merge engine against the reference model's cases.
+module mfnr_tb;
+
+  // CASE LIMITS
+  localparam int MAX_STRIPS    = 64;
+  localparam int MAX_IN_BEATS  = 65536;
+  localparam int MAX_OUT_BEATS = 16384;
+
+  // RUN LIMITS
+  localparam int QUIET_LIMIT = 40000;  // clk cycles without a stream transfer
+  localparam int ERROR_LIMIT = 20;
+  localparam int POLL_LIMIT  = 5000;   // STATUS reads while waiting for one state
+  localparam int FILL_TILES  = 8;      // tiles left out of the throughput figure
+
+  // REGISTER MAP
+  localparam logic [7:0] ADDR_CTRL   = 8'h00;
+  localparam logic [7:0] ADDR_STATUS = 8'h04;
+  localparam logic [7:0] ADDR_SET    = 8'h08;  // FRAMES, GEOMETRY, SHRINK, NOISE0 to NOISE3
+
+  localparam logic [31:0] BUSY        = 32'h0000_0001;
+  localparam logic [31:0] QUEUED      = 32'h0000_0002;
+  localparam logic [31:0] ACTIVE      = 32'h0000_0004;
+  localparam logic [31:0] TAG_ERR     = 32'h0000_0100;
+  localparam logic [31:0] COMMIT_ERR  = 32'h0000_0200;
+  localparam logic [31:0] STATUS_BITS = 32'h0000_0307;
+
+  function automatic logic [31:0] set_mask(int index);
+    case (index)
+      0:       return 32'h0000_0007;
+      1:       return 32'h0000_FF0F;
+      2:       return 32'h0000_00FF;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] set_reset_value(int index);
+    case (index)
+      0:       return 32'h0000_0007;
+      1:       return 32'h0000_BF0F;
+      2:       return 32'h0000_0010;
+      default: return 32'h0000_0000;
+    endcase
+  endfunction
+
+  // CLOCKS AND RESETS
+  realtime clk_period  = 0.8888;
+  realtime pclk_period = 10.0;
+  realtime pclk_start  = 3.1;
+  bit      clocks_on   = 1'b0;
+
+  logic clk     = 1'b0;
+  logic pclk    = 1'b0;
+  logic rst_n   = 1'b0;
+  logic presetn = 1'b0;
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(clk_period / 2) clk = 1'b1;
+      #(clk_period / 2) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(pclk_start);
+    forever begin
+      pclk = 1'b1;
+      #(pclk_period / 2) pclk = 1'b0;
+      #(pclk_period / 2);
+    end
+  end
+
+  // DESIGN PORTS
+  logic [63:0] s_axis_tdata  = '0;
+  logic [5:0]  s_axis_tuser  = '0;
+  logic        s_axis_tlast  = 1'b0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tready;
+  logic [31:0] m_axis_tdata;
+  logic [1:0]  m_axis_tuser;
+  logic        m_axis_tlast;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready = 1'b0;
+  logic        apb_psel      = 1'b0;
+  logic        apb_penable   = 1'b0;
+  logic        apb_pwrite    = 1'b0;
+  logic [7:0]  apb_paddr     = '0;
+  logic [31:0] apb_pwdata    = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        scan_en       = 1'b0;
+  logic        scan_mode     = 1'b0;
+  logic [7:0]  scan_in       = '0;
+  logic [7:0]  scan_out;
+
+  mfnr dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // VERDICT
+  int    error_count = 0;
+  string first_error = "";
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s (%0d errors)", first_error, error_count);
+    end
+    $finish;
+  endtask
+
+  function automatic void fail(string message);
+    error_count++;
+    if (first_error == "") first_error = message;
+    if (error_count <= ERROR_LIMIT) $display("%0.3f ns: ERROR %s", $realtime, message);
+  endfunction
+
+  always @(posedge clk) begin
+    if (error_count >= ERROR_LIMIT) finish_run();
+  end
+
+  // RANDOM NUMBERS
+  // A private generator keeps the stimulus of a run the same under every simulator seed.
+  int unsigned random_state = 32'h1234_5679;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % unsigned'(limit));
+  endfunction
+
+  // CASE DATA
+  logic [71:0] in_beats  [MAX_IN_BEATS];   // {0, tlast, tuser, tdata}
+  logic [35:0] out_beats [MAX_OUT_BEATS];  // {0, tlast, tuser, tdata}
+  logic [31:0] set_words [MAX_STRIPS * 7];
+  logic [31:0] meta_words [3];
+
+  int strip_count = 0;
+  int strip_frames     [MAX_STRIPS];
+  int strip_cols       [MAX_STRIPS];
+  int strip_rows       [MAX_STRIPS];
+  int strip_in_first   [MAX_STRIPS];
+  int strip_in_count   [MAX_STRIPS];
+  int strip_out_first  [MAX_STRIPS];
+  int strip_out_count  [MAX_STRIPS];
+  int strip_tile_first [MAX_STRIPS];
+
+  task automatic require_file(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("case file %s cannot be read", path));
+      finish_run();
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic load_case(string name);
+    string folder;
+    int in_total;
+    int out_total;
+    int in_sum;
+    int out_sum;
+    int tile_sum;
+
+    folder = {"tests/cases/", name, "/"};
+    require_file({folder, "meta.hex"});
+    require_file({folder, "config.hex"});
+    require_file({folder, "input.hex"});
+    require_file({folder, "output.hex"});
+
+    $readmemh({folder, "meta.hex"}, meta_words);
+    strip_count = int'(meta_words[0]);
+    in_total = int'(meta_words[1]);
+    out_total = int'(meta_words[2]);
+    if (strip_count < 1 || strip_count > MAX_STRIPS || in_total < 1 || in_total > MAX_IN_BEATS
+        || out_total > MAX_OUT_BEATS) begin
+      fail($sformatf("case %s has sizes the bench cannot hold: %0d strips, %0d input beats, %0d output beats",
+                     name, strip_count, in_total, out_total));
+      finish_run();
+    end
+
+    // Fill with a value that no line can hold, to find a short file.
+    for (int i = 0; i < in_total; i++) in_beats[i] = {1'b1, 71'h0};
+    for (int i = 0; i < out_total; i++) out_beats[i] = {1'b1, 35'h0};
+    $readmemh({folder, "config.hex"}, set_words);
+    $readmemh({folder, "input.hex"}, in_beats);
+    $readmemh({folder, "output.hex"}, out_beats);
+    for (int i = 0; i < in_total; i++) begin
+      if (in_beats[i][71] !== 1'b0) begin
+        fail($sformatf("case %s: input.hex holds fewer than %0d beats", name, in_total));
+        finish_run();
+      end
+    end
+    for (int i = 0; i < out_total; i++) begin
+      if (out_beats[i][35] !== 1'b0) begin
+        fail($sformatf("case %s: output.hex holds fewer than %0d beats", name, out_total));
+        finish_run();
+      end
+    end
+
+    // Strip sizes follow from each strip's set.
+    in_sum = 0;
+    out_sum = 0;
+    tile_sum = 0;
+    for (int s = 0; s < strip_count; s++) begin
+      strip_frames[s] = int'(set_words[7 * s][2:0]) + 1;
+      strip_cols[s] = int'(set_words[7 * s + 1][3:0]);
+      strip_rows[s] = int'(set_words[7 * s + 1][15:8]);
+      strip_in_first[s] = in_sum;
+      strip_in_count[s] = (strip_cols[s] + 1) * (strip_rows[s] + 1) * strip_frames[s] * 64;
+      strip_out_first[s] = out_sum;
+      strip_out_count[s] = strip_cols[s] * strip_rows[s] * 32;
+      strip_tile_first[s] = tile_sum;
+      in_sum += strip_in_count[s];
+      out_sum += strip_out_count[s];
+      tile_sum += (strip_cols[s] + 1) * (strip_rows[s] + 1);
+    end
+    if (in_sum != in_total || out_sum != out_total) begin
+      fail($sformatf("case %s: the strip sets give %0d input and %0d output beats, meta.hex %0d and %0d",
+                     name, in_sum, out_sum, in_total, out_total));
+      finish_run();
+    end
+    $display("case %s: %0d strips, %0d input beats, %0d output beats", name, strip_count, in_total, out_total);
+  endtask
+
+  // RESET TRACKING
+  // The internal reset of a domain follows its pin by two rising edges in both directions. A port is
+  // checked in the cycle that ends at an edge when the pin was low two edges before it. Both
+  // histories start high, since a random start state says nothing about the first two cycles.
+  logic [1:0] core_history = 2'b11;  // rst_n at the last two clk edges, newest in bit 0
+  logic [1:0] apb_history  = 2'b11;  // presetn at the last two pclk edges
+
+  wire core_window    = !core_history[1];
+  wire core_disturbed = !rst_n || !core_history[0] || !core_history[1];
+  wire core_release   = rst_n && core_history[0] && !core_history[1];
+  wire apb_window     = !apb_history[1];
+  wire apb_disturbed  = !presetn || !apb_history[0] || !apb_history[1];
+  wire apb_release    = presetn && apb_history[0] && !apb_history[1];
+
+  always @(posedge clk) core_history <= {core_history[0], rst_n};
+  always @(posedge pclk) apb_history <= {apb_history[0], presetn};
+
+  longint clk_cycle = 0;
+  always @(posedge clk) clk_cycle <= clk_cycle + 1;
+
+  // HANDSHAKES IN RESET
+  longint pclk_edges            = 0;
+  longint pclk_edges_at_release = -1;
+  bit     pclk_before_cycle     = 1'b1;
+  bit     fetch_watched         = 1'b0;  // set by a test while no commit is in flight
+  bit     input_closed          = 1'b0;  // set by a test while no set can have reached the core
+  bit     input_closed_reported = 1'b0;
+
+  always @(posedge pclk) pclk_edges <= pclk_edges + 1;
+
+  always @(posedge clk) begin
+    if (core_window) begin
+      if (s_axis_tready !== 1'b0) fail("s_axis_tready is not low while the core reset is in effect");
+      if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid is not low while the core reset is in effect");
+    end else if (!core_disturbed) begin
+      if ($isunknown(s_axis_tready)) fail("s_axis_tready is unknown");
+      if ($isunknown(m_axis_tvalid)) fail("m_axis_tvalid is unknown");
+      if (m_axis_tvalid === 1'b1 && $isunknown({m_axis_tlast, m_axis_tuser, m_axis_tdata})) begin
+        fail("m_axis_tdata, tuser or tlast is unknown while m_axis_tvalid is high");
+      end
+    end
+
+    // With no commit in flight, the set is fetched from the pclk side after the release, so it
+    // cannot arrive before a pclk edge.
+    if (fetch_watched && !core_window && s_axis_tready === 1'b1 && !pclk_before_cycle) begin
+      fail("s_axis_tready rose after rst_n before the configuration could have arrived");
+    end
+    if (input_closed && !core_disturbed && s_axis_tready === 1'b1 && !input_closed_reported) begin
+      fail("s_axis_tready rose with no set committed since the APB reset");
+      input_closed_reported = 1'b1;
+    end
+    if (core_release) pclk_edges_at_release = pclk_edges;
+    pclk_before_cycle = pclk_edges != pclk_edges_at_release;
+  end
+
+  always @(posedge pclk) begin
+    if (apb_window) begin
+      if (apb_pready !== 1'b0) fail("apb_pready is not low while the APB reset is in effect");
+    end else if (!apb_disturbed && $isunknown(apb_pready)) begin
+      fail("apb_pready is unknown");
+    end
+  end
+
+  // INPUT STREAM
+  int     drive_strips [$];
+  int     drive_position = 0;
+  bit     drive_restart  = 1'b0;
+  int     stall_percent  = 0;
+  longint beats_accepted = 0;
+  longint last_transfer  = 0;
+  longint tile_starts [$];
+
+  always @(posedge clk) begin
+    bit holding;
+    int strip;
+    logic [71:0] beat;
+
+    holding = s_axis_tvalid && !s_axis_tready;
+    if (drive_restart) begin
+      drive_restart = 1'b0;
+      holding = 1'b0;
+    end else if (s_axis_tvalid && s_axis_tready) begin
+      strip = drive_strips[0];
+      if (drive_position % (strip_frames[strip] * 64) == 0) tile_starts.push_back(clk_cycle);
+      beats_accepted++;
+      last_transfer = clk_cycle;
+      drive_position++;
+      if (drive_position == strip_in_count[strip]) begin
+        void'(drive_strips.pop_front());
+        drive_position = 0;
+      end
+    end
+
+    if (!holding) begin
+      if (drive_strips.size() != 0 && random_below(100) >= stall_percent) begin
+        beat = in_beats[strip_in_first[drive_strips[0]] + drive_position];
+        s_axis_tvalid <= 1'b1;
+        s_axis_tdata <= beat[63:0];
+        s_axis_tuser <= beat[69:64];
+        s_axis_tlast <= beat[70];
+      end else begin
+        s_axis_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // OUTPUT STREAM
+  int     expect_strips [$];
+  int     expect_position    = 0;
+  int     backpressure_percent = 0;
+  bit     output_held        = 1'b0;
+  longint beats_checked      = 0;
+  longint beats_discarded    = 0;
+  longint block_cycles [$];
+  int     block_tiles [$];
+
+  always @(posedge clk) begin
+    int strip;
+    int block;
+    logic [35:0] expected;
+    logic [35:0] seen;
+
+    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      last_transfer = clk_cycle;
+      if (core_disturbed) begin
+        beats_discarded++;
+      end else if (expect_strips.size() == 0) begin
+        fail($sformatf("output beat %0d arrived with no beat expected", beats_checked));
+        beats_checked++;
+      end else begin
+        strip = expect_strips[0];
+        block = expect_position / 32;
+        expected = out_beats[strip_out_first[strip] + expect_position];
+        seen = {1'b0, m_axis_tlast, m_axis_tuser, m_axis_tdata};
+        if (seen !== expected) begin
+          fail($sformatf("strip %0d block %0d beat %0d: got last %b user %0d data %08h, expected last %b user %0d data %08h",
+                         strip, block, expect_position % 32, seen[34], seen[33:32], seen[31:0],
+                         expected[34], expected[33:32], expected[31:0]));
+        end
+        if (m_axis_tlast === 1'b1) begin
+          block_cycles.push_back(clk_cycle);
+          block_tiles.push_back(strip_tile_first[strip] + (block / strip_cols[strip] + 1) * (strip_cols[strip] + 1)
+                                + block % strip_cols[strip] + 1);
+        end
+        beats_checked++;
+        expect_position++;
+        if (expect_position == strip_out_count[strip]) begin
+          void'(expect_strips.pop_front());
+          expect_position = 0;
+        end
+      end
+    end
+    m_axis_tready <= !output_held && random_below(100) >= backpressure_percent;
+  end
+
+  // A beat offered and not taken holds until it is taken.
+  bit          output_waiting = 1'b0;
+  logic [34:0] output_offered = '0;
+
+  always @(posedge clk) begin
+    if (output_waiting && !core_disturbed) begin
+      if (m_axis_tvalid !== 1'b1) begin
+        fail("m_axis_tvalid fell before the beat was taken");
+      end else if ({m_axis_tlast, m_axis_tuser, m_axis_tdata} !== output_offered) begin
+        fail("m_axis_tdata, tuser or tlast changed before the beat was taken");
+      end
+    end
+    output_waiting <= m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1 && !core_disturbed;
+    output_offered <= {m_axis_tlast, m_axis_tuser, m_axis_tdata};
+  end
+
+  // WATCHDOG
+  longint cycle_limit = 2000000;
+
+  always @(posedge clk) begin
+    if (clk_cycle - last_transfer > QUIET_LIMIT) begin
+      fail($sformatf("no stream transfer for %0d cycles, %0d input strips and %0d output strips outstanding",
+                     QUIET_LIMIT, drive_strips.size(), expect_strips.size()));
+      finish_run();
+    end
+    if (clk_cycle > cycle_limit) begin
+      fail($sformatf("run still going after %0d cycles", cycle_limit));
+      finish_run();
+    end
+  end
+
+  // STREAM CONTROL
+  // Tests change the queues at a falling edge, clear of the processes at the rising edge.
+  task automatic queue_strip(int strip);
+    @(negedge clk);
+    drive_strips.push_back(strip);
+    expect_strips.push_back(strip);
+  endtask
+
+  // Only while the core reset is in effect, where a beat may be withdrawn.
+  task automatic drop_streams();
+    @(negedge clk);
+    drive_strips.delete();
+    drive_position = 0;
+    drive_restart = 1'b1;
+    expect_strips.delete();
+    expect_position = 0;
+  endtask
+
+  task automatic wait_streams_done();
+    while (drive_strips.size() != 0 || expect_strips.size() != 0) @(negedge clk);
+  endtask
+
+  task automatic wait_beats_accepted(longint count);
+    while (beats_accepted < count) @(negedge clk);
+  endtask
+
+  // APB MASTER
+  // Called at a rising pclk edge. Outputs change a tenth of a cycle after the edge and inputs are
+  // taken at the edge. An access that the APB reset holds up is abandoned at the first edge after
+  // presetn rises, as a master in the same reset domain would do.
+  task automatic apb_access(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, output bit done);
+    bit reset_met;
+
+    #(0.1 * pclk_period);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : 32'h0;
+    @(posedge pclk);
+    #(0.1 * pclk_period);
+    apb_penable = 1'b1;
+
+    reset_met = 1'b0;
+    done = 1'b0;
+    rdata = '0;
+    slverr = 1'b0;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1 && !apb_window) begin
+        done = 1'b1;
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        if ($isunknown(apb_pslverr) || !write && $isunknown(apb_prdata)) begin
+          fail($sformatf("APB access to %02h completed with unknown apb_prdata or apb_pslverr", address));
+        end
+        break;
+      end
+      reset_met |= apb_disturbed;
+      if (!reset_met) begin
+        fail($sformatf("APB access to %02h was not completed in its first access cycle", address));
+        break;
+      end
+      if (presetn) break;
+    end
+    #(0.1 * pclk_period);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit slverr;
+    bit done;
+
+    @(posedge pclk);
+    apb_access(1'b1, address, data, rdata, slverr, done);
+    if (!done) fail($sformatf("write to %02h was cut off", address));
+    else if (slverr) fail($sformatf("write to %02h ended with apb_pslverr", address));
+  endtask
+
+  task automatic apb_read(logic [7:0] address, output logic [31:0] data);
+    bit slverr;
+    bit done;
+
+    @(posedge pclk);
+    apb_access(1'b0, address, 32'h0, data, slverr, done);
+    if (!done) fail($sformatf("read of %02h was cut off", address));
+    else if (slverr) fail($sformatf("read of %02h ended with apb_pslverr", address));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    apb_read(ADDR_STATUS, status);
+    if ((status & ~STATUS_BITS) != 0) fail($sformatf("STATUS reads %08h, with reserved bits set", status));
+  endtask
+
+  // Status bits from the core lag it by up to three pclk cycles.
+  task automatic read_status_settled(output logic [31:0] status);
+    repeat (4) @(posedge pclk);
+    read_status(status);
+  endtask
+
+  task automatic wait_status(logic [31:0] mask, logic [31:0] value, int limit, string what);
+    logic [31:0] status;
+    int polls;
+
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+      if (polls > limit) begin
+        fail($sformatf("STATUS stayed at %08h while waiting for %s", status, what));
+        finish_run();
+      end
+    end while ((status & mask) != value);
+  endtask
+
+  task automatic check_register(logic [7:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+
+    apb_read(address, data);
+    if (data !== expected) fail($sformatf("%s: register %02h reads %08h, expected %08h", what, address, data, expected));
+  endtask
+
+  task automatic check_reset_values(string what);
+    logic [31:0] data;
+
+    check_register(ADDR_CTRL, 32'h0, what);
+    for (int i = 0; i < 7; i++) check_register(ADDR_SET + 8'(4 * i), set_reset_value(i), what);
+    read_status_settled(data);
+    if ((data & COMMIT_ERR) != 0) fail($sformatf("%s: STATUS.COMMIT_ERR is set", what));
+    if ((data & BUSY) != 0) fail($sformatf("%s: STATUS.BUSY is set", what));
+  endtask
+
+  // SOFTWARE
+  task automatic program_set(int strip);
+    for (int i = 0; i < 7; i++) apb_write(ADDR_SET + 8'(4 * i), set_words[7 * strip + i]);
+  endtask
+
+  task automatic commit();
+    apb_write(ADDR_CTRL, 32'h1);
+  endtask
+
+  task automatic software(int first, int last);
+    for (int s = first; s <= last; s++) begin
+      program_set(s);
+      wait_status(BUSY | QUEUED, 32'h0, POLL_LIMIT, "BUSY and QUEUED to clear before a commit");
+      commit();
+    end
+  endtask
+
+  task automatic check_final_status(bit tag_error_expected);
+    logic [31:0] status;
+
+    read_status_settled(status);
+    if (((status & TAG_ERR) != 0) != tag_error_expected) begin
+      fail($sformatf("STATUS.TAG_ERR is %0d at the end, expected %0d", (status & TAG_ERR) != 0, tag_error_expected));
+    end
+    if ((status & COMMIT_ERR) != 0) fail("STATUS.COMMIT_ERR is set at the end");
+  endtask
+
+  // RESET PULSES
+  // Pins change a fraction of a cycle after an edge, so no edge samples them as they move.
+  task automatic pulse_rst_n();
+    @(posedge clk);
+    #(0.3 * clk_period) rst_n = 1'b0;
+    #(8 * clk_period) rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_presetn();
+    @(posedge pclk);
+    #(0.3 * pclk_period) presetn = 1'b0;
+    #(4 * pclk_period) presetn = 1'b1;
+  endtask
+
+  // Called during a reset, these return at the edge that releases it.
+  task automatic wait_core_release();
+    while (!rst_n || core_history != 2'b11) begin
+      @(posedge clk);
+      if (core_release) break;
+    end
+  endtask
+
+  task automatic wait_apb_release();
+    while (!presetn || apb_history != 2'b11) begin
+      @(posedge pclk);
+      if (apb_release) break;
+    end
+  endtask
+
+  task automatic power_on();
+    logic [31:0] status;
+
+    fork
+      begin
+        #(60.0 + 0.3 * clk_period) rst_n = 1'b1;
+        wait_core_release();
+      end
+      begin
+        #(61.7) presetn = 1'b1;
+        wait_apb_release();
+      end
+    join
+    last_transfer = clk_cycle;
+    check_reset_values("after power-on");
+    read_status(status);
+    if (status != 0) fail($sformatf("STATUS reads %08h after power-on", status));
+  endtask
+
+  task automatic finish_streams();
+    wait_streams_done();
+    repeat (400) @(posedge clk);
+  endtask
+
+  // TESTS
+  task automatic test_plain(bit tag_error_expected);
+    power_on();
+    for (int s = 0; s < strip_count; s++) queue_strip(s);
+    software(0, strip_count - 1);
+    finish_streams();
+    check_final_status(tag_error_expected);
+  endtask
+
+  task automatic test_stalls();
+    longint held_from;
+
+    stall_percent = 25;
+    backpressure_percent = 40;
+    power_on();
+    for (int s = 0; s < strip_count; s++) queue_strip(s);
+    fork
+      software(0, strip_count - 1);
+      begin
+        // Hold the output long enough for the buffers to fill, and check that the input stops.
+        while (beats_checked < longint'(meta_words[2] / 2)) @(negedge clk);
+        output_held = 1'b1;
+        repeat (6000) @(negedge clk);
+        held_from = beats_accepted;
+        repeat (2000) @(negedge clk);
+        if (beats_accepted != held_from) fail("the input kept flowing with the output held for 8000 cycles");
+        output_held = 1'b0;
+      end
+    join
+    finish_streams();
+    check_final_status(1'b0);
+  endtask
+
+  task automatic test_apb_traffic();
+    logic [31:0] data;
+    logic [31:0] values [7];
+    logic [7:0]  unmapped [6] = '{8'h24, 8'h80, 8'hFC, 8'h09, 8'h0E, 8'h13};
+    logic [31:0] rdata;
+    bit slverr;
+    bit done;
+
+    power_on();
+    queue_strip(0);
+    software(0, 0);
+    wait_beats_accepted(longint'(strip_in_count[0] / 8));
+
+    // Shadow registers during traffic
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 7; i++) begin
+        values[i] = random_word();
+        apb_write(ADDR_SET + 8'(4 * i), values[i]);
+      end
+      for (int i = 0; i < 7; i++) check_register(ADDR_SET + 8'(4 * i), values[i] & set_mask(i), "shadow read-back");
+    end
+    check_register(ADDR_CTRL, 32'h0, "CTRL read");
+
+    // Unmapped and misaligned accesses
+    foreach (unmapped[i]) begin
+      logic [7:0] address;
+      address = unmapped[i];
+      @(posedge pclk);
+      apb_access(1'b1, address, 32'hFFFF_FFFF, rdata, slverr, done);
+      if (!done || !slverr) fail($sformatf("write to unmapped address %02h did not end with apb_pslverr", address));
+      @(posedge pclk);
+      apb_access(1'b0, address, 32'h0, rdata, slverr, done);
+      if (!done || !slverr || rdata !== 32'h0) begin
+        fail($sformatf("read of unmapped address %02h gave %08h without apb_pslverr", address, rdata));
+      end
+    end
+    for (int i = 0; i < 7; i++) check_register(ADDR_SET + 8'(4 * i), values[i] & set_mask(i), "after unmapped writes");
+
+    // Commit during traffic, with the shadow set changed before it arrives
+    program_set(0);
+    wait_status(BUSY | QUEUED, 32'h0, POLL_LIMIT, "the running strip to take its set");
+    commit();
+    for (int i = 0; i < 7; i++) apb_write(ADDR_SET + 8'(4 * i), random_word());
+    wait_status(BUSY | QUEUED, QUEUED, 100, "the committed set to reach the queue");
+
+    // Commit while the queue is full, then one while BUSY
+    commit();
+    read_status(data);
+    if ((data & BUSY) == 0) fail("STATUS.BUSY is clear with a commit waiting for a full queue");
+    commit();
+    read_status(data);
+    if ((data & COMMIT_ERR) == 0) fail("a commit written while BUSY did not set STATUS.COMMIT_ERR");
+    apb_write(ADDR_STATUS, ~COMMIT_ERR);
+    read_status(data);
+    if ((data & (COMMIT_ERR | BUSY)) != (COMMIT_ERR | BUSY)) begin
+      fail($sformatf("writing 0 to STATUS.COMMIT_ERR and 1 to the rest changed STATUS to %08h", data));
+    end
+    apb_write(ADDR_STATUS, COMMIT_ERR);
+    read_status(data);
+    if ((data & COMMIT_ERR) != 0) fail("writing 1 to STATUS.COMMIT_ERR did not clear it");
+    if ((data & BUSY) == 0) fail("clearing STATUS.COMMIT_ERR cleared BUSY");
+
+    // The queued set serves the next strip, and the waiting commit then fills the queue.
+    queue_strip(0);
+    finish_streams();
+    wait_status(BUSY, 32'h0, 100, "the waiting commit to reach the queue");
+    read_status_settled(data);
+    if ((data & QUEUED) == 0) fail("the last commit did not reach the queue");
+    check_final_status(1'b0);
+  endtask
+
+  task automatic test_malformed();
+    logic [31:0] data;
+
+    test_plain(1'b1);
+    apb_write(ADDR_STATUS, STATUS_BITS);
+    read_status_settled(data);
+    if ((data & TAG_ERR) == 0) fail("a write to STATUS cleared TAG_ERR, which only the core reset clears");
+    fork
+      pulse_rst_n();
+      wait_core_release();
+    join
+    read_status_settled(data);
+    if ((data & TAG_ERR) != 0) fail("STATUS.TAG_ERR is still set after the core reset");
+  endtask
+
+  task automatic test_core_reset();
+    longint point;
+    longint discarded;
+
+    power_on();
+    queue_strip(0);
+    software(0, 0);
+    point = longint'(strip_in_count[0] / 4 + random_below(strip_in_count[0] / 2));
+    wait_beats_accepted(point);
+    repeat (random_below(8)) @(posedge clk);
+    $display("core reset after %0d input and %0d output beats", beats_accepted, beats_checked);
+    fetch_watched = 1'b1;
+    discarded = beats_discarded;
+
+    // The strip is sent again from its start while the reset is held, so its first beat is on offer
+    // in the first cycle after the release. The core must fetch its set without a new commit.
+    fork
+      pulse_rst_n();
+      begin
+        do @(posedge clk); while (!core_window);
+        drop_streams();
+        queue_strip(0);
+      end
+    join
+    finish_streams();
+    if (beats_discarded - discarded > 2) begin
+      fail($sformatf("%0d output beats were taken after rst_n fell", beats_discarded - discarded));
+    end
+    check_final_status(1'b0);
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit slverr;
+    bit done;
+    longint point;
+
+    power_on();
+    queue_strip(0);
+    software(0, 0);
+    point = longint'(strip_in_count[0] / 4 + random_below(strip_in_count[0] / 2));
+    wait_beats_accepted(point);
+    $display("APB reset after %0d input and %0d output beats", beats_accepted, beats_checked);
+
+    // An access starts in the first cycle of the reset and is held by it.
+    fork
+      pulse_presetn();
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        apb_access(1'b0, ADDR_SET, 32'h0, rdata, slverr, done);
+        if (done) fail("an APB access completed while the APB reset was in effect");
+      end
+    join
+
+    // First access in the first cycle after the release
+    wait_apb_release();
+    apb_access(1'b0, ADDR_SET, 32'h0, rdata, slverr, done);
+    if (!done || slverr || rdata !== set_reset_value(0)) begin
+      fail($sformatf("the first APB access after the APB reset gave %08h, done %0d, pslverr %0d", rdata, done, slverr));
+    end
+    check_reset_values("after the APB reset");
+    read_status_settled(data);
+    if ((data & ACTIVE) == 0 && expect_strips.size() != 0) fail("the APB reset cleared STATUS.ACTIVE of the running strip");
+    finish_streams();
+
+    // With no commit since the APB reset, a core reset leaves the core waiting for one.
+    fork
+      pulse_rst_n();
+      begin
+        do @(posedge clk); while (!core_window);
+        drop_streams();
+        queue_strip(0);
+      end
+    join
+    wait_core_release();
+    input_closed = 1'b1;
+    repeat (40) @(posedge pclk);
+    program_set(0);
+    input_closed = 1'b0;
+    commit();
+    finish_streams();
+    check_final_status(1'b0);
+  endtask
+
+  task automatic test_both_resets();
+    logic [31:0] rdata;
+    bit slverr;
+    bit done;
+
+    // Both pins are low from time zero on a random start state, each for its own minimum. The strip
+    // is offered once the core reset is in effect, since a random state may take beats before that.
+    input_closed = 1'b1;
+    fork
+      begin
+        do @(posedge clk); while (!core_window);
+        queue_strip(0);
+      end
+      begin
+        #(8 * clk_period) rst_n = 1'b1;
+        wait_core_release();
+      end
+      begin
+        #(4 * pclk_period) presetn = 1'b1;
+        wait_apb_release();
+        apb_access(1'b0, ADDR_SET, 32'h0, rdata, slverr, done);
+        if (!done || slverr || rdata !== set_reset_value(0)) begin
+          fail($sformatf("the first APB access after both resets gave %08h, done %0d, pslverr %0d", rdata, done, slverr));
+        end
+      end
+    join
+    last_transfer = clk_cycle;
+    check_reset_values("after both resets");
+    repeat (20) @(posedge pclk);
+    program_set(0);
+    input_closed = 1'b0;
+    commit();
+    finish_streams();
+    check_final_status(1'b0);
+  endtask
+
+  task automatic test_workload();
+    int first;
+    int last;
+    real output_mean;
+    real input_mean;
+    int tiles;
+
+    test_plain(1'b0);
+
+    // Mean cycles a tile between the blocks that tiles past the fill complete.
+    first = -1;
+    for (int i = 0; i < block_tiles.size(); i++) begin
+      if (first < 0 && block_tiles[i] >= FILL_TILES) first = i;
+    end
+    last = block_tiles.size() - 1;
+    if (first < 0 || block_tiles[last] - block_tiles[first] < 16) begin
+      fail("the workload is too short to measure tile_cycles");
+      return;
+    end
+    output_mean = real'(block_cycles[last] - block_cycles[first]) / real'(block_tiles[last] - block_tiles[first]);
+    tiles = tile_starts.size();
+    input_mean = real'(tile_starts[tiles - 1] - tile_starts[FILL_TILES]) / real'(tiles - 1 - FILL_TILES);
+    $display("steady state: %0.1f cycles a tile between output blocks (tiles %0d to %0d), %0.1f between tile starts at the input",
+             output_mean, block_tiles[first], block_tiles[last], input_mean);
+    $display("FIGURE tile_cycles %0.1f", output_mean);
+  endtask
+
+  // CONFIGURATION TRANSFER SWEEP
+  // One short strip per point. Every commit carries the same set, so whichever set the core ends with,
+  // the strip's output is the same. A core reset must bring the set back without a new commit.
+  int sweep_copies  = 0;
+  int sweep_dropped = 0;
+
+  task automatic sweep_point(bit core, int offset);
+    logic [31:0] status;
+    logic [31:0] rdata;
+    bit slverr;
+    bit done;
+    longint accepted;
+
+    // Start from an empty queue: a point may leave a second copy of the set queued.
+    read_status_settled(status);
+    while ((status & QUEUED) != 0) begin
+      sweep_copies++;
+      queue_strip(0);
+      wait_streams_done();
+      read_status_settled(status);
+    end
+    if (!core) program_set(0);
+    accepted = beats_accepted;
+
+    @(posedge pclk);
+    fork
+      begin
+        repeat (3) @(posedge pclk);
+        apb_access(1'b1, ADDR_CTRL, 32'h1, rdata, slverr, done);
+        if (done && slverr) fail("commit ended with apb_pslverr");
+      end
+      if (core) begin
+        repeat (offset) @(posedge clk);
+        fork
+          pulse_rst_n();
+          begin
+            do @(posedge clk); while (!core_window);
+            drop_streams();
+            queue_strip(0);
+          end
+        join
+      end else begin
+        repeat (offset) @(posedge pclk);
+        pulse_presetn();
+      end
+    join
+
+    if (core) begin
+      wait_core_release();
+      for (int i = 0; i < 60 && beats_accepted == accepted; i++) @(posedge pclk);
+      if (beats_accepted == accepted) fail($sformatf("core reset at clk offset %0d: the core did not fetch its set", offset));
+      wait_status(BUSY, 32'h0, 100, "BUSY to clear after the core reset");
+    end else begin
+      wait_apb_release();
+      apb_access(1'b0, ADDR_SET, 32'h0, rdata, slverr, done);
+      if (!done || slverr || rdata !== set_reset_value(0)) begin
+        fail($sformatf("APB reset at pclk offset %0d: the first access after it gave %08h", offset, rdata));
+      end
+      wait_status(BUSY, 32'h0, 100, "BUSY to clear after the APB reset");
+      read_status_settled(status);
+      if ((status & QUEUED) == 0) begin
+        sweep_dropped++;
+        program_set(0);
+        commit();
+      end
+      queue_strip(0);
+    end
+    wait_streams_done();
+  endtask
+
+  task automatic test_transfer_resets(string which);
+    logic [31:0] status;
+    int transfer_pclk;
+    int core_points;
+    int apb_points;
+
+    power_on();
+    program_set(0);
+
+    // Length of one transfer, from the commit to BUSY clear and the set queued
+    commit();
+    transfer_pclk = 0;
+    do begin
+      read_status(status);
+      transfer_pclk += 3;
+    end while ((status & (BUSY | QUEUED)) != QUEUED && transfer_pclk < 300);
+    if (transfer_pclk >= 300) fail("the first commit never reached the queue");
+    queue_strip(0);
+    wait_streams_done();
+
+    core_points = int'((transfer_pclk + 7) * pclk_period / clk_period);
+    apb_points = transfer_pclk + 7;
+    $display("transfer takes up to %0d pclk cycles: %0d core reset points, %0d APB reset points",
+             transfer_pclk, core_points, apb_points);
+    cycle_limit = clk_cycle + longint'(core_points + apb_points + 8) * (20 * longint'(strip_in_count[0]) + 20000);
+    if (which != "apb") for (int k = 0; k < core_points; k++) sweep_point(1'b1, k);
+    if (which != "core") for (int k = 0; k < apb_points; k++) sweep_point(1'b0, k);
+    finish_streams();
+    $display("%0d points left a second copy of the set queued, %0d APB resets dropped the commit",
+             sweep_copies, sweep_dropped);
+    check_final_status(1'b0);
+  endtask
+
+  // MAIN
+  initial begin
+    string test;
+    string case_name;
+    string sweep;
+    int unsigned seed;
+    real period;
+
+    if ($value$plusargs("period_ns=%f", period)) clk_period = period;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = seed * 32'h9E37_79B9 + 32'h6D2B_79F5;
+    if (random_state == 0) random_state = 1;
+    pclk_start = 1.0 + real'(random_below(8000)) / 1000.0;
+    if (!$value$plusargs("test=%s", test)) test = "n8_small";
+    case (test)
+      "stalls":      case_name = "noise";
+      "apb_traffic": case_name = "n8_small";
+      "core_reset":  case_name = "n8_small";
+      "apb_reset":   case_name = "n8_small";
+      "transfer_resets": case_name = "n1_small";
+      "both_resets": case_name = "n1_small";
+      default:       case_name = test;
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    sweep = "both";
+    void'($value$plusargs("sweep=%s", sweep));
+    $display("test %s on case %s, seed %0d, clk %0.4f ns, pclk %0.1f ns", test, case_name, seed, clk_period, pclk_period);
+
+    load_case(case_name);
+    cycle_limit = 200000 + 20 * longint'(meta_words[1]);
+    clocks_on = 1'b1;
+
+    case (test)
+      "n1_small", "n8_small", "nsweep", "seam", "noise": test_plain(1'b0);
+      "stalls":      test_stalls();
+      "apb_traffic": test_apb_traffic();
+      "malformed":   test_malformed();
+      "core_reset":  test_core_reset();
+      "apb_reset":   test_apb_reset();
+      "transfer_resets": test_transfer_resets(sweep);
+      "both_resets": test_both_resets();
+      "workload":    test_workload();
+      default:       fail($sformatf("unknown test %s", test));
+    endcase
+
+    $display("%0d output beats checked, %0d input beats accepted, %0d clk cycles", beats_checked, beats_accepted, clk_cycle);
+    finish_run();
+  end
+
+endmodule
