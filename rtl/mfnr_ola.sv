@@ -51,11 +51,10 @@ module mfnr_ola
   } word_t;
 
   typedef struct packed {
-    logic [1:0]           kind;
-    logic                 macro;
-    logic [7:0]           addr;
-    logic [SLOT_BITS-1:0] slot;
-    logic [1:0]           plane;
+    logic [1:0] kind;
+    logic       macro;
+    logic [7:0] addr;
+    logic [1:0] plane;
   } op_t;
 
   // CLOCK GATE
@@ -73,7 +72,10 @@ module mfnr_ola
   );
 
   // TILE CONTEXT
-  mfnr_tile_t context_reg;
+  logic       first_row;     // tile row 0 of the strip
+  logic       odd_tile_row;  // the upper macro is u_ola1
+  logic [3:0] tile_col;
+  logic [1:0] plane;
   logic       tile_open;
   logic [4:0] word_count;
   logic [5:0] word_total;
@@ -82,7 +84,10 @@ module mfnr_ola
 
   always_ff @(posedge gclk) begin
     if (tile_start) begin
-      context_reg <= tile;
+      first_row    <= tile.tile_row == '0;
+      odd_tile_row <= tile.tile_row[0];
+      tile_col     <= tile.tile_col;
+      plane        <= tile.plane;
     end
   end
 
@@ -106,7 +111,6 @@ module mfnr_ola
   // QUADRANT RULES
   // Rows 0 to 7 of the tile fall in the upper macro, u_ola(j % 2), and rows 8
   // to 15 in the lower one. Column groups 0 and 1 are the left half.
-  logic       first_row;
   logic       first_col;
   logic       sends_block;
   logic [3:0] left_col;
@@ -114,10 +118,9 @@ module mfnr_ola
   logic       [1:0] keep;
   logic       [1:0] drop;
 
-  assign first_row   = context_reg.tile_row == '0;
-  assign first_col   = context_reg.tile_col == '0;
-  assign sends_block = !first_row && !first_col && (context_reg.tile_col <= context_reg.cols);
-  assign left_col    = context_reg.tile_col - 4'd1;
+  assign first_col   = tile_col == '0;
+  assign sends_block = !first_row && !first_col;
+  assign left_col    = tile_col - 4'd1;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -127,10 +130,10 @@ module mfnr_ola
         2'b10: arriving[l].kind = first_col ? KIND_DROP : KIND_ADD;
         default: arriving[l].kind = KIND_STORE;
       endcase
-      arriving[l].macro  = context_reg.tile_row[0] ^ in_pair[l][2];
+      arriving[l].macro  = odd_tile_row ^ in_pair[l][2];
       arriving[l].pair   = in_pair[l][1:0];
-      arriving[l].column = {in_group[l][1] ? context_reg.tile_col : left_col, in_group[l][0]};
-      arriving[l].plane  = context_reg.plane;
+      arriving[l].column = {in_group[l][1] ? tile_col : left_col, in_group[l][0]};
+      arriving[l].plane  = plane;
       keep[l] = in_valid[l] && (arriving[l].kind != KIND_DROP);
       drop[l] = in_valid[l] && (arriving[l].kind == KIND_DROP);
     end
@@ -171,7 +174,7 @@ module mfnr_ola
   // the read comes at least three rows after the write that it depends on.
   logic [SLOT_BITS-1:0] issue_ptr;
   logic [SLOT_BITS:0]   stored;
-  logic                 odd_row;
+  logic                 second_row;
   word_t                head;
   logic [7:0]           head_addr;
   logic                 head_reads;
@@ -192,23 +195,23 @@ module mfnr_ola
   assign stage_writes[3] = stage_valid[3] && stage3.kind[1];
 
   assign head       = slot_word[issue_ptr];
-  assign head_addr  = {head.pair, odd_row, head.column};
+  assign head_addr  = {head.pair, second_row, head.column};
   assign head_reads = head.kind == KIND_OUTPUT || head.kind == KIND_ADD;
   assign write_due  = stage_writes[3] && (stage3.macro == head.macro);
   assign hazard     = (stage_writes[1] && stage1.macro == head.macro && stage1.addr == head_addr)
                    || (stage_writes[2] && stage2.macro == head.macro && stage2.addr == head_addr);
   assign block_wait = (head.kind == KIND_OUTPUT) && output_issued[4];
   assign issue      = (stored != '0) && !(head_reads && write_due) && !block_wait;
-  assign pop        = issue && odd_row;
+  assign pop        = issue && second_row;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      issue_ptr <= '0;
-      odd_row   <= 1'b0;
-      stored    <= '0;
+      issue_ptr  <= '0;
+      second_row <= 1'b0;
+      stored     <= '0;
     end else begin
       if (issue) begin
-        odd_row <= !odd_row;
+        second_row <= !second_row;
       end
       if (pop) begin
         issue_ptr <= issue_ptr + 1'b1;
@@ -220,9 +223,11 @@ module mfnr_ola
   // PIPELINE
   // Issue, macro read, read data registered, sum and write, so a write lands
   // three cycles after the read of its word.
-  logic [63:0] read_word;
-  logic [63:0] tile_word;
-  logic [63:0] sum;
+  logic [SLOT_BITS-1:0] stage1_slot;
+  logic [SLOT_BITS-1:0] stage2_slot;
+  logic [63:0]          read_word;
+  logic [63:0]          tile_word;
+  logic [63:0]          sum;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -236,12 +241,13 @@ module mfnr_ola
     stage1.kind  <= head.kind;
     stage1.macro <= head.macro;
     stage1.addr  <= head_addr;
-    stage1.slot  <= issue_ptr;
     stage1.plane <= head.plane;
+    stage1_slot  <= issue_ptr;
     stage2       <= stage1;
+    stage2_slot  <= stage1_slot;
     stage3       <= stage2;
-    read_word <= ola_rdata[stage2.macro];
-    tile_word <= stage2.addr[5] ? slot_data[stage2.slot][127:64] : slot_data[stage2.slot][63:0];
+    read_word    <= ola_rdata[stage2.macro];
+    tile_word    <= stage2.addr[5] ? slot_data[stage2_slot][127:64] : slot_data[stage2_slot][63:0];
   end
 
   always_comb begin
@@ -308,15 +314,16 @@ module mfnr_ola
       reserved <= '0;
     end else begin
       reserved <= reserved + (block_issue ? (SLOT_BITS + 1)'(4) : '0)
-                 - (SLOT_BITS + 1)'(drop[1]) - (SLOT_BITS + 1)'(release_word);
+                - (SLOT_BITS + 1)'(drop[0]) - (SLOT_BITS + 1)'(drop[1]) - (SLOT_BITS + 1)'(release_word);
     end
   end
 
   assign block_ready = reserved <= (SLOT_BITS + 1)'(INPUT_WORDS - 4);
 
   // OUTPUT BLOCK
-  // The top-left sums of a tile arrive in pair order from both lanes, so the
-  // block is assembled here and sent in raster order once all 16 are in.
+  // The top-left sums come in the order of the input words, the two lanes
+  // interleaved, so the block is assembled here and sent in raster order once
+  // all 16 rows of four columns are in.
   logic [63:0] block_word [16];
   logic [1:0]  block_plane;
   logic [4:0]  output_done;
@@ -380,8 +387,18 @@ module mfnr_ola
              || block_full || (out_valid && out_ready);
 
   // ASSERTIONS
+  // Checks start once a reset has been seen, because a random power-up state
+  // breaks these invariants until then.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       one_access_ola0: assert (!(write_now[0] && read_now[0]));
       one_access_ola1: assert (!(write_now[1] && read_now[1]));
       issue_with_credit: assert (!block_issue || block_ready);

@@ -255,7 +255,7 @@ module mfnr_apb_regs_tb;
 
   // MONITORS
   always @(posedge pclk) begin
-    if (apb_rst_n !== 1'b1 && apb_pready !== 1'b0) begin
+    if (apb_rst_n === 1'b0 && apb_pready !== 1'b0) begin
       fail("apb_pready high in reset");
     end
   end

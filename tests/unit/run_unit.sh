@@ -5,38 +5,41 @@ cd "$(dirname "$0")/../.."
 
 out=build/unit
 mkdir -p "$out"
-models="tb/cells/ICGx2_ASAP7_75t_SL.sv tb/macros/fakeram_256x64.sv"
-common="rtl/mfnr_pkg.sv rtl/mfnr_clock_gate.sv rtl/mfnr_sync.sv"
+common="rtl/mfnr_pkg.sv rtl/mfnr_clock_gate.sv rtl/mfnr_sync.sv tb/cells/ICGx2_ASAP7_75t_SL.sv"
+passed=0
+failed=0
 
 build() {
   local top=$1
   shift
-  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 \
-    --top-module "$top" --Mdir "$out/$top" -o "$top" $common $models "$@" > "$out/$top.build.log" 2>&1 \
-    || { tail -20 "$out/$top.build.log"; return 1; }
+  if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 \
+      --top-module "$top" --Mdir "$out/$top" -o "$top" $common "$@" > "$out/$top.build.log" 2>&1; then
+    tail -20 "$out/$top.build.log"
+    echo "FAIL build $top"
+    exit 1
+  fi
 }
 
 run() {
   local top=$1
   shift
-  local log="$out/$top.$(echo "$*" | tr -c 'a-z0-9=' '_').log"
+  local log
+  log="$out/$top$(echo "$*" | tr -c 'a-z0-9=\n' '_').log"
   "$out/$top/$top" "$@" > "$log" 2>&1 || true
-  if tail -1 "$log" | grep -q "^BENCH PASS" || grep -q "^BENCH PASS" "$log" && ! grep -qE "BENCH FAIL|Assertion failed|%Error" "$log"; then
+  if grep -q "^BENCH PASS" "$log" && ! grep -qE "BENCH FAIL|Assertion failed|%Error" "$log"; then
     echo "pass $top $*"
     passed=$((passed + 1))
   else
     echo "FAIL $top $*"
-    grep -E "FAIL|Error|Assertion|differ|got" "$log" | head -5
+    grep -E "FAIL|Error|Assertion|got" "$log" | head -5 || true
     failed=$((failed + 1))
   fi
 }
 
-passed=0
-failed=0
-
-# OVERLAP-ADD
+# OVERLAP-ADD AND OUTPUT
 python3 tests/unit/ola_cases.py "$out/ola" --seed 1
-build mfnr_ola_tb rtl/mfnr_ola.sv rtl/mfnr_axis_out.sv rtl/mfnr_sram_256x64.sv tests/unit/mfnr_ola_tb.sv
+build mfnr_ola_tb tb/macros/fakeram_256x64.sv rtl/mfnr_sram_256x64.sv rtl/mfnr_ola.sv rtl/mfnr_axis_out.sv \
+  tests/unit/mfnr_ola_tb.sv
 run mfnr_ola_tb +cases=$out/ola
 run mfnr_ola_tb +cases=$out/ola +stall=95
 run mfnr_ola_tb +cases=$out/ola +stride=1 +gap=1 +latency=20 +stall=20
