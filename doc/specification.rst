@@ -35,8 +35,43 @@ reaches about 720 cycles at eight frames.
 ``LANES`` is 2. The nine macros serve exactly two lanes: two bins in each
 transpose word, and two banks of two lanes of accumulators. One lane would miss
 the budget, and four would need wider transpose words and twice the
-accumulator macros. Trial synthesis reports cells at ``LANES`` = 1 and 2 in the
-run record; the plan's estimate of 50,000 cells stands corrected by that figure.
+accumulator macros.
+
+The plan estimated 50,000 cells. The first synthesis of the complete RTL at
+``LANES`` = 2 gave 93,314 cells (20,964 registers, 17,175 um2), and the layout
+about 103,000 after scan, the clock tree and repair, so the planned size is
+corrected to about 95,000 cells. The units synthesized alone give the split:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+   * - each FFT pipe (two lanes)
+     - 13,600
+     - 3,150
+   * - merge (two lanes)
+     - 13,200
+     - 2,800
+   * - overlap-add
+     - 10,600
+     - 3,600
+   * - output FIFO
+     - 3,300
+     - 1,170
+   * - APB and configuration crossing
+     - 1,500
+     - 510
+   * - window, transpose, accumulators, input, sequencer and the rest
+     - about 37,500
+     - 7,700
+
+The RTL is written for two lanes, since the macro maps above serve exactly two,
+and ``LANES`` in ``mfnr_pkg`` is not a working parameter of it. A one-lane build
+was therefore not synthesized. Removing one lane of each pipe, of the merge and
+of the split from the figures above would leave about 72,000 cells, an estimate
+that ignores the narrower buffers and maps a one-lane design would need.
 
 Window
 ------
