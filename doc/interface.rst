@@ -316,5 +316,5 @@ Order and conflicts
 - Input and output are independent. A stalled output stops the input once the
   buffers fill, and no beat or block is lost.
 - The core never reads an accumulator address within four cycles of a
-  pending write to it, and no memory sees two accesses in one cycle. The
-  testbench asserts both.
+  pending write to it, and no memory sees two accesses in one cycle.
+  Assertions beside the macros check both in every simulation.

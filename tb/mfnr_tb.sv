@@ -329,6 +329,7 @@ module mfnr_tb;
   int     stall_percent  = 0;
   longint beats_accepted = 0;
   longint last_transfer  = 0;
+  longint last_input     = 0;
   longint tile_starts [$];
 
   always @(posedge clk) begin
@@ -345,6 +346,7 @@ module mfnr_tb;
       if (drive_position % (strip_frames[strip] * 64) == 0) tile_starts.push_back(clk_cycle);
       beats_accepted++;
       last_transfer = clk_cycle;
+      last_input = clk_cycle;
       drive_position++;
       if (drive_position == strip_in_count[strip]) begin
         void'(drive_strips.pop_front());
@@ -469,6 +471,10 @@ module mfnr_tb;
 
   task automatic wait_beats_accepted(longint count);
     while (beats_accepted < count) @(negedge clk);
+  endtask
+
+  task automatic wait_beats_checked(longint count);
+    while (beats_checked < count) @(negedge clk);
   endtask
 
   // APB MASTER
@@ -670,22 +676,29 @@ module mfnr_tb;
   endtask
 
   task automatic test_stalls();
-    longint held_from;
-
     stall_percent = 25;
     backpressure_percent = 40;
+    test_plain(1'b0);
+  endtask
+
+  // The output is held from the start long enough for the buffers to fill, and the input must stop.
+  task automatic test_held_output();
+    longint held_from;
+
+    output_held = 1'b1;
     power_on();
     for (int s = 0; s < strip_count; s++) queue_strip(s);
     fork
       software(0, strip_count - 1);
       begin
-        // Hold the output long enough for the buffers to fill, and check that the input stops.
-        while (beats_checked < longint'(meta_words[2] / 2)) @(negedge clk);
-        output_held = 1'b1;
-        repeat (6000) @(negedge clk);
+        repeat (12000) @(negedge clk);
         held_from = beats_accepted;
-        repeat (2000) @(negedge clk);
-        if (beats_accepted != held_from) fail("the input kept flowing with the output held for 8000 cycles");
+        repeat (3000) @(negedge clk);
+        if (beats_accepted != held_from || held_from == longint'(meta_words[1])) begin
+          fail("the input did not stop with the output held for 15000 cycles");
+        end
+        $display("output held for 15000 cycles, input stopped after %0d of %0d beats, last at cycle %0d",
+                 beats_accepted, meta_words[1], last_input);
         output_held = 1'b0;
       end
     join
@@ -740,7 +753,7 @@ module mfnr_tb;
 
     // Commit while the queue is full, then one while BUSY
     commit();
-    read_status(data);
+    read_status_settled(data);
     if ((data & BUSY) == 0) fail("STATUS.BUSY is clear with a commit waiting for a full queue");
     commit();
     read_status(data);
@@ -786,8 +799,8 @@ module mfnr_tb;
     power_on();
     queue_strip(0);
     software(0, 0);
-    point = longint'(strip_in_count[0] / 4 + random_below(strip_in_count[0] / 2));
-    wait_beats_accepted(point);
+    point = longint'(1 + random_below(strip_out_count[0] > 64 ? strip_out_count[0] - 33 : 1));
+    wait_beats_checked(point);
     repeat (random_below(8)) @(posedge clk);
     $display("core reset after %0d input and %0d output beats", beats_accepted, beats_checked);
     fetch_watched = 1'b1;
@@ -820,8 +833,8 @@ module mfnr_tb;
     power_on();
     queue_strip(0);
     software(0, 0);
-    point = longint'(strip_in_count[0] / 4 + random_below(strip_in_count[0] / 2));
-    wait_beats_accepted(point);
+    point = longint'(1 + random_below(strip_out_count[0] > 64 ? strip_out_count[0] - 33 : 1));
+    wait_beats_checked(point);
     $display("APB reset after %0d input and %0d output beats", beats_accepted, beats_checked);
 
     // An access starts in the first cycle of the reset and is held by it.
@@ -1047,7 +1060,6 @@ module mfnr_tb;
     pclk_start = 1.0 + real'(random_below(8000)) / 1000.0;
     if (!$value$plusargs("test=%s", test)) test = "n8_small";
     case (test)
-      "stalls":      case_name = "noise";
       "apb_traffic": case_name = "n8_small";
       "core_reset":  case_name = "n8_small";
       "apb_reset":   case_name = "n8_small";
@@ -1065,8 +1077,9 @@ module mfnr_tb;
     clocks_on = 1'b1;
 
     case (test)
-      "n1_small", "n8_small", "nsweep", "seam", "noise": test_plain(1'b0);
-      "stalls":      test_stalls();
+      "n1_small", "n8_small", "nsweep": test_plain(1'b0);
+      "seam":        test_held_output();
+      "noise":       test_stalls();
       "apb_traffic": test_apb_traffic();
       "malformed":   test_malformed();
       "core_reset":  test_core_reset();

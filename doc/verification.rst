@@ -1,0 +1,246 @@
+Verification
+============
+
+The top-level testbench (``tb/mfnr_tb.sv``, module ``mfnr_tb``) drives the block
+only through its ports and compares every output beat with the reference
+model's case files (:doc:`model`). It was written from the interface
+(:doc:`interface`) and the specification (:doc:`specification`), without the
+RTL. Each run is one entry of plusargs. The sign-off command builds the bench
+in Verilator and adds ``+period_ns`` for ``clk`` at the end of every run.
+
+Testbench
+---------
+
+The bench has five parts, all running side by side:
+
+- An input driver that sends the beats of the strips queued to it. A beat
+  that is offered holds until it is taken. In some runs the driver leaves
+  random idle cycles between beats.
+- An output checker that compares each beat taken with the next line of
+  ``output.hex``, as ``{tlast, tuser, tdata}``, and counts the beats of each
+  strip. It drives ``m_axis_tready``, always high or at random.
+- An APB master, whose outputs change 1 ns after the ``pclk`` edge. On top of it
+  the software of each strip writes ``FRAMES``, ``GEOMETRY``, ``SHRINK`` and
+  ``NOISE0`` to ``NOISE3``, polls ``STATUS`` until ``BUSY`` and ``QUEUED`` are 0,
+  and writes ``CTRL.COMMIT``. It runs in parallel with the input driver, so the
+  commit of a strip is written while the previous strip is still in the block.
+- Reset pulses at the minimum lengths of the interface, 8 ``clk`` cycles for
+  ``rst_n`` and 4 ``pclk`` cycles for ``presetn``. Pins change 0.3 of a cycle after
+  an edge, so that no edge samples them as they move.
+- Monitors of the reset rules, the stream rules and the watchdog.
+
+The strip sizes follow from each strip's set, with ``(COLS+1)(ROWS+1) N 64``
+input beats and ``COLS ROWS 32`` output beats. A case whose totals differ from
+``meta.hex``, or a file that is missing or short, fails the run at once.
+
+``clk`` runs at ``+period_ns`` (888.8 ps) and ``pclk`` at 10 ns, with the first
+``pclk`` edge placed from the seed, between 1 and 9 ns. Random choices come from
+the bench's own generator, seeded by ``+seed``, so a run has the same stimulus
+under every simulator seed.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - plusargs
+     - case
+     - what it checks
+   * - ``+test=n1_small``
+     - n1_small
+     - One strip at N = 1 with one output block. The input ends with the last
+       tile, and the block must come out without more input.
+   * - ``+test=n8_small``
+     - n8_small
+     - The same at N = 8, four blocks.
+   * - ``+test=nsweep``
+     - nsweep
+     - Eight strips back to back with N from 1 to 8 and new noise settings in
+       each, one commit a strip written while the previous strip runs.
+   * - ``+test=seam``
+     - seam
+     - Two strips across a seam (``COLS`` 15, then a narrower last strip).
+       ``m_axis_tready`` is held low for the first 15,000 cycles. The input must
+       stop short of its end, with no beat taken in the last 3,000 of them, and
+       no beat may be lost.
+   * - ``+test=noise +seed=3``
+     - noise
+     - Idle cycles on 25% of input cycles and ``m_axis_tready`` low on 40% of output
+       cycles, over two strips with different noise settings.
+   * - ``+test=apb_traffic +seed=5``
+     - n8_small
+     - Register accesses while the strip runs (below), then the strip a second
+       time under the set queued during the first.
+   * - ``+test=malformed``
+     - malformed
+     - Beats that break the input rules. The output must be that of the correct
+       beats, ``TAG_ERR`` must be set at the end and stay set after a write of
+       ones to ``STATUS``, and a core reset must clear it.
+   * - ``+test=core_reset +seed=7``
+     - n8_small
+     - ``rst_n`` alone in mid-strip (below).
+   * - ``+test=apb_reset +seed=9``
+     - n8_small
+     - ``presetn`` alone in mid-strip, then ``rst_n`` with no commit since (below).
+   * - ``+test=transfer_resets``
+     - n1_small
+     - Each reset in each cycle of a commit's transfer (below).
+   * - ``+test=both_resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11``
+     - n1_small
+     - Both pins low from time zero on a random start state, each for its own
+       minimum, then the case. The strip is offered from inside the reset, and
+       no beat may be taken before the commit.
+   * - ``+test=workload``
+     - workload
+     - 48 tiles at N = 8 in one strip, input always valid and output always ready.
+       Prints ``FIGURE tile_cycles``.
+
+Checks in every run
+-------------------
+
+- Every output beat equals the next expected beat, and at the end every strip
+  has all its beats. No further beat may come in the 400 cycles after the last.
+- While ``m_axis_tvalid`` is high and ``m_axis_tready`` low, ``m_axis_tvalid`` stays
+  high and ``tdata``, ``tuser`` and ``tlast`` hold.
+- Every APB access completes in its first access cycle with ``apb_pslverr`` low,
+  except the accesses meant to fail and those that a reset holds up.
+- After power-on every register reads its reset value and ``STATUS`` reads 0.
+  At the end ``COMMIT_ERR`` is 0 and ``TAG_ERR`` is as the case says.
+- No handshake output, and no output data while ``m_axis_tvalid`` is high, is
+  unknown out of reset. This only acts in a four-state simulator.
+- The watchdog ends the run if no stream beat moves for 40,000 ``clk`` cycles,
+  or if the run passes its cycle limit (200,000 plus 20 for each input beat,
+  and more in ``transfer_resets``).
+
+A run prints ``BENCH PASS`` as its last line only if nothing failed. Otherwise
+it prints ``BENCH FAIL`` with the first failure and the count, and it stops at
+the twentieth failure.
+
+Resets
+------
+
+The internal reset of each domain follows its pin by two rising edges in both
+directions. We count the cycle that ends at an edge as in reset when the pin was
+low two edges before that edge. In every such cycle ``s_axis_tready`` and
+``m_axis_tvalid`` must be 0 (``clk`` domain) and ``apb_pready`` must be 0 (``pclk``
+domain). That covers both bounds: the outputs are low from at most two edges
+after the pin falls until the edge that releases the internal reset. Transfers
+in the two cycles after the fall are allowed and are not checked.
+
+``core_reset``
+  The pulse falls a few cycles after a random output beat, past the first beat
+  and before the last block. The bench drops the strip on both sides once the
+  reset is in effect and queues it again from its first beat, so that beat is on
+  offer in the first cycle after the release. No new commit is written. ``s_axis_tready`` must stay low until a
+  ``pclk`` edge has followed the release, since the set has to come from the
+  ``pclk`` side, and the resent strip must match. At most two output beats may be
+  taken after the pin falls.
+
+``apb_reset``
+  The pulse falls after a random output beat, as in ``core_reset``. An APB read
+  starts in the first cycle of the pulse and is held by it. It must not complete
+  while the reset is in effect, and the master drops it at the first edge after
+  ``presetn`` rises. A read of ``FRAMES`` starts in the first cycle after the
+  release and must complete at once with 7. All registers must then read their
+  reset values, ``BUSY`` and ``COMMIT_ERR`` must be 0, ``ACTIVE`` must still be 1 if
+  the strip is still running, and the strip must match. After the strip a core
+  reset follows, with no commit since the APB reset, and the strip is offered
+  again. ``s_axis_tready`` must stay low for 40 ``pclk`` cycles, until the set is
+  programmed and committed.
+
+``transfer_resets``
+  A first commit measures the transfer, from the write of ``CTRL`` until ``BUSY``
+  reads 0 and ``QUEUED`` 1, in ``pclk`` cycles (``T``). Each point then commits the
+  same set and pulses one reset a chosen number of edges after a ``pclk`` edge
+  three cycles ahead of the commit's setup phase. ``rst_n`` takes every ``clk``
+  edge across ``T + 7`` ``pclk`` cycles, and ``presetn`` every ``pclk`` edge across
+  the same span, so the first points fall before the commit and the last after
+  the transfer. Every point runs the strip once:
+
+  - After ``rst_n`` the strip must start within 60 ``pclk`` cycles with no new
+    commit, and ``BUSY`` must clear within 100 ``STATUS`` reads.
+  - After ``presetn`` a read in the first cycle after the release must return
+    ``FRAMES`` at 7, and ``BUSY`` must clear. If ``QUEUED`` is 0 the commit was
+    dropped, and the software programs and commits the set again.
+  - The strip's output must match in both cases. A mixed set, or one lost or
+    delivered twice in a way that stops the strip, fails here.
+
+  A commit that meets a core reset may leave a second copy of the set queued,
+  because the core also fetches the committed set after its reset. The next
+  point then runs one strip first to empty the queue. The run prints how many
+  points did so and how many commits an APB reset dropped.
+
+Register accesses during traffic
+--------------------------------
+
+``apb_traffic`` writes random values to the seven shadow registers three times
+while the strip runs and reads each back through its field mask. Writes and
+reads at unmapped addresses (0x24, 0x80, 0xFC) and misaligned ones (0x09, 0x0E,
+0x13) must end with ``apb_pslverr``, read 0 and change nothing. ``CTRL`` reads 0.
+
+It then commits the strip's set and writes random values to the shadow
+registers before the set arrives. Once the set is queued a second commit waits
+for the full queue, so ``BUSY`` must read 1. A third commit is written while
+``BUSY`` is 1 and must set ``COMMIT_ERR``. Writing 0 to ``COMMIT_ERR`` and 1 to
+every other bit must change nothing, and writing 1 to it must clear it and leave
+``BUSY`` set. The strip is then sent again and must match, since it runs on the
+queued set. The waiting commit must reach the queue after that.
+
+Throughput figure
+-----------------
+
+``workload`` prints ``FIGURE tile_cycles``, the mean ``clk`` cycles a tile in
+steady state, taken from the output side:
+
+- Tiles are counted in input order from 0. Block ``(J, I)`` of a strip is
+  completed by tile ``(J+1, I+1)``, whose index is ``(J+1)(COLS+1) + I+1``.
+- The first eight tiles are fill. The figure is the number of cycles from the
+  last beat of the first block completed by tile 8 or later, to the last beat
+  of the last block, divided by the difference of the two tiles' indices.
+- In the workload case (``COLS`` 15, ``ROWS`` 2) that is block (0, 0), completed by
+  tile 17, to block (1, 14), completed by tile 47, so 30 tiles.
+
+Latency cancels in the difference, and the output is always ready, so the
+figure is the rate at which the block merges tiles. The bench also prints the
+mean spacing of the first input beats of tiles 8 to 47 as a cross-check. The
+locked goal holds the figure to 1,152 cycles.
+
+Run time
+--------
+
+On the RTL the twelve runs take about 3 s of CPU time together in Verilator, of
+which ``transfer_resets`` takes about 2 s for 290,000 ``clk`` cycles over 196
+points. The workload run takes 0.4 s for 40,000 cycles. Every run also passes from a
+random start state and from all ones (``+verilator+rand+reset+2`` and ``+1``), as
+the gate-level check starts them.
+
+Readings of the interface
+-------------------------
+
+The bench takes these readings where the interface leaves room:
+
+- ``TAG_ERR`` means a rule was broken since the core reset, so a write to
+  ``STATUS`` does not clear it. Only ``COMMIT_ERR`` is write-one-to-clear.
+- An APB access that ``presetn`` holds up is abandoned by the master when the
+  reset ends, as a master in the same reset domain does. The bench does not
+  require it to complete afterwards.
+- "An access in the first cycle after the release" means the setup phase in
+  that cycle. It must then complete in its first access cycle.
+- The refetch after ``rst_n`` has no stated bound, so the bench allows 60
+  ``pclk`` cycles.
+- ``STATUS.ACTIVE`` stays 1 while a strip runs. Whether a set fetched after a
+  core reset shows as ``QUEUED`` or ``ACTIVE`` is not checked.
+
+Not covered here
+----------------
+
+- The two memory rules of the specification, one access per macro per cycle
+  and no accumulator read within four cycles of a pending write, cannot be seen
+  at the ports. The RTL asserts them next to the macros, and a failed assertion
+  fails the run in which it happens.
+- A commit and a strip start in the same cycle is not forced. It can only
+  happen by chance in ``nsweep``.
+- Scan shift, the four-state check after reset and the gate-level runs are
+  separate checks of the sign-off flow.
