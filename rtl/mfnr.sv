@@ -40,19 +40,23 @@ module mfnr
   // RESETS
   logic core_rst_n;
   logic apb_rst_n;
+  logic core_port_rst_n;
+  logic apb_port_rst_n;
 
   mfnr_reset_sync u_reset_sync_core (
     .clk         (clk),
     .rst_async_n (rst_n),
     .scan_mode   (scan_mode),
-    .rst_n       (core_rst_n)
+    .rst_n       (core_rst_n),
+    .port_rst_n  (core_port_rst_n)
   );
 
   mfnr_reset_sync u_reset_sync_apb (
     .clk         (pclk),
     .rst_async_n (presetn),
     .scan_mode   (scan_mode),
-    .rst_n       (apb_rst_n)
+    .rst_n       (apb_rst_n),
+    .port_rst_n  (apb_port_rst_n)
   );
 
   // REGISTERS
@@ -65,6 +69,7 @@ module mfnr
   mfnr_apb_regs u_apb_regs (
     .pclk           (pclk),
     .prst_n         (apb_rst_n),
+    .port_prst_n    (apb_port_rst_n),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),
@@ -98,6 +103,7 @@ module mfnr
   mfnr_axis_in u_axis_in (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .port_rst_n     (core_port_rst_n),
     .scan_en        (scan_en),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tuser   (s_axis_tuser),
@@ -652,6 +658,7 @@ module mfnr
   mfnr_axis_out u_axis_out (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .port_rst_n    (core_port_rst_n),
     .scan_en       (scan_en),
     .in_valid      (out_valid),
     .in_ready      (out_ready),

@@ -4,6 +4,7 @@ module mfnr_apb_regs
 (
   input  logic        pclk,
   input  logic        prst_n,
+  input  logic        port_prst_n,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -53,7 +54,7 @@ module mfnr_apb_regs
     prdata_reg  <= (apb_psel && !apb_pwrite && mapped) ? read_value : '0;
   end
 
-  assign apb_pready  = pready_reg && prst_n;
+  assign apb_pready  = pready_reg && port_prst_n;
   assign apb_pslverr = pslverr_reg;
   assign apb_prdata  = prdata_reg;
 

@@ -4,6 +4,7 @@ module mfnr_axis_in
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
 
   input  logic [63:0]      s_axis_tdata,
@@ -82,7 +83,7 @@ module mfnr_axis_in
   logic                  reserved_ok;
 
   // ACCEPT AT THE PORT
-  assign s_axis_tready = tready_q & rst_n;
+  assign s_axis_tready = tready_q & port_rst_n;
   assign accept        = s_axis_tvalid & s_axis_tready;
   assign cfg_take      = accept & need_cfg_q;
   assign cfg_now       = need_cfg_q ? cfg_next : active_q;

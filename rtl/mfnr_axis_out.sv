@@ -2,6 +2,7 @@
 module mfnr_axis_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   input  logic        in_valid,
@@ -88,7 +89,7 @@ module mfnr_axis_out (
   end
 
   // TVALID falls in the cycle in which the synchronized reset asserts.
-  assign m_axis_tvalid = tvalid_reg && rst_n;
+  assign m_axis_tvalid = tvalid_reg && port_rst_n;
 
   // ASSERTIONS
   // Checks start once a reset has been seen, because a random power-up state

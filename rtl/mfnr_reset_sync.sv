@@ -3,7 +3,8 @@ module mfnr_reset_sync (
   input  logic clk,
   input  logic rst_async_n,
   input  logic scan_mode,
-  output logic rst_n
+  output logic rst_n,
+  output logic port_rst_n   // for the port handshakes alone
 );
 
   // Both edges of the reset pass two ordinary flip-flops, so the clock must
@@ -17,5 +18,9 @@ module mfnr_reset_sync (
   end
 
   assign rst_n = scan_mode ? rst_async_n : stage2_reg;
+
+  // The handshake outputs are gated by the register itself, never by the scan
+  // bypass, so test mode has no path from the reset pin to an output port.
+  assign port_rst_n = stage2_reg;
 
 endmodule

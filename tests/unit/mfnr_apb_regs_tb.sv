@@ -49,14 +49,16 @@ module mfnr_apb_regs_tb;
     .clk         (clk),
     .rst_async_n (rst_n),
     .scan_mode   (1'b0),
-    .rst_n       (core_rst_n)
+    .rst_n       (core_rst_n),
+    .port_rst_n  ()
   );
 
   mfnr_reset_sync u_reset_apb (
     .clk         (pclk),
     .rst_async_n (presetn),
     .scan_mode   (1'b0),
-    .rst_n       (apb_rst_n)
+    .rst_n       (apb_rst_n),
+    .port_rst_n  ()
   );
 
   // DESIGN
@@ -77,6 +79,7 @@ module mfnr_apb_regs_tb;
   mfnr_apb_regs dut (
     .pclk           (pclk),
     .prst_n         (apb_rst_n),
+    .port_prst_n    (apb_rst_n),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),

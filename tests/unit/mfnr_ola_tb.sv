@@ -96,6 +96,7 @@ module mfnr_ola_tb;
   mfnr_axis_out u_axis_out (
     .clk           (clk),
     .rst_n         (rst_n),
+    .port_rst_n    (rst_n),
     .scan_en       (1'b0),
     .in_valid      (out_valid),
     .in_ready      (out_ready),
