@@ -1,0 +1,28 @@
+set out $env(SYNTH_DIR)
+file mkdir $out
+
+set_thread_count $env(THREADS)
+read_liberty -dont_use $env(SYNTH_DONT_USE) {*}$env(SLOW_LIBS)
+read_lef [concat $env(TECH_LEF) $env(CELL_LEFS) $env(SRAM_LEFS)]
+read_rtl -top $env(DESIGN) {*}$env(RTL_FILES)
+
+# REGISTERS
+# Registers keep their names and polarity, and no constant or equal register
+# is dropped, for the register-by-register checks of sign-off.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+read_sdc -read_dir /opt/signoff $env(FUNC_SDC)
+
+# CLOCK GATES
+# The unit clock gates are instantiated by the RTL and must stay whatever
+# their enables reduce to.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+
+synthesize -stages $out/stages
+report_results > $out/results.txt
+report_cell_usage -flat > $out/cells.txt
+report_estimate > $out/estimate.txt
+write_register_record $out/registers.tsv
+write_netlist $env(SYNTH_NETLIST)

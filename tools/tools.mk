@@ -1,0 +1,8 @@
+# Synthesis runs a Tcl script of its own; place and route runs OpenROAD Tcl.
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+PNR = $(PNR_TOOL) -exit
