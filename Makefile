@@ -1,0 +1,94 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+include flow/settings.mk
+include tools/tools.mk
+
+# BUILD FOLDERS
+SYNTH_DIR := build/synth
+FLOORPLAN_DIR := build/floorplan
+SCAN_DIR := build/scan
+PLACE_DIR := build/place
+
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN)_synth.v
+FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(DESIGN)_floorplan.odb
+SCAN_DB := $(SCAN_DIR)/$(DESIGN)_scan.odb
+PLACE_DB := $(PLACE_DIR)/$(DESIGN)_place.odb
+PLACE_DEF := $(PLACE_DIR)/$(DESIGN)_place.def
+
+export DESIGN THREADS PLATFORM_DIR TECH_LEF CELL_LEFS SRAM_LEFS SLOW_LIBS
+export DONT_USE SYNTH_DONT_USE RTL_FILES FUNC_SDC
+export CORE_WIDTH CORE_HEIGHT CORE_MARGIN SITE TAP_CELL TAP_DISTANCE
+export MACRO_HALO MACRO_PLACEMENT MACRO_PIN_ROOM CLOCK_CORNER_KEEPOUT
+export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_SIDES CLOCK_PIN CLOCK_PIN_OFFSET
+export MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER SUPPLY_PIN_LAYER PLACE_DENSITY PLACE_SEED
+export UTILIZATION_TARGET UTILIZATION_TOLERANCE UTILIZATION_LIMIT
+export SYNTH_DIR FLOORPLAN_DIR SCAN_DIR PLACE_DIR SYNTH_NETLIST FLOORPLAN_DB SCAN_DB PLACE_DB PLACE_DEF
+
+.PHONY: synth floorplan scan place check-floorplan picture clean-flow FORCE
+
+# INPUT STAMPS
+# A stamp holds the hash of a stage's inputs and settings, and is rewritten only
+# when that hash changes, so a stage reruns on new content, never on new dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+FLOORPLAN_SCRIPTS := flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl
+SCAN_SCRIPTS := flow/common.tcl flow/scan.tcl flow/scan_swap.tcl flow/clock_gates.tcl
+PLACE_SCRIPTS := flow/common.tcl flow/place.tcl flow/slices.tcl flow/slice_windows.tcl flow/reports.tcl
+
+# SYNTHESIS
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,'$(SLOW_LIBS)' '$(SYNTH_DONT_USE)' '$(SYNTH_TOOL)')
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	$(SYNTH) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_NETLIST)
+
+# FLOORPLAN, TAPS AND POWER GRID
+$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$< $(FLOORPLAN_SCRIPTS) $(SDC_FILES),'$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(SITE) $(TAP_CELL) $(TAP_DISTANCE) $(MACRO_HALO)' '$(MACRO_PLACEMENT)' '$(PIN_SIDES) $(CLOCK_PIN) $(CLOCK_PIN_OFFSET) $(PIN_LAYER_HORIZONTAL) $(PIN_LAYER_VERTICAL)' '$(MIN_SIGNAL_LAYER) $(MAX_SIGNAL_LAYER) $(SUPPLY_PIN_LAYER)' '$(SLOW_LIBS) $(DONT_USE) $(PNR_TOOL)')
+
+$(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha
+	$(PNR) flow/floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log
+
+floorplan: $(FLOORPLAN_DB)
+
+# SCAN SWAP AND CLOCK GATES
+$(SCAN_DIR)/inputs.sha: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$< $(SCAN_SCRIPTS) $(SDC_FILES),'$(SLOW_LIBS) $(PNR_TOOL)')
+
+$(SCAN_DB): $(SCAN_DIR)/inputs.sha
+	$(PNR) flow/scan.tcl 2>&1 | tee $(SCAN_DIR)/scan.log
+
+scan: $(SCAN_DB)
+
+# SLICES AND GLOBAL PLACEMENT
+$(PLACE_DIR)/inputs.sha: $(SCAN_DB) FORCE
+	$(call stamp,$< $(PLACE_SCRIPTS) $(SDC_FILES),'$(PLACE_DENSITY) $(PLACE_SEED) $(DONT_USE) $(SLOW_LIBS) $(PNR_TOOL)')
+
+$(PLACE_DB): $(PLACE_DIR)/inputs.sha
+	$(PNR) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
+
+place: $(PLACE_DB)
+
+# CHECKS AND PICTURE
+check-floorplan: $(PLACE_DB)
+	CHECK_DEF=$(PLACE_DEF) openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(PLACE_DIR)/check_floorplan.log
+
+# The picture is drawn large, since smaller views leave out the cells, and
+# then shrunk for the documents.
+picture: $(PLACE_DB)
+	PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$(PLACE_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(PLACE_DIR)/picture.log
+	python3 scripts/shrink_png.py $(PLACE_DIR)/layout_full.png doc/layout.png 3
+
+clean-flow:
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR)
+
+FORCE:

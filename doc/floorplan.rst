@@ -1,0 +1,346 @@
+Floorplan
+=========
+
+The block is one flat core of 199.584 x 166.32 um inside a die of 203.904 x
+170.64 um. The nine SRAMs stand flush with the north and south core edges, and
+the datapath runs west to east through the open band between them: input and
+window, pipe A, the transposes, pipe B, the Wiener merge, the accumulators and
+the overlap-add. The input stream enters on the west edge, the output stream
+leaves on the east edge, APB and the resets come in on the south edge, and the
+clock enters at the southwest corner, which is kept free of macros.
+
+.. image:: layout.png
+   :alt: Placed block, SRAMs on the north and south edges
+
+Core size
+---------
+
+The core is sized from the first trial synthesis of the full RTL at
+``LANES`` = 2 (run ``p02``), at 53% starting utilization and 1.2:1, wider than
+tall. Starting utilization counts the synthesized cells and the macros, before
+taps, scan flops and repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cells from synthesis
+     - 95,593 (21,320 registers)
+   * - standard cell area
+     - 13,901 um2
+   * - macro area (LEF outlines)
+     - 3,612 um2
+   * - core area at 53%
+     - 33,043 um2
+   * - core at 1.2:1
+     - 199.1 x 165.9 um
+   * - core as built
+     - 199.584 x 166.32 um, 33,195 um2
+   * - starting utilization as built
+     - 52.8%
+
+The height is a multiple of 2.16 um, which is both eight rows and 45 tracks of
+M4, so a macro flush with the north edge has its M4 pins on track just like
+one on the south edge. The width is a multiple of 0.432 um, a whole number of
+sites and of M5 tracks. The die adds a 2.16 um margin on every side for the
+pins. The plan's first estimate of 147 x 123 um assumed 6,000 um2 of cells,
+so the core grew with the synthesized design.
+
+Trial synthesis gives more than 95,000 cells against the 50,000 of the plan.
+The design holds 21,000 registers, most of them in the FFT delay lines and
+reorder buffers, the merge divider pipeline and the overlap-add. After the
+scan swap, taps and placement repair, the placed utilization is 58%.
+
+Macros
+------
+
+Every SRAM has its signal pins on one vertical edge on M4, the west edge in
+R0. Each one is placed with that edge towards the logic that it serves, with
+at least 8 um of open rows in front of the pins for the read registers and
+the hold buffers of its inputs. Offsets are measured from the west core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - edge
+     - offset (um)
+     - orientation
+     - pins face
+   * - ``u_tr0``
+     - fakeram7_128x64
+     - north
+     - 48.600
+     - MY
+     - east, transpose and pipe B
+   * - ``u_tr1``
+     - fakeram7_128x64
+     - south
+     - 48.600
+     - MY
+     - east, transpose and pipe B
+   * - ``u_ref``
+     - fakeram7_128x64
+     - north
+     - 102.600
+     - MY
+     - east, merge
+   * - ``u_acc0``
+     - fakeregfile_128x64
+     - north
+     - 135.000
+     - MY
+     - east, accumulator lane 0
+   * - ``u_acc1``
+     - fakeregfile_128x64
+     - north
+     - 157.704
+     - R0
+     - west, accumulator lane 0
+   * - ``u_acc2``
+     - fakeregfile_128x64
+     - south
+     - 135.000
+     - MY
+     - east, accumulator lane 1
+   * - ``u_acc3``
+     - fakeregfile_128x64
+     - south
+     - 157.704
+     - R0
+     - west, accumulator lane 1
+   * - ``u_ola0``
+     - fakeram_256x64
+     - north
+     - 182.844
+     - R0
+     - west, overlap-add
+   * - ``u_ola1``
+     - fakeram_256x64
+     - south
+     - 182.844
+     - R0
+     - west, overlap-add
+
+The positions follow the data flow:
+
+- Both transposes share one column, 48.6 um in from the west edge. Pipe A
+  writes both and pipe B reads both, so one column keeps the transpose unit's
+  buses equal, and it leaves both west corners free. The plan's sketch had
+  ``u_tr0`` in the northwest corner, but the design review (DR-9) asked for
+  the transposes' pins to face their logic with room in front.
+- The reference macro is written by pipe B with the reference frame and read
+  by the merge, so it sits at the end of pipe B with its pins towards the
+  merge.
+- Each accumulator lane pairs bank 0 and bank 1 face to face, so the read,
+  add and write pipeline of that lane sits in the 14.3 um channel between
+  them and reaches both banks equally.
+- The strip buffers stand against the east edge with their pins facing the
+  overlap-add logic. The output stream pins sit between them on the east edge.
+- No macro lies within 20 um of the southwest corner, where the clock enters
+  and the APB and reset logic sit (DR-8).
+
+The register files in R0 sit 0.024 um, half an M5 pitch, east of the site
+grid. On the grid their pin centres fell exactly on M5 tracks, and the router
+then dropped vias inside the pins that broke the end-of-line rule of the M4
+supply bars beside them. Every macro is placed FIRM at its planned offset. Rows are cut 2 um around
+each macro, which is the keep-out that the floorplan check holds.
+
+Pins
+----
+
+Signal pins are on M4 on the west and east edges and on M5 on the north and
+south edges. Positions are in um along the edge from the die's south or west
+end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - span (um)
+   * - west
+     - ``s_axis_*``
+     - 40 to 130
+   * - east
+     - ``m_axis_*``
+     - 60 to 110
+   * - south
+     - ``apb_*``, ``pclk``, ``presetn``, ``rst_n``
+     - 4 to 46
+   * - south, corner
+     - ``clk``
+     - 1.0
+   * - north
+     - ``scan_*``
+     - 4 to 40
+
+The input stream span faces the window and pipe A. The output span lies
+between the two strip buffers. The APB span and the scan span stay west of
+the transpose column, clear of the macros on those edges.
+
+Clock entry
+-----------
+
+``clk`` is placed by hand on the south edge 1 um from the southwest corner,
+where the clock tap of the camera subsystem sits. The corner is kept free of
+macros for 20 um in both directions, so the trunk can leave the corner on M5
+and M6 towards the centre of the core without turning round a macro. The tree
+itself is built after placement.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps, reach the SRAM M4 bars
+     - 0.12
+     - 5.4
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M8
+     - mesh
+     - 1.6
+     - 10.8
+   * - M9
+     - mesh and supply pins
+     - 1.6
+     - 10.8
+
+M7 carries signals only. M8 runs in the same direction as M6, so it lands on
+the M5 straps through a via stack, and its straps lie in the gaps between the
+M6 pairs so that no stack crosses an M6 strap of the other net. The first
+grid, with M8 joined to M6, could not be built (run ``p01``). The M5 to M8 and
+M8 to M9 stacks use cut pitches of 0.078 and 0.114 um, which the kit's via
+spacing rules ask for. M8 and M9 get sheet resistances of 8.4e-3 and 8.9e-3 in
+the flow, since the kit's wire values stop at M7. The supply pins of the
+block are the M9 straps.
+
+Tap cells stand every 25 um in each row, inside the kit's limit of 30 um.
+
+Slices
+------
+
+The registers of both FFT pipes, for each lane and stage, and of each merge
+lane are placed in bit order inside fixed windows before the rest of the
+design is placed. In a window each register word stands upright in a column,
+bit 0 at the bottom, and a column holds as many words as its height allows.
+Columns are spread over the window's free width, with at least four sites
+between them for the logic of the stage, and bits are spread over its height
+where it has room. The registers are then FIRM, so global and detailed
+placement keep them, and the remaining cells are placed around them by
+timing-driven global placement.
+
+We place the registers at exact sites rather than in placement regions. A
+region keeps its members inside but leaves their order to the placer, and an
+exclusive fence would also push the stage's own logic out of its window.
+Exact sites give the bit order that the slices are for, and the placer still
+fills the space between the columns with the logic of each stage.
+
+Lane 0 of each pipe runs above lane 1, and each lane runs west to east through
+its stages. The input register of a lane goes with stage 1. Boxes are in um of
+the die. Register counts are from the current placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - box (llx lly urx ury)
+     - registers
+   * - ``pipe_a_lane0_stage1``
+     - 12.16 88.16 20.16 144.16
+     - 390
+   * - ``pipe_a_lane0_stage2``
+     - 20.16 88.16 24.66 144.16
+     - 199
+   * - ``pipe_a_lane0_twiddle``
+     - 24.66 88.16 29.16 144.16
+     - 166
+   * - ``pipe_a_lane0_stage3``
+     - 29.16 88.16 33.66 144.16
+     - 123
+   * - ``pipe_a_lane0_stage4``
+     - 33.66 88.16 37.16 144.16
+     - 84
+   * - ``pipe_a_lane0_reorder``
+     - 37.16 88.16 50.16 144.16
+     - 623
+   * - ``pipe_a_lane1_*``
+     - as lane 0, y 26.16 to 82.16
+     - as lane 0
+   * - ``pipe_b_lane0_stage1``
+     - 70.16 88.16 78.16 144.16
+     - 390
+   * - ``pipe_b_lane0_stage2``
+     - 78.16 88.16 82.66 144.16
+     - 199
+   * - ``pipe_b_lane0_twiddle``
+     - 82.66 88.16 87.16 144.16
+     - 166
+   * - ``pipe_b_lane0_stage3``
+     - 87.16 88.16 91.66 144.16
+     - 123
+   * - ``pipe_b_lane0_stage4``
+     - 91.66 88.16 95.16 144.16
+     - 84
+   * - ``pipe_b_lane0_reorder``
+     - 95.16 88.16 105.16 144.16
+     - 623
+   * - ``pipe_b_lane1_*``
+     - as lane 0, y 26.16 to 82.16
+     - as lane 0
+   * - ``merge_lane0``
+     - 122.16 86.16 150.16 132.16
+     - 1,322
+   * - ``merge_lane1``
+     - 122.16 38.16 150.16 84.16
+     - 1,322
+
+Together the windows hold 8,984 registers, 42% of all flops. Each window is
+sized so that its registers fill a third to two fifths of it.
+
+Scan flops and clock gates
+--------------------------
+
+After the floorplan every flop becomes the scan flop of the same edge and
+drive (DFFHQN to SDFH). Both have only QN, so no data path changes polarity.
+Each scan enable is tied to ``scan_en``, which repair gives a buffer tree, and
+each scan input reads its own flop's output until the chains are stitched by
+location after the first global placement. Synthesis maps no DFFHQx4, which
+has no scan twin.
+
+The unit clock gates are the ICG cells of the RTL's clock gate wrapper. They
+are moved to SLVT with the clock tree buffers (DR-8), kept from repair, and
+each must have ``scan_en`` as its test enable.
+
+Checks
+------
+
+``make check-floorplan`` reads the placed DEF and holds it to the settings of
+the flow. It fails on any of these:
+
+- core size, 1.2:1 aspect, starting utilization within 2 points of 53%, and
+  placed utilization above 70%
+- a macro off its planned edge, offset or orientation, not fixed, with less
+  than 8 um in front of its pins, or within 20 um of the southwest corner
+- any cell within 2 um of a macro
+- a pin off its planned edge and span, a signal pin above M7, a supply pin
+  off M9, a routed signal wire above M7, or layer settings that differ from
+  the locked limits
+- a flop that is not a scan flop, or a scan enable that does not trace back
+  to ``scan_en``
+- a sliced register outside its window, not fixed, or out of bit order

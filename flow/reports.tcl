@@ -1,0 +1,24 @@
+# TIMING AND AREA REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $out/setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+check_setup -verbose > $out/check_setup.txt
+report_design_area > $out/area.txt
+
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
+set summary [open $out/summary.txt w]
+puts $summary [format "setup_wns_ps %.1f" $setup_wns]
+puts $summary [format "setup_tns_ps %.1f" $setup_tns]
+puts $summary [format "hold_wns_ps %.1f" $hold_wns]
+puts $summary [format "instances %d" [llength [[ord::get_db_block] getInsts]]]
+close $summary
+puts [read [open $out/summary.txt]]
+
+# An unconstrained endpoint or any other fault of check_setup stops the flow.
+set faults [string trim [read [open $out/check_setup.txt]]]
+if {$faults ne ""} {
+  error "check_setup:\n$faults"
+}

@@ -1,0 +1,82 @@
+# KIT
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+SRAM_CELLS := fakeram7_128x64 fakeregfile_128x64 fakeram_256x64
+SRAM_LEFS := $(foreach cell,$(SRAM_CELLS),$(LEF_DIR)/$(cell).lef)
+SRAM_LIBS := $(foreach cell,$(SRAM_CELLS),$(LIB_DIR)/$(cell).lib)
+
+# The first file sets the time unit (ps), so the SRAM views, in ns, come last.
+slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+SLOW_LIBS := $(call slow_libs,LVT) $(call slow_libs,SLVT) $(SRAM_LIBS)
+
+# DFFHQx4 has no scan twin, scan flops and clock gates come only from the
+# netlist and the scan swap, and the thinnest cells crowd the pins.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*
+# Synthesis maps to LVT alone; repair may reach for SLVT.
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+# DESIGN
+DESIGN := mfnr
+RTL_FILES := rtl/mfnr_pkg.sv $(filter-out rtl/mfnr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/mfnr_func.sdc
+SDC_FILES := $(FUNC_SDC) constraints/mfnr_shift.sdc constraints/mfnr_clocks.sdc constraints/mfnr_interface.sdc
+THREADS := 6
+
+# FLOORPLAN
+# The core is sized from trial synthesis at 53% utilization and 1.2:1, as the
+# floorplan document derives.
+CORE_WIDTH := 199.584
+CORE_HEIGHT := 166.32
+CORE_MARGIN := 2.16
+UTILIZATION_TARGET := 53
+UTILIZATION_TOLERANCE := 2
+UTILIZATION_LIMIT := 70
+SITE := asap7sc7p5t
+TAP_CELL := TAPCELL_ASAP7_75t_L
+TAP_DISTANCE := 25
+MACRO_HALO := 2.0
+MACRO_PIN_ROOM := 8.0
+CLOCK_CORNER_KEEPOUT := 20.0
+
+# Instance, core edge, offset from the west core edge in um, orientation.
+MACRO_PLACEMENT := \
+  u_tr0.u_macro:north:48.600:MY \
+  u_tr1.u_macro:south:48.600:MY \
+  u_ref.u_macro:north:102.600:MY \
+  u_acc0.u_macro:north:135.000:MY \
+  u_acc2.u_macro:south:135.000:MY \
+  u_acc1.u_macro:north:157.704:R0 \
+  u_acc3.u_macro:south:157.704:R0 \
+  u_ola0.u_macro:north:182.844:R0 \
+  u_ola1.u_macro:south:182.844:R0
+
+# Ports by edge: edge, first and last um along it, port patterns.
+PIN_LAYER_HORIZONTAL := M4
+PIN_LAYER_VERTICAL := M5
+PIN_SIDES := \
+  west:40:130:s_axis_* \
+  east:60:110:m_axis_* \
+  south:4:46:apb_*,pclk,presetn,rst_n \
+  north:4:40:scan_*
+CLOCK_PIN := clk
+CLOCK_PIN_OFFSET := 1.008
+
+# ROUTING
+# Signals may use M1 to M7. The router starts on M2, since M1 holds the cell
+# pins and the rails.
+MIN_SIGNAL_LAYER := M2
+MAX_SIGNAL_LAYER := M7
+SUPPLY_PIN_LAYER := M9
+
+# PLACEMENT
+PLACE_DENSITY := 0.62
+PLACE_SEED := 1

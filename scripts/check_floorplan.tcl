@@ -1,0 +1,381 @@
+# Holds a placed DEF to the floorplan, scan and slice settings of the flow.
+# Every setting comes from the environment that the Makefile exports, and any
+# missing file or setting fails the check.
+set failures 0
+set checks 0
+
+proc fail {message} {
+  incr ::failures
+  puts "FAIL $message"
+}
+
+proc pass {message} {
+  puts "pass $message"
+}
+
+proc check {condition message} {
+  incr ::checks
+  if {[uplevel 1 [list expr $condition]]} {
+    pass $message
+  } else {
+    fail $message
+  }
+}
+
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# DESIGN
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(SRAM_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_llx [um [$core xMin]]
+set core_lly [um [$core yMin]]
+set core_urx [um [$core xMax]]
+set core_ury [um [$core yMax]]
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+set core_area [expr {$core_width * $core_height}]
+
+# OUTLINE AND UTILIZATION
+check {abs($core_width - $::env(CORE_WIDTH)) < 0.001 && abs($core_height - $::env(CORE_HEIGHT)) < 0.001} \
+  [format "core %.3f x %.3f um against %s x %s" $core_width $core_height $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
+set aspect [expr {$core_width / $core_height}]
+check {abs($aspect - 1.2) <= 0.02} [format "core aspect %.3f against 1.2" $aspect]
+
+set start_file $::env(FLOORPLAN_DIR)/utilization.txt
+set start [lindex [split [string trim [read [open $start_file]]]] end]
+check {abs($start - $::env(UTILIZATION_TARGET)) <= $::env(UTILIZATION_TOLERANCE)} \
+  [format "start utilization %.1f%% against %s%% +- %s" $start $::env(UTILIZATION_TARGET) $::env(UTILIZATION_TOLERANCE)]
+
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+set placed_utilization [expr {100.0 * $cell_area / $core_area}]
+check {$placed_utilization <= $::env(UTILIZATION_LIMIT)} \
+  [format "placed utilization %.1f%% against at most %s%%" $placed_utilization $::env(UTILIZATION_LIMIT)]
+
+# MACROS
+set planned [dict create]
+foreach entry $::env(MACRO_PLACEMENT) {
+  lassign [split $entry :] name edge offset orient
+  dict set planned $name [list $edge $offset $orient]
+}
+check {[llength $macros] == [dict size $planned]} "[llength $macros] macros against [dict size $planned] planned"
+
+set halo $::env(MACRO_HALO)
+set macro_boxes {}
+foreach inst $macros {
+  set name [plain_name [$inst getName]]
+  set box [$inst getBBox]
+  set x0 [um [$box xMin]]
+  set y0 [um [$box yMin]]
+  set x1 [um [$box xMax]]
+  set y1 [um [$box yMax]]
+  lappend macro_boxes [list $name $x0 $y0 $x1 $y1]
+  if {![dict exists $planned $name]} {
+    fail "macro $name has no planned place"
+    continue
+  }
+  lassign [dict get $planned $name] edge offset orient
+  check {[$inst getOrient] eq $orient} "macro $name orientation [$inst getOrient] against $orient"
+  check {[$inst isFixed]} "macro $name is fixed"
+  check {abs($x0 - $core_llx - $offset) < 0.001} [format "macro %s at %.3f um from the west core edge against %s" $name [expr {$x0 - $core_llx}] $offset]
+  if {$edge eq "north"} {
+    check {abs($y1 - $core_ury) < 0.001} "macro $name flush with the north core edge"
+  } else {
+    check {abs($y0 - $core_lly) < 0.001} "macro $name flush with the south core edge"
+  }
+
+  # The pins of these SRAMs lie on the west edge of the unmirrored macro, so
+  # the free room in front of them is measured on the side that they face.
+  set facing [expr {$orient eq "MY" ? "east" : "west"}]
+  set planned_macros($name) [list $x0 $y0 $x1 $y1 $facing]
+}
+foreach name [array names planned_macros] {
+  lassign $planned_macros($name) x0 y0 x1 y1 facing
+  set room [expr {$facing eq "east" ? $core_urx - $x1 : $x0 - $core_llx}]
+  foreach other $macro_boxes {
+    lassign $other other_name ox0 oy0 ox1 oy1
+    if {$other_name eq $name || $oy1 <= $y0 || $oy0 >= $y1} {
+      continue
+    }
+    if {$facing eq "east" && $ox0 >= $x1} {
+      set room [expr {min($room, $ox0 - $x1)}]
+    }
+    if {$facing eq "west" && $ox1 <= $x0} {
+      set room [expr {min($room, $x0 - $ox1)}]
+    }
+  }
+  check {$room >= $::env(MACRO_PIN_ROOM)} [format "macro %s pins face %s with %.1f um of room against %s" $name $facing $room $::env(MACRO_PIN_ROOM)]
+}
+
+set corner $::env(CLOCK_CORNER_KEEPOUT)
+foreach other $macro_boxes {
+  lassign $other name x0 y0 x1 y1
+  check {$x0 >= $core_llx + $corner || $y0 >= $core_lly + $corner} \
+    "macro $name clear of the southwest corner ($corner um)"
+}
+
+# KEEP-OUTS
+set intruders {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [um [$box xMin]]
+  set y0 [um [$box yMin]]
+  set x1 [um [$box xMax]]
+  set y1 [um [$box yMax]]
+  foreach other $macro_boxes {
+    lassign $other name mx0 my0 mx1 my1
+    if {$x1 > $mx0 - $halo && $x0 < $mx1 + $halo && $y1 > $my0 - $halo && $y0 < $my1 + $halo} {
+      lappend intruders "[plain_name [$inst getName]] at $name"
+    }
+  }
+}
+check {[llength $intruders] == 0} "no cell within $halo um of a macro ([llength $intruders] found: [lrange $intruders 0 4])"
+
+# PINS
+set sides {}
+foreach side $::env(PIN_SIDES) {
+  lassign [split $side :] edge first last patterns
+  foreach pattern [split $patterns ,] {
+    lappend sides [list $pattern $edge $first $last]
+  }
+}
+set die_urx [um [$die xMax]]
+set die_ury [um [$die yMax]]
+set signal_layers {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  if {[lsearch $signal_layers $layer] < 0} {
+    lappend signal_layers $layer
+  }
+  if {$layer eq $::env(MAX_SIGNAL_LAYER)} {
+    break
+  }
+}
+set misplaced {}
+set off_layer {}
+set ports 0
+foreach bterm [$block getBTerms] {
+  set name [plain_name [$bterm getName]]
+  set net [$bterm getNet]
+  set supply [expr {[$bterm getSigType] eq "POWER" || [$bterm getSigType] eq "GROUND"}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$supply} {
+        if {$layer ne $::env(SUPPLY_PIN_LAYER)} {
+          lappend off_layer "$name on $layer"
+        }
+        continue
+      }
+      if {[lsearch $signal_layers $layer] < 0} {
+        lappend off_layer "$name on $layer"
+      }
+      set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+      set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+      if {$name eq $::env(CLOCK_PIN)} {
+        check {$y < 1.0 && $x <= $core_llx + $corner} [format "clock pin %s at the southwest corner (%.2f, %.2f)" $name $x $y]
+        continue
+      }
+      set found 0
+      foreach rule $sides {
+        lassign $rule pattern edge first last
+        if {![string match $pattern $name]} {
+          continue
+        }
+        set found 1
+        switch $edge {
+          west { set ok [expr {$x < 1.0 && $y >= $first && $y <= $last}] }
+          east { set ok [expr {$x > $die_urx - 1.0 && $y >= $first && $y <= $last}] }
+          south { set ok [expr {$y < 1.0 && $x >= $first && $x <= $last}] }
+          north { set ok [expr {$y > $die_ury - 1.0 && $x >= $first && $x <= $last}] }
+        }
+        if {!$ok} {
+          lappend misplaced [format "%s at (%.2f, %.2f) off %s %s-%s" $name $x $y $edge $first $last]
+        }
+        break
+      }
+      if {!$found} {
+        lappend misplaced "$name has no planned side"
+      }
+      incr ports
+    }
+  }
+}
+check {$ports > 0 && [llength $misplaced] == 0} "$ports signal pins on their planned sides ([llength $misplaced] off: [lrange $misplaced 0 4])"
+check {[llength $off_layer] == 0} "signal pins on $signal_layers, supply pins on $::env(SUPPLY_PIN_LAYER) ([llength $off_layer] off: [lrange $off_layer 0 4])"
+
+# ROUTING LAYERS
+# The flow's layer settings must equal the locked limits, and no routed signal
+# wire may use a layer above the top signal layer.
+set limits [read [open signoff/$::env(DESIGN).limits.toml]]
+set top_layer none
+set top_supply none
+regexp {\ntop_layer = "([^"]+)"} $limits -> top_layer
+regexp {\ntop_supply_layer = "([^"]+)"} $limits -> top_supply
+check {$top_layer eq $::env(MAX_SIGNAL_LAYER)} "top signal layer $::env(MAX_SIGNAL_LAYER) against the limits' $top_layer"
+check {$top_supply eq $::env(SUPPLY_PIN_LAYER)} "supply pin layer $::env(SUPPLY_PIN_LAYER) against the limits' $top_supply"
+
+set high_wires 0
+set in_nets 0
+set def [open $::env(CHECK_DEF)]
+while {[gets $def line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    set in_nets 0
+  } elseif {$in_nets && [regexp {(ROUTED|NEW) (M[0-9]+)} $line -> kind layer] && [lsearch $signal_layers $layer] < 0} {
+    incr high_wires
+  }
+}
+close $def
+check {$high_wires == 0} "signal wires only on $signal_layers ($high_wires segments above)"
+
+# SCAN
+# Repair puts buffer and inverter trees on scan_en and on some outputs, so each
+# scan pin is traced back through them to the port or pin that drives it. The
+# last word of the answer counts the inversions on the way.
+proc signal_source {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [plain_name [$bterm getName]] $inversions]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(CK)?INV} $master]} {
+      incr inversions
+    } elseif {![regexp {^BUF} $master]} {
+      return [list pin [plain_name [$inst getName]] [[$driver getMTerm] getName] $inversions]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+set plain_flops {}
+set scan_flops 0
+set loose {}
+set unstitched 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^(DFF|DLL|DHL)} $master_name]} {
+    lappend plain_flops [plain_name [$inst getName]]
+    continue
+  }
+  if {![regexp {^SDF} $master_name]} {
+    continue
+  }
+  incr scan_flops
+  set name [plain_name [$inst getName]]
+  lassign [signal_source [[$inst findITerm SE] getNet]] kind source inversions
+  set input [signal_source [[$inst findITerm SI] getNet]]
+  if {$kind ne "port" || $source ne "scan_en" || $inversions % 2 || ![llength $input]} {
+    lappend loose $name
+  } elseif {[lrange $input 0 2] eq [list pin $name QN]} {
+    incr unstitched
+  }
+}
+check {$scan_flops > 0 && [llength $plain_flops] == 0} "$scan_flops scan flops, [llength $plain_flops] flops left unswapped ([lrange $plain_flops 0 4])"
+check {[llength $loose] == 0} "every scan flop has SE on scan_en and SI driven ([llength $loose] not: [lrange $loose 0 4])"
+puts "note: $unstitched scan flops still read their own output at SI, [expr {$scan_flops - $unstitched}] read another flop"
+
+# SLICE WINDOWS
+source flow/slice_windows.tcl
+foreach {window box prefixes} $slice_windows {
+  lassign $box llx lly urx ury
+  set members 0
+  set outside {}
+  set loose_slice {}
+  set columns [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [plain_name [$inst getName]]
+    set member 0
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        set member 1
+        break
+      }
+    }
+    if {!$member} {
+      continue
+    }
+    incr members
+    set bbox [$inst getBBox]
+    set x0 [um [$bbox xMin]]
+    set y0 [um [$bbox yMin]]
+    if {$x0 < $llx - 1e-6 || [um [$bbox xMax]] > $urx + 1e-6 || $y0 < $lly - 1e-6 || [um [$bbox yMax]] > $ury + 1e-6} {
+      lappend outside $name
+    }
+    if {![$inst isFixed]} {
+      lappend loose_slice $name
+    }
+    regsub {\$.*$} $name {} base
+    if {[regexp {^(.*)\[([0-9]+)\]$} $base -> word bit]} {
+      dict set columns $word $bit [list $x0 $y0]
+    }
+  }
+  set disordered {}
+  dict for {word bits} $columns {
+    set last_y -1
+    set xs {}
+    foreach bit [lsort -integer [dict keys $bits]] {
+      lassign [dict get $bits $bit] x y
+      lappend xs $x
+      if {$y <= $last_y} {
+        lappend disordered $word
+        break
+      }
+      set last_y $y
+    }
+    if {[llength [lsort -unique -real $xs]] > 1} {
+      lappend disordered $word
+    }
+  }
+  check {$members > 0 && [llength $outside] == 0 && [llength $loose_slice] == 0} \
+    "slice $window: $members registers, [llength $outside] outside {$box}, [llength $loose_slice] not fixed"
+  check {[llength $disordered] == 0} "slice $window: [dict size $columns] words in bit order ([llength $disordered] not: [lrange $disordered 0 2])"
+}
+
+puts "$checks checks, $failures failed"
+if {$failures} {
+  exit 1
+}
