@@ -16,6 +16,29 @@ sdc = ["constraints/mfnr_func.sdc"]
 name = "shift"
 sdc = ["constraints/mfnr_shift.sdc"]
 
+# CLOCK AND RESET PORTS
+# The locked port budgets cover the data ports. These entries give the clock
+# and reset pins the same driver, so that every input has one in func mode.
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "pclk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "presetn"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
 # MACROS
 # The kit ships no simulation model of fakeram7_128x64 and a register file
 # model with the wrong ports, so every macro uses the project's own model.

@@ -1,0 +1,16 @@
+run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,note
+p01,floorplan,,,,,,,"power grid above M6: M8 straps in the M6 gaps, both nets connected"
+p02,synth,-21.0,,,,,17410,"trial synthesis: 95,593 cells, 21,320 registers; core sized from it"
+p03,place,-14.4,-48.7,4.8,,,19618,"first placement of the full design; area from the 59.1% that legalization reports"
+p04,place,2.6,0.0,13.7,,,,"scan_en and scan_mode buffered in placement"
+p05,place,,,,,,,"early sign-off: uncommented case analysis, false paths on unstitched scan ports, drivers"
+p06,place,,,,,,,"early sign-off: drivers on stream and APB ports alone"
+p07,place,,,,,,,"early sign-off passed with driver entries for the clock and reset ports"
+p08,place,39.6,0.0,2.4,0.0989,,19348,"current placement, 102,011 instances, 58.3% placed utilization"
+p09,place,,,,,,,"early sign-off after holding both resets inactive in the shift mode: partial pass with the port entries"
+clock-tree-trunk,cts,,,-488.0,,,,"tree built on listed nets, SRAM clocks 826 ps late; replaced"
+clock-tree-trunk,cts,25.7,0.0,10.0,,,19781,"trunk kept, one balanced tree; setup at SS, hold at FF, func mode"
+route-sram-pin-access,route,29.1,0.0,4.6,0,597,19954,"SRAM pins on M5 tracks, no blockage"
+route-sram-pin-access,route,15.4,0.0,6.7,0,4,19954,"M5 blockage over the SRAM pin columns"
+route-sram-pin-access,route,15.6,0.0,6.7,0,0,19954,"M5 and V4 blockages"
+backend-first-pass,final,15.6,0.0,6.7,0,0,19976,"func mode; shift setup -238.8 ps on rst_n to handshake outputs"
