@@ -20,6 +20,11 @@ read_sdc -read_dir /opt/signoff $env(FUNC_SDC)
 # their enables reduce to.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 
+# RESET BYPASS
+# The scan bypass of each reset synchronizer is two kit cells that must stay
+# apart from the logic they feed, or case analysis no longer cuts the raw reset.
+set_dont_touch [get_cells -hierarchical *u_bypass*]
+
 synthesize -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
