@@ -92,3 +92,28 @@ clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR)
 
 FORCE:
+
+# BACK END
+include flow/backend.mk
+
+# MODEL AND VECTORS
+.PHONY: model-check vectors bench early signoff
+
+model-check:
+	python3 model/mfnr_model.py --self-check
+
+vectors:
+	python3 model/make_vectors.py
+
+# SIGN-OFF
+# Each run writes to its own folder, since a run empties its folder first.
+SIGNOFF_JOBS ?= 8
+
+bench:
+	signoff run signoff/mfnr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+early: $(PLACE_DB)
+	signoff run signoff/mfnr.toml --early $(PLACE_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+signoff: final backend-checks
+	signoff run signoff/mfnr.toml -j $(SIGNOFF_JOBS) --out build/signoff/mfnr

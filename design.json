@@ -64,6 +64,8 @@
       "tb/macros/fakeregfile_128x64.sv",
       "tb/macros/fakeram_256x64.sv",
       "tb/cells/ICGx2_ASAP7_75t_SL.sv",
+      "tb/cells/INVx1_ASAP7_75t_L.sv",
+      "tb/cells/AO22x1_ASAP7_75t_L.sv",
       "tb/mfnr_tb.sv"
     ],
     "inc": [],

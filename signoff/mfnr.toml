@@ -2,10 +2,15 @@ include = "signoff/mfnr.limits.toml"
 design = "design.json"
 patience = 3
 
+# A frozen copy of a build can be judged with -D synth_dir=... -D final_dir=...
+[vars]
+synth_dir = "build/synth"
+final_dir = "build/final"
+
 [files]
-synth = "build/synth/mfnr_synth.v"
-def = "build/final/mfnr_final.def"
-gds = "build/final/mfnr.gds"
+synth = "$synth_dir/mfnr_synth.v"
+def = "$final_dir/mfnr_final.def"
+gds = "$final_dir/mfnr.gds"
 
 # MODES
 [[mode]]
@@ -53,6 +58,32 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync_core.stage1_reg"]
+modes = ["func"]
+reason = "the core reset pin, asserted and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset_sync_apb.stage1_reg"]
+modes = ["func"]
+reason = "the APB reset pin, asserted and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.req_reg", "u_apb_regs.ack_reg", "u_apb_regs.need_reg", "u_apb_regs.cfg_next_valid", "u_apb_regs.active_reg", "u_apb_regs.tag_err_reg"]
+reason = "request and acknowledge of the configuration handshake, and status levels read over APB"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.committed"]
+to = ["u_apb_regs.cfg_next"]
+reason = "the committed set holds from a commit until the next one, and the queue loads it only on the synchronized request"
 
 # SCAN
 [[inserted]]

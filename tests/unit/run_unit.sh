@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 
 out=build/unit
 mkdir -p "$out"
-common="rtl/mfnr_pkg.sv rtl/mfnr_clock_gate.sv rtl/mfnr_sync.sv tb/cells/ICGx2_ASAP7_75t_SL.sv"
+common="rtl/mfnr_pkg.sv rtl/mfnr_clock_gate.sv rtl/mfnr_sync.sv tb/cells/ICGx2_ASAP7_75t_SL.sv tb/cells/INVx1_ASAP7_75t_L.sv tb/cells/AO22x1_ASAP7_75t_L.sv"
 passed=0
 failed=0
 
