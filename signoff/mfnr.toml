@@ -44,6 +44,21 @@ name = "presetn"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 
+# SCAN PORTS IN FUNCTIONAL MODE
+# The shift mode holds these ports to the locked 5 ns budget. In func mode
+# they only carry a zero delay that ties them to their chain's clock.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+load_ff = 10
+
 # MACROS
 # The kit ships no simulation model of fakeram7_128x64 and a register file
 # model with the wrong ports, so every macro uses the project's own model.
