@@ -117,3 +117,6 @@ early: $(PLACE_DB)
 
 signoff: final backend-checks
 	signoff run signoff/mfnr.toml -j $(SIGNOFF_JOBS) --out build/signoff/mfnr
+
+# EQUIVALENCE
+include tools/equiv.mk
