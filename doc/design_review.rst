@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Each finding below has a failing case, the
 fix that the specification carries, and the test or run that covers it. A
-second reading of the plan added the cases R-1 to R-3. Bench runs are named as
-in the test plan (:doc:`verification`).
+second reading of the plan added the cases R-1 to R-3, and the first whole
+sign-off run added R-4. Bench runs are named as in the test plan
+(:doc:`verification`).
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +103,14 @@ in the test plan (:doc:`verification`).
        handshake outputs fall at a clock edge. The minimum reset lengths include
        the two synchronizer cycles.
      - ``transfer_resets`` run; static timing of the handshake outputs.
+   * - R-4
+     - medium
+     - Both resets applied from a random power-up state, each for its own
+       minimum: the core side left reset after 8 ``clk`` cycles while the APB
+       side's request register still held its power-up value, took it as a
+       commit, and raised ``s_axis_tready`` with no set committed. Seen in the
+       sign-off gate-level simulation from two random starts.
+     - A joint reset holds both pins for the longer of the two minimums, as the
+       interface now states, so the APB side's reset has cleared the request
+       before the core side leaves reset.
+     - ``both_resets`` run, on RTL and on the gate-level netlists from random starts.

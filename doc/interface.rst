@@ -290,8 +290,11 @@ bypassed.
        running strip is not disturbed. After release no commit is pending and
        the committed set counts as absent.
    * - both
-     - the longer of the two
-     - As both together. Software then programs and commits a set.
+     - both pins low together for the longer of the two
+     - As both together. Software then programs and commits a set. ``rst_n``
+       must not rise before ``presetn`` has been low for its own minimum, or the
+       core side can leave reset while a request from the APB side's power-up
+       state is still standing, and take it as a commit.
 
 The handshake outputs fall in the cycle in which the internal reset asserts
 (``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are registered, and

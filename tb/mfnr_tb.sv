@@ -883,8 +883,9 @@ module mfnr_tb;
     bit slverr;
     bit done;
 
-    // Both pins are low from time zero on a random start state, each for its own minimum. The strip
-    // is offered once the core reset is in effect, since a random state may take beats before that.
+    // Both pins are low from time zero on a random start state, together for the longer of the two
+    // minimums, as the interface asks of a joint reset. The strip is offered once the core reset is in
+    // effect, since a random state may take beats before that.
     input_closed = 1'b1;
     fork
       begin
@@ -892,7 +893,7 @@ module mfnr_tb;
         queue_strip(0);
       end
       begin
-        #(8 * clk_period) rst_n = 1'b1;
+        #((8 * clk_period > 4 * pclk_period) ? 8 * clk_period : 4 * pclk_period) rst_n = 1'b1;
         wait_core_release();
       end
       begin
