@@ -74,5 +74,5 @@ Open problems
 - Setup repair chased that path at every stage and swapped cells to SLVT on
   the way, which is most of the growth from 14.7% to 19.4%.
 - The run used a copy of the placed database taken while the front of the flow
-  was still changing, and the lead's sign-off command has not been run on the
+  was still changing, and the sign-off command was not run on the
   final DEF and GDS.

@@ -14,3 +14,7 @@ route-sram-pin-access,route,29.1,0.0,4.6,0,597,19954,"SRAM pins on M5 tracks, no
 route-sram-pin-access,route,15.4,0.0,6.7,0,4,19954,"M5 blockage over the SRAM pin columns"
 route-sram-pin-access,route,15.6,0.0,6.7,0,0,19954,"M5 and V4 blockages"
 backend-first-pass,final,15.6,0.0,6.7,0,0,19976,"func mode; shift setup -238.8 ps on rst_n to handshake outputs"
+backend-second-pass,cts,27.2,0.0,10.0,,,19692,"shift resets held by case analysis; port buffers at stitching"
+backend-second-pass,route,40.1,0.0,8.6,0,0,19804,"no repair needed on the routed design"
+backend-second-pass,final,40.1,0.0,8.6,0,0,19804,"clock 295.5 ps insertion, 37.1 ps skew at SS; SLVT 6.73%"
+backend-second-pass,final,34.8,0.0,8.6,0,0,19773,"third pass: scan outputs buffered at stitching; SLVT 8.25%"

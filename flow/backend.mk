@@ -1,0 +1,167 @@
+# BUILD FOLDERS
+STITCH_DIR := build/stitch
+CTS_DIR := build/cts
+ROUTE_DIR := build/route
+ECO_DIR := build/eco
+FINAL_DIR := build/final
+VIEWS_DIR := build/views
+SIM_DIR := build/sim
+
+STITCH_DB := $(STITCH_DIR)/$(DESIGN)_stitch.odb
+CTS_DB := $(CTS_DIR)/$(DESIGN)_cts.odb
+ROUTE_DB := $(ROUTE_DIR)/$(DESIGN)_route.odb
+ECO_DB := $(ECO_DIR)/$(DESIGN)_eco.odb
+FINAL_DB := $(FINAL_DIR)/$(DESIGN)_final.odb
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN)_final.def
+FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN)_final.v
+FINAL_SPEF := $(FINAL_DIR)/$(DESIGN)_final.spef
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+VIEWS_LEF := $(VIEWS_DIR)/$(DESIGN).lef
+
+# CORNERS
+# Hold is repaired at the fast corner, and the clock tree check reads the
+# typical one as well. The SRAMs' single view serves every corner.
+corner_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+FAST_CELL_LIBS := $(call corner_libs,LVT,FF) $(call corner_libs,SLVT,FF)
+TYPICAL_CELL_LIBS := $(call corner_libs,LVT,TT) $(call corner_libs,SLVT,TT)
+SLOW_CELL_LIBS := $(call corner_libs,LVT,SS) $(call corner_libs,SLVT,SS)
+SHIFT_SDC := constraints/mfnr_shift.sdc
+
+# SCAN STITCHING
+# Seven chains on clk and one on pclk, in port order.
+SCAN_CHAIN_CLOCKS := clk clk clk clk clk clk clk pclk
+SCAN_BAND_HEIGHT := 1.08
+SCAN_OUT_GATE := AND2x2_ASAP7_75t_L
+PORT_BUFFER_CELL := BUFx4_ASAP7_75t_L
+
+# CLOCK TREE
+CLOCK_TRUNK_CELL := BUFx16f_ASAP7_75t_SL
+CLOCK_ROOT_CELL := BUFx16f_ASAP7_75t_SL
+CLOCK_BUFFERS := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+# Repair margins in ps, hold at the fast corner.
+SETUP_MARGIN := 10
+HOLD_MARGIN := 10
+
+# ROUTING
+MIN_CLOCK_LAYER := M5
+MAX_CLOCK_LAYER := M6
+ROUTING_ADJUSTMENT := 0.25
+# Detailed routing starts only from a setup miss on global routes under
+# this many ps, about 5% of the period.
+ROUTE_SETUP_LIMIT := 45
+ROUTE_ITERATIONS := 64
+ROUTE_SEED := 1
+FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# REPAIR ROUND
+ECO_SETUP_MARGIN := 5
+ECO_HOLD_MARGIN := 5
+
+# FINAL VIEWS
+PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L $(FILL_CELLS)
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY_CELLS := fake.*
+VIEW_CORNERS := ss ff
+
+# POST-LAYOUT CHECKS
+# Limits in ps and in percent of cells.
+CLOCK_INSERTION_LIMIT := 350
+CLOCK_SKEW_LIMIT := 80
+SLVT_LIMIT := 32
+
+export STITCH_DIR CTS_DIR ROUTE_DIR ECO_DIR FINAL_DIR VIEWS_DIR SIM_DIR
+export STITCH_DB CTS_DB ROUTE_DB ECO_DB FINAL_DB FINAL_DEF FINAL_NETLIST FINAL_SPEF FINAL_GDS
+export SRAM_CELLS SRAM_LIBS FAST_CELL_LIBS TYPICAL_CELL_LIBS SLOW_CELL_LIBS SHIFT_SDC FLOW_HOME
+export SCAN_CHAIN_CLOCKS SCAN_BAND_HEIGHT SCAN_OUT_GATE PORT_BUFFER_CELL CLOCK_PIN
+export CLOCK_TRUNK_CELL CLOCK_ROOT_CELL CLOCK_BUFFERS SETUP_MARGIN HOLD_MARGIN CTS_TOOL_ARGS
+export MIN_CLOCK_LAYER MAX_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_SETUP_LIMIT ROUTE_ITERATIONS ROUTE_SEED FILL_CELLS
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+export PHYSICAL_CELLS CELL_GDS GDS_ALLOW_EMPTY_CELLS VIEW_CORNERS
+export CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT SLVT_LIMIT
+
+.PHONY: stitch cts route eco final views check-clock-tree check-slvt scan-shift-sim four-state-sim backend-checks clean-backend
+
+STITCH_SCRIPTS := flow/scan_stitch.tcl flow/common.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/scenes.tcl flow/common.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/scenes.tcl flow/common.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/scenes.tcl flow/common.tcl
+FINAL_SCRIPTS := flow/final.tcl flow/scenes.tcl flow/common.tcl
+
+# SCAN STITCHING
+$(STITCH_DIR)/inputs.sha: $(PLACE_DB) FORCE
+	$(call stamp,$< $(STITCH_SCRIPTS) $(SDC_FILES),'$(SCAN_CHAIN_CLOCKS) $(SCAN_BAND_HEIGHT) $(SCAN_OUT_GATE) $(PORT_BUFFER_CELL)' '$(DONT_USE) $(SLOW_LIBS) $(PNR_TOOL)')
+
+$(STITCH_DB): $(STITCH_DIR)/inputs.sha
+	$(PNR) flow/scan_stitch.tcl 2>&1 | tee $(STITCH_DIR)/stitch.log
+
+stitch: $(STITCH_DB)
+
+# CLOCK TREE
+$(CTS_DIR)/inputs.sha: $(STITCH_DB) FORCE
+	$(call stamp,$< $(CTS_SCRIPTS) $(SDC_FILES),'$(CLOCK_TRUNK_CELL) $(CLOCK_ROOT_CELL) $(CLOCK_BUFFERS) $(CTS_TOOL_ARGS)' '$(SETUP_MARGIN) $(HOLD_MARGIN)' '$(DONT_USE) $(SLOW_LIBS) $(FAST_CELL_LIBS) $(PNR_TOOL)')
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha
+	$(PNR) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log
+
+cts: $(CTS_DB)
+
+# ROUTING
+$(ROUTE_DIR)/inputs.sha: $(CTS_DB) FORCE
+	$(call stamp,$< $(ROUTE_SCRIPTS) $(SDC_FILES),'$(MIN_SIGNAL_LAYER) $(MAX_SIGNAL_LAYER) $(MIN_CLOCK_LAYER) $(MAX_CLOCK_LAYER) $(ROUTING_ADJUSTMENT)' '$(ROUTE_SETUP_LIMIT) $(ROUTE_ITERATIONS) $(ROUTE_SEED) $(FILL_CELLS)' '$(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE) $(SLOW_LIBS) $(FAST_CELL_LIBS) $(PNR_TOOL)')
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha
+	$(PNR) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
+
+route: $(ROUTE_DB)
+
+# REPAIR ROUND ON THE ROUTED DESIGN
+$(ECO_DIR)/inputs.sha: $(ROUTE_DB) FORCE
+	$(call stamp,$< $(ECO_SCRIPTS) $(SDC_FILES),'$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ROUTE_ITERATIONS) $(ROUTE_SEED) $(FILL_CELLS)' '$(DONT_USE) $(SLOW_LIBS) $(FAST_CELL_LIBS) $(PNR_TOOL)')
+
+$(ECO_DB): $(ECO_DIR)/inputs.sha
+	$(PNR) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
+
+eco: $(ECO_DB)
+
+# FINAL DATABASE, NETLIST, PARASITICS AND GDS
+$(FINAL_DIR)/inputs.sha: $(ECO_DB) FORCE
+	$(call stamp,$< $(FINAL_SCRIPTS) $(SDC_FILES),'$(PHYSICAL_CELLS)' '$(CELL_GDS) $(GDS_ALLOW_EMPTY_CELLS)' '$(SLOW_LIBS) $(FAST_CELL_LIBS) $(PNR_TOOL)')
+
+$(FINAL_DB): $(FINAL_DIR)/inputs.sha
+	$(PNR) flow/final.tcl 2>&1 | tee $(FINAL_DIR)/final.log
+
+final: $(FINAL_DB)
+
+# ABSTRACT VIEWS
+$(VIEWS_DIR)/inputs.sha: $(FINAL_DB) FORCE
+	$(call stamp,$< flow/final.tcl $(SDC_FILES),'$(VIEW_CORNERS)' '$(SLOW_CELL_LIBS) $(FAST_CELL_LIBS) $(SRAM_LIBS) $(PNR_TOOL)')
+
+$(VIEWS_LEF): $(VIEWS_DIR)/inputs.sha
+	VIEW_CORNER=ss VIEW_LIBS='$(SLOW_CELL_LIBS)' $(PNR) flow/final.tcl 2>&1 | tee $(VIEWS_DIR)/views_ss.log
+	VIEW_CORNER=ff VIEW_LIBS='$(FAST_CELL_LIBS)' $(PNR) flow/final.tcl 2>&1 | tee $(VIEWS_DIR)/views_ff.log
+
+views: $(VIEWS_LEF)
+
+# POST-LAYOUT CHECKS
+# Each check reads the final layout and fails when its figure is over the
+# limit or when it cannot run.
+check-clock-tree: $(FINAL_DB)
+	$(PNR) scripts/check_clock_tree.tcl 2>&1 | tee $(FINAL_DIR)/check_clock_tree.log
+
+check-slvt: $(FINAL_DB)
+	python3 scripts/check_slvt.py $(FINAL_DEF) $(SLVT_LIMIT) 2>&1 | tee $(FINAL_DIR)/check_slvt.log
+
+scan-shift-sim: $(FINAL_DB)
+	scripts/scan_shift_sim.sh $(FINAL_NETLIST) $(STITCH_DIR)/scan_chains.txt $(SIM_DIR)/scan 2>&1 | tee $(FINAL_DIR)/scan_shift_sim.log
+
+four-state-sim: $(FINAL_DB)
+	SIMULATOR='$(SIM)' scripts/four_state_sim.sh $(FINAL_NETLIST) $(SIM_DIR)/four_state 2>&1 | tee $(FINAL_DIR)/four_state_sim.log
+
+backend-checks: check-clock-tree check-slvt scan-shift-sim four-state-sim
+
+clean-backend:
+	rm -rf $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(SIM_DIR)
