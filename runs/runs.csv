@@ -18,3 +18,4 @@ backend-second-pass,cts,27.2,0.0,10.0,,,19692,"shift resets held by case analysi
 backend-second-pass,route,40.1,0.0,8.6,0,0,19804,"no repair needed on the routed design"
 backend-second-pass,final,40.1,0.0,8.6,0,0,19804,"clock 295.5 ps insertion, 37.1 ps skew at SS; SLVT 6.73%"
 backend-second-pass,final,34.8,0.0,8.6,0,0,19773,"third pass: scan outputs buffered at stitching; SLVT 8.25%"
+signoff-full1,signoff,47.0,0.0,8.5,0,251026,16061,"first whole sign-off run, both modes, three corners; layout older than the RTL it was judged against"
