@@ -304,3 +304,12 @@ Clocks, resets and modes
   No chain ends on a synchronizer's first stage. ``scan_mode`` bypasses the reset
   synchronizers. The ``shift`` mode sets ``scan_en`` and ``scan_mode`` to 1 and runs
   both clocks at 10 ns.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 05a0399. The die outline is 203.904 x 170.64 um
+(34,794 um2) around a core of 199.584 x 166.32 um (33,195 um2), which 53%
+starting utilization gives at 1.2:1 for the 93,314 cells of the first
+synthesis and the nine macros (:doc:`floorplan`). Later RTL changes need a
+reason from a report, a review or a failing test, and each is listed here.
