@@ -6,3 +6,6 @@ EQUIV_TOOL := eqcheck
 
 SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 PNR = $(PNR_TOOL) -exit
+
+# The four-state gate-level simulation of the final netlist.
+SIM = $(SIM_TOOL) sim
