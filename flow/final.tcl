@@ -24,10 +24,16 @@ if {![info exists ::env(VIEW_CORNER)]} {
   report_scenes $out
 
   # GDS
-  # The technology file names its LEF relative to the DEF's folder, so a
-  # copy with the full path is written beside the GDS.
+  # The technology file names its LEF relative to the DEF's folder, so a copy
+  # with full paths is written beside the GDS. It lists the cells' LEFs too,
+  # since without their sizes the reader flips each cell of a mirrored row
+  # about a wrong origin and the cell lands off its place.
   set technology [read [open $::env(PLATFORM_DIR)/KLayout/asap7.lyt]]
-  regsub {<lef-files>[^<]*</lef-files>} $technology "<lef-files>$::env(TECH_LEF)</lef-files>" technology
+  set lef_entries ""
+  foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(SRAM_LEFS)] {
+    append lef_entries "<lef-files>$lef</lef-files>"
+  }
+  regsub {<lef-files>[^<]*</lef-files>} $technology $lef_entries technology
   set technology_file [open $out/layout.lyt w]
   puts -nonewline $technology_file $technology
   close $technology_file

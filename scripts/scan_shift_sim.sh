@@ -29,6 +29,8 @@ if [[ ${#lengths[@]} -ne 8 ]]; then
 fi
 
 # BUILD AND RUN
+# The netlist is large and the run short, so the model is compiled without
+# optimization, which takes most of the build time away.
 verilator --binary --timing -j "${THREADS:-6}" --top-module scan_shift_sim \
   -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
   --x-assign unique --x-initial unique -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
