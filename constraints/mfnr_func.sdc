@@ -24,11 +24,13 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # SCAN PORTS
 # Scan data moves only in the shift mode, which holds the budget of these
-# ports. Here the zero delays, at the mean clock arrival, only tie each port
-# to its chain's clock.
+# ports. Here the delays, at the mean clock arrival, tie each port to its
+# chain's clock, and the inputs take the input stream's budget.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_outside 0 $core_scan_in
+set_input_delay {*}$core_outside -max $stream_in_delay $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside 0 $core_scan_out
-set_input_delay {*}$apb_outside 0 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_outside -max $stream_in_delay [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_outside 0 [get_ports {scan_out[7]}]

@@ -46,11 +46,12 @@ driver = "BUFx4_ASAP7_75t_L"
 
 # SCAN PORTS IN FUNCTIONAL MODE
 # The shift mode holds these ports to the locked 5 ns budget. In func mode
-# they only carry a zero delay that ties them to their chain's clock.
+# the inputs take the input stream's budget and the outputs a zero delay,
+# which only tie them to their chain's clock.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.36]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
