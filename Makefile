@@ -96,6 +96,12 @@ FORCE:
 # BACK END
 include flow/backend.mk
 
+# The routed layout's picture for the README, drawn as the placed one.
+picture-final: $(FINAL_DB)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FINAL_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(FINAL_DIR)/picture.log
+	python3 scripts/shrink_png.py $(FINAL_DIR)/layout_full.png doc/layout_final.png 3
+
 # MODEL AND VECTORS
 .PHONY: model-check vectors bench early signoff
 

@@ -10,40 +10,46 @@ the shrink factor, the frame count and the strip geometry. The block is one flat
 ASAP7 level, `mfnr`, with nine SRAM macros, built for 888.8 ps (1.125 GHz) at
 SS, 0.63 V, 100 C.
 
-![layout](doc/layout.png)
+![routed layout](doc/layout_final.png)
 
 ## Status
 
-The block is **not signed off**. The first whole sign-off run (``signoff-full1``
-in [runs/](runs/)) passed timing, clocks, power, IR drop, routing and the
-function checks, and failed crossings, sdc, electrical, gatesim, equivalence,
-DRC and LVS. The causes and fixes are in
-[runs/signoff-full1.rst](runs/signoff-full1.rst); every miss that is still open
-stands in [signoff/pending](signoff/pending). RTL freeze is declared below.
+The block is **not signed off**. The second whole sign-off run
+(`signoff-full2` in [runs/](runs/)), on a clean rebuild of commit ae623b3,
+passed 25 checks: timing in both modes at SS, TT and FF, clocks, electrical,
+power, IR drop, routing, placement, crossings, equivalence with the RTL,
+gate-level simulation, coverage and mutants. It failed sdc (since fixed and
+passed by the early run), DRC and LVS, which judged a GDS whose cells were off
+their places, and record, which needs a whole recording run. The causes and
+fixes are in [runs/signoff-full2.rst](runs/signoff-full2.rst); what is still
+open stands in [signoff/pending](signoff/pending).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 888.8 ps | setup slack +47.0 ps | signoff-full1 |
-| hold at FF | met, 8 ps uncertainty | +8.5 ps | signoff-full1 |
-| APB clock | 10 ns | met in both modes | signoff-full1 |
-| cycles per eight-frame tile | at most 1,152 | 796.7 | bench, workload run |
-| 12.5-megapixel eight-frame burst | at most 200 ms | 149.0 ms | signoff-full1 (goal `burst_ms`) |
-| clock insertion delay | at most 350 ps | 295.5 ps at SS | backend-second-pass, own script |
-| clock skew | at most 80 ps | 37.1 ps at SS | backend-second-pass, own script |
-| clock-pin slew at TT | at most 60 ps | 37.7 ps | signoff-full1 |
-| SLVT share of cells | at most 32% | 6.8% | backend-second-pass, own script |
-| static IR drop | at most 3% a rail | 1.26% | signoff-full1 |
-| signal layers | M1 to M7 | M2 to M7 used | signoff-full1 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 888.8 ps | setup slack +35.6 ps | signoff-full2 |
+| hold at FF | met, 8 ps uncertainty | +6.9 ps | signoff-full2 |
+| scan shift mode, both clocks | 10 ns | setup slack +4,180.8 ps | signoff-full2 |
+| cycles per eight-frame tile | at most 1,152 | 796.7 | signoff-full2 (bench, workload run) |
+| 12.5-megapixel eight-frame burst | at most 200 ms | 149.0 ms | signoff-full2 (goal `burst_ms`) |
+| clock insertion delay | at most 350 ps | 290.3 ps at SS | own script on the full2 layout |
+| clock skew | at most 80 ps | 42.7 ps at SS | own script on the full2 layout |
+| clock-pin slew at TT | at most 60 ps | 29.1 ps | signoff-full2 |
+| SLVT share of cells | at most 32% | 6.09% | own script on the full2 layout |
+| static IR drop | at most 3% a rail | 1.26% | signoff-full2 |
+| signal layers | M1 to M7, power M8 and M9 | held | signoff-full2 (routing) |
+| scan chains | eight, shift through every chain | 8 chains pass | own shift simulation on the full2 netlist |
 | starting utilization, aspect | 53%, 1.2:1 | 52.1%, 1.20:1 | p08 |
-| coverage | 90% of lines and branches | 100%, 99.8% | signoff-full1 |
-| mutants caught | 85% of all, 70% of control | 86.7%, 80% | signoff-full1 |
-| DRC, LVS | clean | not judged: the GDS does not match the database | signoff-full1 |
+| coverage | 90% of lines and branches | 100%, 100% | signoff-full2 |
+| mutants caught | 85% of all, 70% of control | 90%, 80% | signoff-full2 |
+| DRC, LVS | clean | not judged: GDS cells off their places | signoff-full2 |
 
-Figures come from the run named in the last column (see [runs/runs.csv](runs/runs.csv));
-the sign-off run judged the layout built from commit 1b8f1c0's RTL. Paths that
-touch the SRAM macros, and macro power, rest on typical-only views and are
-estimates. The design has one level, so flat timing across a hierarchy does
-not apply.
+Figures come from the run named in the last column (see
+[runs/runs.csv](runs/runs.csv)). The layout picture is the routed layout of
+signoff-full2. Paths that touch the SRAM macros, and macro power, rest on
+typical-only views and are estimates. The design has one level, so flat timing
+across a hierarchy does not apply. The four-state simulation of the final
+netlist passed on an earlier layout of the back end and was not rerun on the
+full2 layout.
 
 ## RTL freeze
 
