@@ -89,8 +89,8 @@ Runs
      - Each reset in each cycle of a commit's transfer (below).
    * - ``+test=both_resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11``
      - n1_small
-     - Both pins low from time zero on a random start state, each for its own
-       minimum, then the case. The strip is offered from inside the reset, and
+     - Both pins low together from time zero on a random start state, for the
+       longer of the two minimums (4 ``pclk`` cycles), then the case. The strip is offered from inside the reset, and
        no beat may be taken before the commit.
    * - ``+test=workload``
      - workload
