@@ -9,3 +9,6 @@ PNR = $(PNR_TOOL) -exit
 
 # The four-state gate-level simulation of the final netlist.
 SIM = $(SIM_TOOL) sim
+
+# Tree builder bounds: skew and slew at the sinks, in ps.
+CTS_TOOL_ARGS := -max_skew 40 -max_slew 50
