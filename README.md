@@ -20,7 +20,9 @@ passed 25 checks: timing in both modes at SS, TT and FF, clocks, electrical,
 power, IR drop, routing, placement, crossings, equivalence with the RTL,
 gate-level simulation, coverage and mutants. It failed sdc (since fixed and
 passed by the early run), DRC and LVS, which judged a GDS whose cells were off
-their places, and record, which needs a whole recording run. The causes and
+their places, and record, which needs a whole recording run. With the stream
+mended, LVS passes every item (`decks-rerun`); DRC still shows markers in the
+power grid's via stacks. The causes and
 fixes are in [runs/signoff-full2.rst](runs/signoff-full2.rst); what is still
 open stands in [signoff/pending](signoff/pending).
 
@@ -41,7 +43,8 @@ open stands in [signoff/pending](signoff/pending).
 | starting utilization, aspect | 53%, 1.2:1 | 52.1%, 1.20:1 | p08 |
 | coverage | 90% of lines and branches | 100%, 100% | signoff-full2 |
 | mutants caught | 85% of all, 70% of control | 90%, 80% | signoff-full2 |
-| DRC, LVS | clean | not judged: GDS cells off their places | signoff-full2 |
+| LVS | clean | every item passes | decks-rerun |
+| DRC | clean | 316 markers in the power grid | back end's gds-merge-cell-lefs layout, not a whole run |
 
 Figures come from the run named in the last column (see
 [runs/runs.csv](runs/runs.csv)). The layout picture is the routed layout of
