@@ -13,7 +13,17 @@ the new stream (``--only drc,lvs``).
 
 Every LVS item that judges the layout passed: the stream holds the same cells
 in the same places as the database, and every pin and port lies on its net.
-The only failure was the stale pending row, which has been removed. The DRC
-result of this run was not yet in when these records were written, so the
-DRC row stays open with the figure of the back end's own earlier run (316
-markers in the power grid).
+The only failure was the stale pending row, which has been removed. DRC judged the
+same stream and passed 3 of its 5 items (the stream matches the database);
+the two failed rules both lie in the power grid:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 5 items passed, 1055 s
+           fail rule/M6.W.2: 260 of 'Max. vertical width of M6 : 640nm' at (40.45, 106.76) ...
+           fail rule/V7.M7.EN.1: 59 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (153.66, 48.14) ...
+
+Both sit on the M5 strap columns where the supply via stacks rise from M5 to
+M8: the stacked vias leave M6 landing pads wider than 640 nm and V7 cuts
+short of M7 enclosure. The grid's via stacks need narrower pads and a cut
+pitch of their own, which has not been done.

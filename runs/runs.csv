@@ -21,4 +21,4 @@ backend-second-pass,final,34.8,0.0,8.6,0,0,19773,"third pass: scan outputs buffe
 signoff-full1,signoff,47.0,0.0,8.5,0,251026,16061,"first whole sign-off run, both modes, three corners; layout older than the RTL it was judged against"
 signoff-full2,signoff,35.6,0.0,6.9,0,257384,16069,"whole sign-off run of commit ae623b3 rebuilt from a clean checkout; 25 checks pass, drc and lvs judged a mismatched GDS"
 gds-merge-cell-lefs,final,39.9,0.0,6.6,0,0,19815,"placement of 102,501 instances; clock 298.2 ps, 40.8 ps skew at SS; SLVT 10.40%; GDS matches the database"
-decks-rerun,lvs,,,,,,,"LVS passes every item on the stream written with every LEF; DRC of the same run not recorded"
+decks-rerun,decks,,,,,319,,"LVS passes every item on the stream written with every LEF; DRC 319 markers, all in the power grid"

@@ -44,7 +44,7 @@ open stands in [signoff/pending](signoff/pending).
 | coverage | 90% of lines and branches | 100%, 100% | signoff-full2 |
 | mutants caught | 85% of all, 70% of control | 90%, 80% | signoff-full2 |
 | LVS | clean | every item passes | decks-rerun |
-| DRC | clean | 316 markers in the power grid | back end's gds-merge-cell-lefs layout, not a whole run |
+| DRC | clean | 319 markers, all in the power grid's via stacks | decks-rerun |
 
 Figures come from the run named in the last column (see
 [runs/runs.csv](runs/runs.csv)). The layout picture is the routed layout of
