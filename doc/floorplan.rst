@@ -212,6 +212,10 @@ Power grid
      - straps
      - 0.288
      - 5.4
+   * - M7
+     - mesh
+     - 0.544
+     - 10.8
    * - M8
      - mesh
      - 1.6
@@ -221,14 +225,17 @@ Power grid
      - 1.6
      - 10.8
 
-M7 carries signals only. M8 runs in the same direction as M6, so it lands on
-the M5 straps through a via stack, and its straps lie in the gaps between the
-M6 pairs so that no stack crosses an M6 strap of the other net. The first
-grid, with M8 joined to M6, could not be built (run ``p01``). The M5 to M8 and
-M8 to M9 stacks use cut pitches of 0.078 and 0.114 um, which the kit's via
-spacing rules ask for. M8 and M9 get sheet resistances of 8.4e-3 and 8.9e-3 in
-the flow, since the kit's wire values stop at M7. The supply pins of the
-block are the M9 straps.
+Each upper layer lands on the full straps of the layer below it. M7 takes
+about a tenth of its tracks for the mesh, and carries signals in the rest. The
+first grid, with M8 joined to M6, could not be built, since the two run in the
+same direction (run ``p01``). The second joined M8 to the M5 straps through a
+via stack, which left M6 landing pads 1.6 um tall, where the kit allows
+640 nm, and V7 cuts flush with their M7 pads (run ``decks-rerun``). The mesh on
+M7 replaced that stack (run ``power-grid-m7``). The vias above M6 use cut
+pitches of 0.078 um, and those from M8 to M9 0.114 um, since the kit's via
+spacing rules ask for more room than the default arrays leave. M8 and M9 get
+sheet resistances of 8.4e-3 and 8.9e-3 in the flow, since the kit's wire
+values stop at M7. The supply pins of the block are the M9 straps.
 
 Tap cells stand every 25 um in each row, inside the kit's limit of 30 um.
 

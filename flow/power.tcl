@@ -6,23 +6,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2, fine straps on M5 and M6 as the kit's own grid has them,
-# and a coarse mesh on M8 and M9 that carries the block's supply pins.
+# and a mesh on M7, M8 and M9 whose top layer carries the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M8 runs parallel to M6, so it lands on the M5 straps through a stack, and
-# its straps sit in the gaps between M6 pairs so that the stack never crosses
-# an M6 strap of the other net. The default cut pitches of the upper vias break
-# the kit's via spacing rules, so both stacks get wider pitches.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Each upper layer lands on the full straps of the layer below. A stack from
+# M5 straight to M8 left M6 pads taller than the 640 nm that the deck allows
+# and V7 cuts flush with their M7 pads. The default cut pitches above M6 break
+# the kit's 45 nm via spacing, so the upper vias get pitches of their own.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
