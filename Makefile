@@ -103,10 +103,15 @@ picture-final: $(FINAL_DB)
 	python3 scripts/shrink_png.py $(FINAL_DIR)/layout_full.png doc/layout_final.png 3
 
 # MODEL AND VECTORS
-.PHONY: model-check vectors bench early signoff
+.PHONY: model-check vectors unit bench early signoff
 
 model-check:
 	python3 model/mfnr_model.py --self-check
+
+# UNIT BENCHES
+unit:
+	python3 tests/unit/run.py
+	bash tests/unit/run_unit.sh
 
 vectors:
 	python3 model/make_vectors.py

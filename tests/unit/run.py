@@ -238,14 +238,18 @@ def run(name, seed, out, extra, count):
 
 def main():
     parser = argparse.ArgumentParser(description="Unit benches of the arithmetic units.")
-    parser.add_argument("benches", nargs="*", default=list(BENCHES), choices=list(BENCHES), help="benches to run")
+    parser.add_argument("benches", nargs="*", help="benches to run, all by default: " + ", ".join(BENCHES))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--count", type=int, default=0, help="blocks or bins, 0 for the bench's own")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "arith")
     parser.add_argument("--extra", action="append", default=[], help="additional source file")
     args = parser.parse_args()
+    benches = args.benches or list(BENCHES)
+    unknown = [name for name in benches if name not in BENCHES]
+    if unknown:
+        parser.error("unknown bench: " + ", ".join(unknown))
 
-    failed = [name for name in args.benches if not run(name, args.seed, args.out, args.extra, args.count)]
+    failed = [name for name in benches if not run(name, args.seed, args.out, args.extra, args.count)]
     if failed:
         print("FAILED: " + ", ".join(failed))
         return 1

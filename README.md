@@ -99,6 +99,7 @@ command `signoff`, which is the project's sign-off.
 | command | what it does |
 |---|---|
 | `make vectors` | writes the test cases from the reference model |
+| `make unit` | unit benches of the FFT pipe, split, merge, overlap-add and registers |
 | `make bench` | sign-off lock, design, bench, coverage and mutants |
 | `make place` | synthesis, floorplan, scan flop swap and global placement |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
@@ -107,6 +108,6 @@ command `signoff`, which is the project's sign-off.
 | `make final` | scan stitching, clock tree, routing, GDS and views |
 | `make signoff` | the whole sign-off run and the project's own post-layout checks |
 
-`.ci/run` runs the landing checks: vectors, model self-check, `make bench`,
+`.ci/run` runs the landing checks: vectors, model self-check, `make unit`, `make bench`,
 the flow through global placement with its checks, equivalence and the early
 sign-off run.
