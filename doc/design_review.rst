@@ -60,7 +60,9 @@ sign-off run added R-4. Bench runs are named as in the test plan
      - Unit clock gates closed during a synchronous reset left idle units with
        stale state.
      - Every gate's enable is forced on while its domain is in reset.
-     - ``both_resets`` run from a random start state at the minimum reset lengths.
+     - ``both_resets`` run from a random start state at the minimum reset lengths,
+       and the second reset of ``core_reset``, with the block idle in the middle of
+       a tile.
    * - DR-7
      - medium
      - Nine columns on two lanes take 5 rounds of 16, not 72 cycles.

@@ -80,7 +80,8 @@ Runs
        ones to ``STATUS``, and a core reset must clear it.
    * - ``+test=core_reset +seed=7``
      - n8_small
-     - ``rst_n`` alone in mid-strip (below).
+     - ``rst_n`` alone in mid-strip, then with the block idle in the middle of a
+       tile (below).
    * - ``+test=apb_reset +seed=9``
      - n8_small
      - ``presetn`` alone in mid-strip, then ``rst_n`` with no commit since (below).
@@ -137,6 +138,14 @@ in the two cycles after the fall are allowed and are not checked.
   ``pclk`` edge has followed the release, since the set has to come from the
   ``pclk`` side, and the resent strip must match. At most two output beats may be
   taken after the pin falls.
+
+  The strip is then committed and sent once more, and the input stops in the
+  middle of a random frame, at least one row pair into it, at a beat chosen
+  from the seed. After 4,000 idle cycles every unit has done all it can, and
+  the units that hold part of the tile (pipe A's writes into a transpose macro,
+  for one) have their clock gates closed. A second pulse follows, the strip is
+  sent again from its first beat and must match. This is the case of a unit
+  left with stale state by a reset that its closed clock gate kept out.
 
 ``apb_reset``
   The pulse falls after a random output beat, as in ``core_reset``. An APB read
@@ -232,6 +241,92 @@ The bench takes these readings where the interface leaves room:
   ``pclk`` cycles.
 - ``STATUS.ACTIVE`` stays 1 while a strip runs. Whether a set fetched after a
   core reset shows as ``QUEUED`` or ``ACTIVE`` is not checked.
+
+Mutant survivors
+----------------
+
+The sign-off mutant check passed its bars with seven survivors in its default
+draw. Each was applied by hand to a copy of the RTL, the bench was built on it
+in Verilator, and the same mutants were selected in the mutated netlist that
+the sign-off check simulates, where the RTL's assertions are absent. One is now
+caught at the ports. The other six change nothing at any port. With the second
+reset of ``core_reset`` in place, the sign-off check catches 27 of 30 mutants
+over all modules and 17 of 20 in control logic, and its survivors are these
+six.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 20 20
+
+   * - mutant
+     - what it changes
+     - check that catches it
+     - seen failing
+   * - ``mfnr_transpose.sv:60``, ``rst_n`` stuck at 1 in ``!rst_n`` of the transpose
+       gate enable
+     - The transpose gate is no longer forced open by the core reset, so a
+       reset that meets an idle transpose leaves its write counts as they were
+       (27 of 72 words into ``u_tr1`` in this run). The next forward job into that
+       macro then ends early and pipe B reads it half written.
+     - The resent strip's output in the second reset of ``core_reset``.
+     - ``core_reset``, block 0 beat 0 of the resent strip at 22,636 ns. On the RTL
+       the transpose's own assertion fails first, at 19,760 ns.
+   * - ``mfnr_fft_lane.sv:33``, pipe A lane 0, bit 3 of ``count`` stuck at 0 in
+       ``count == 4'd0``, the load of ``block_flags``
+     - The flags are loaded again at the ninth sample of a block, with the value
+       that they already hold.
+     - None, equivalent.
+     - Passes all twelve runs.
+   * - ``mfnr_fft_pipe.sv:22``, pipe A, ``|in_valid`` stuck at 1 in the gate enable
+     - Pipe A's clock gate never closes.
+     - None, power only.
+     - Passes all twelve runs.
+   * - ``mfnr_accum.sv:567``, ``(|b_valid) | (|delay_valid) | (|ref_return)`` stuck
+       at 1 in ``active``
+     - The accumulator unit's clock gate never closes.
+     - None, power only.
+     - Passes all twelve runs.
+   * - ``mfnr_transpose.sv:475``, the first line of ``active`` stuck at 1
+     - The transpose gate never closes.
+     - None, power only.
+     - Passes all twelve runs.
+   * - ``mfnr_transpose.sv:477``, ``|job_release`` stuck at 1 in ``active``
+     - The transpose gate never closes.
+     - None, power only.
+     - Passes all twelve runs.
+   * - ``mfnr_sram_256x64.sv:11``, ``we_in`` of ``u_ola1`` stuck at 1
+     - Every read of ``u_ola1`` also writes the last sum into the word read.
+     - None, only the macro's pins differ.
+     - Passes all twelve runs.
+
+The lane mutant is equivalent. Pipe A takes ``in_inverse`` from ``inv_valid`` and
+``in_split`` from ``win_valid``, and a block enters a lane as 16 consecutive
+samples from one source, so the ninth sample carries the flags of the first. A
+core reset clears ``count`` before a block can reach its ninth sample. Only a
+bench of the lane alone, changing the flags inside a block, could tell it apart.
+
+The four gate mutants keep a gate open that would have closed. The unit then
+takes clock edges while it is idle. Its valid bits stay 0, and the counters
+and data registers that move are loaded again when the next job or sample
+starts, before anything reads them. The outputs, the macro accesses and the
+reset behaviour are unchanged, and only the power differs.
+
+The ``u_ola1`` mutant writes only words that are dead. A read that adds is
+followed three cycles later by the write of the sum to the same word, which
+the issue logic keeps free of other reads meanwhile. An upper left word, read
+for an output block, is stored again as a lower right word at the next tile
+row before any read of it. The output therefore matches, and only a write
+count at the macro's pins could show the mutant (the quadrant table of the
+specification gives 80 writes to ``u_ola1`` in ``n1_small``, and the mutant makes
+144).
+
+Monitors bound into the clock gate cell and the strip buffer macro were tried.
+A check that every gate enable is low from 64 cycles after the last output
+beat caught the four gate mutants, and a count of the strip buffer writes
+against the quadrant table caught the ``u_ola1`` mutant, in every run. The
+sign-off command's design check refuses a bench that reaches inside the
+design, bind included, so the bench keeps to the ports and these six stay as
+survivors within the bars.
 
 Not covered here
 ----------------

@@ -13,6 +13,7 @@ module mfnr_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int POLL_LIMIT  = 5000;   // STATUS reads while waiting for one state
   localparam int FILL_TILES  = 8;      // tiles left out of the throughput figure
+  localparam int DRAIN_LIMIT = 4000;   // clk cycles for the block to finish all it can after the input stops
 
   // REGISTER MAP
   localparam logic [7:0] ADDR_CTRL   = 8'h00;
@@ -325,6 +326,7 @@ module mfnr_tb;
   // INPUT STREAM
   int     drive_strips [$];
   int     drive_position = 0;
+  int     drive_stop     = -1;  // position of the strip's next beat at which the driver stops offering
   bit     drive_restart  = 1'b0;
   int     stall_percent  = 0;
   longint beats_accepted = 0;
@@ -355,7 +357,7 @@ module mfnr_tb;
     end
 
     if (!holding) begin
-      if (drive_strips.size() != 0 && random_below(100) >= stall_percent) begin
+      if (drive_strips.size() != 0 && drive_position != drive_stop && random_below(100) >= stall_percent) begin
         beat = in_beats[strip_in_first[drive_strips[0]] + drive_position];
         s_axis_tvalid <= 1'b1;
         s_axis_tdata <= beat[63:0];
@@ -795,6 +797,7 @@ module mfnr_tb;
   task automatic test_core_reset();
     longint point;
     longint discarded;
+    longint accepted;
 
     power_on();
     queue_strip(0);
@@ -820,6 +823,28 @@ module mfnr_tb;
     if (beats_discarded - discarded > 2) begin
       fail($sformatf("%0d output beats were taken after rst_n fell", beats_discarded - discarded));
     end
+
+    // The strip runs again and its input stops in the middle of a frame, until the block has done all
+    // it can. The units then hold part of a tile with their clock gates closed, and the reset must
+    // still clear that state, so the strip sent again from its first beat must match.
+    accepted = beats_accepted;
+    drive_stop = 64 * (1 + random_below(strip_in_count[0] / 64 - 2)) + 8 + random_below(48);
+    queue_strip(0);
+    software(0, 0);
+    wait_beats_accepted(accepted + longint'(drive_stop));
+    repeat (DRAIN_LIMIT) @(posedge clk);
+    $display("core reset with the input stopped at beat %0d of the strip, the block idle for %0d cycles",
+             drive_stop, clk_cycle - last_transfer);
+    fork
+      pulse_rst_n();
+      begin
+        do @(posedge clk); while (!core_window);
+        drop_streams();
+        drive_stop = -1;
+        queue_strip(0);
+      end
+    join
+    finish_streams();
     check_final_status(1'b0);
   endtask
 
