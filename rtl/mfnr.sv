@@ -133,11 +133,11 @@ module mfnr
   logic             head_ref;
   logic             head_last_frame;
   logic             win_issue;
-  logic [1:0]       win_valid;
-  logic [1:0]       win_first;
-  logic [1:0][2:0]  win_pair;
-  logic [1:0][15:0] win_re;
-  logic [1:0][15:0] win_im;
+  logic [LANES-1:0]             win_valid;
+  logic [LANES-1:0]             win_first;
+  logic [LANES-1:0][2:0]        win_pair;
+  logic [LANES-1:0][15:0]       win_re;
+  logic [LANES-1:0][15:0]       win_im;
 
   mfnr_window u_window (
     .clk             (clk),
@@ -221,24 +221,24 @@ module mfnr
   );
 
   // PIPE A
-  logic [1:0]       inv_valid;
-  logic [1:0]       inv_first;
-  logic [1:0][3:0]  inv_column;
-  logic [1:0][15:0] inv_re;
-  logic [1:0][15:0] inv_im;
-  logic [1:0]       pa_in_valid;
-  logic [1:0]       pa_in_first;
-  logic [1:0][15:0] pa_in_re;
-  logic [1:0][15:0] pa_in_im;
-  logic [1:0][5:0]  pa_in_tag;
-  logic [1:0]       pa_out_valid;
-  logic [1:0][3:0]  pa_out_index;
-  logic [1:0][15:0] pa_out_re;
-  logic [1:0][15:0] pa_out_im;
-  logic [1:0][5:0]  pa_out_tag;
+  logic [LANES-1:0]             inv_valid;
+  logic [LANES-1:0]             inv_first;
+  logic [LANES-1:0][3:0]        inv_column;
+  logic [LANES-1:0][15:0]       inv_re;
+  logic [LANES-1:0][15:0]       inv_im;
+  logic [LANES-1:0]             pa_in_valid;
+  logic [LANES-1:0]             pa_in_first;
+  logic [LANES-1:0][15:0]       pa_in_re;
+  logic [LANES-1:0][15:0]       pa_in_im;
+  logic [LANES-1:0][5:0]        pa_in_tag;
+  logic [LANES-1:0]             pa_out_valid;
+  logic [LANES-1:0][3:0]        pa_out_index;
+  logic [LANES-1:0][15:0]       pa_out_re;
+  logic [LANES-1:0][15:0]       pa_out_im;
+  logic [LANES-1:0][5:0]        pa_out_tag;
 
   always_comb begin
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       pa_in_valid[l] = win_valid[l] | inv_valid[l];
       pa_in_first[l] = (win_valid[l] & win_first[l]) | (inv_valid[l] & inv_first[l]);
       pa_in_re[l]    = inv_valid[l] ? inv_re[l] : win_re[l];
@@ -276,6 +276,8 @@ module mfnr
   );
 
   // SPLIT
+  // There is a split for each logical lane, the pairs p % 2 = l. With one
+  // lane, both take their blocks from lane 0 of pipe A.
   logic [1:0]       split_in_valid;
   logic [1:0]       split_valid;
   logic [1:0][3:0]  split_bin;
@@ -284,10 +286,23 @@ module mfnr
   logic [1:0]       split_enable;
   logic [1:0]       split_clk;
 
+  if (LANES == 1) begin : g_one_lane_split
+    always_comb begin
+      for (int l = 0; l < 2; l++) begin
+        split_in_valid[l] = pa_out_valid[0] & !pa_out_tag[0][5] & (pa_out_tag[0][0] == 1'(l));
+      end
+    end
+  end else begin : g_two_lanes_split
+    always_comb begin
+      for (int l = 0; l < 2; l++) begin
+        split_in_valid[l] = pa_out_valid[l] & !pa_out_tag[l][5];
+      end
+    end
+  end
+
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      split_in_valid[l] = pa_out_valid[l] & !pa_out_tag[l][5];
-      split_enable[l]   = split_in_valid[l] | split_valid[l] | !core_rst_n;
+      split_enable[l] = split_in_valid[l] | split_valid[l] | !core_rst_n;
     end
   end
 
@@ -320,8 +335,8 @@ module mfnr
     .clk       (split_clk[1]),
     .rst_n     (core_rst_n),
     .in_valid  (split_in_valid[1]),
-    .in_re     (pa_out_re[1]),
-    .in_im     (pa_out_im[1]),
+    .in_re     (pa_out_re[LANES-1]),
+    .in_im     (pa_out_im[LANES-1]),
     .out_valid (split_valid[1]),
     .out_bin   (split_bin[1]),
     .out_word  (split_word[1])
@@ -335,12 +350,12 @@ module mfnr
   logic [1:0][63:0] tr_rdata;
   logic             block_ready;
   logic             block_issue;
-  logic [1:0]       pb_in_valid;
-  logic [1:0]       pb_in_first;
-  logic [1:0]       pb_in_inverse;
-  logic [1:0][15:0] pb_in_re;
-  logic [1:0][15:0] pb_in_im;
-  logic [1:0][7:0]  pb_in_tag;
+  logic [LANES-1:0]             pb_in_valid;
+  logic [LANES-1:0]             pb_in_first;
+  logic [LANES-1:0]             pb_in_inverse;
+  logic [LANES-1:0][15:0]       pb_in_re;
+  logic [LANES-1:0][15:0]       pb_in_im;
+  logic [LANES-1:0][7:0]        pb_in_tag;
 
   mfnr_transpose u_transpose (
     .clk         (clk),
@@ -397,11 +412,11 @@ module mfnr
   );
 
   // PIPE B
-  logic [1:0]       pb_out_valid;
-  logic [1:0][3:0]  pb_out_index;
-  logic [1:0][15:0] pb_out_re;
-  logic [1:0][15:0] pb_out_im;
-  logic [1:0][7:0]  pb_out_tag;
+  logic [LANES-1:0]             pb_out_valid;
+  logic [LANES-1:0][3:0]        pb_out_index;
+  logic [LANES-1:0][15:0]       pb_out_re;
+  logic [LANES-1:0][15:0]       pb_out_im;
+  logic [LANES-1:0][7:0]        pb_out_tag;
 
   mfnr_fft_pipe u_pipe_b (
     .clk        (clk),
@@ -409,7 +424,7 @@ module mfnr
     .scan_en    (scan_en),
     .in_valid   (pb_in_valid),
     .in_inverse (pb_in_inverse),
-    .in_split   (2'b00),
+    .in_split   ('0),
     .in_re      (pb_in_re),
     .in_im      (pb_in_im),
     .out_valid  (pb_out_valid),
@@ -436,15 +451,15 @@ module mfnr
   logic [14:0]      q_dc;
   logic [1:0]       q_plane;
   mfnr_cfg_t        q_cfg;
-  logic [1:0]       merge_valid;
-  logic [1:0]       merge_ref;
-  logic [1:0][15:0] merge_a_re;
-  logic [1:0][15:0] merge_a_im;
-  logic [1:0][15:0] merge_r_re;
-  logic [1:0][15:0] merge_r_im;
-  logic [1:0]       merged_valid;
-  logic [1:0][16:0] merged_re;
-  logic [1:0][16:0] merged_im;
+  logic [LANES-1:0]             merge_valid;
+  logic [LANES-1:0]             merge_ref;
+  logic [LANES-1:0][15:0]       merge_a_re;
+  logic [LANES-1:0][15:0]       merge_a_im;
+  logic [LANES-1:0][15:0]       merge_r_re;
+  logic [LANES-1:0][15:0]       merge_r_im;
+  logic [LANES-1:0]             merged_valid;
+  logic [LANES-1:0][16:0]       merged_re;
+  logic [LANES-1:0][16:0]       merged_im;
   logic             ref_ce;
   logic             ref_we;
   logic [6:0]       ref_addr;
@@ -578,11 +593,11 @@ module mfnr
   );
 
   // OVERLAP-ADD
-  logic [1:0]       row_valid;
-  logic [1:0][2:0]  row_pair;
-  logic [1:0][1:0]  row_group;
-  logic [1:0][63:0] row_even;
-  logic [1:0][63:0] row_odd;
+  logic [LANES-1:0]             row_valid;
+  logic [LANES-1:0][2:0]        row_pair;
+  logic [LANES-1:0][1:0]        row_group;
+  logic [LANES-1:0][63:0]       row_even;
+  logic [LANES-1:0][63:0]       row_odd;
   logic [1:0]       ola_ce;
   logic [1:0]       ola_we;
   logic [1:0][7:0]  ola_addr;

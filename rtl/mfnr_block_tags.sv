@@ -1,17 +1,19 @@
-// Block tags of the two lanes of a pipe, from the first input sample of a block to its outputs.
-module mfnr_block_tags #(
+// Block tags of the lanes of a pipe, from the first input sample of a block to its outputs.
+module mfnr_block_tags
+  import mfnr_pkg::*;
+#(
   parameter int WIDTH = 8
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
 
-  input  logic [1:0]            in_first,
-  input  logic [1:0][WIDTH-1:0] in_tag,
+  input  logic [LANES-1:0]            in_first,
+  input  logic [LANES-1:0][WIDTH-1:0] in_tag,
 
-  input  logic [1:0]            out_valid,
-  input  logic [1:0][3:0]       out_index,
-  output logic [1:0][WIDTH-1:0] out_tag
+  input  logic [LANES-1:0]            out_valid,
+  input  logic [LANES-1:0][3:0]       out_index,
+  output logic [LANES-1:0][WIDTH-1:0] out_tag
 );
 
   // CLOCK GATE
@@ -31,14 +33,14 @@ module mfnr_block_tags #(
   // LANE QUEUES
   // A tag is pushed with the first sample of a block and taken by the output
   // sample of index 0, which is the first of a block in every output order.
-  logic [WIDTH-1:0]      queue [2][4];
-  logic [1:0][2:0]       write_pointer;
-  logic [1:0][2:0]       read_pointer;
-  logic [1:0][WIDTH-1:0] current;
-  logic [1:0]            pop;
+  logic [WIDTH-1:0]            queue [LANES][4];
+  logic [LANES-1:0][2:0]       write_pointer;
+  logic [LANES-1:0][2:0]       read_pointer;
+  logic [LANES-1:0][WIDTH-1:0] current;
+  logic [LANES-1:0]            pop;
 
   always_comb begin
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       pop[l]     = out_valid[l] & (out_index[l] == 4'd0);
       out_tag[l] = pop[l] ? queue[l][read_pointer[l][1:0]] : current[l];
     end
@@ -49,7 +51,7 @@ module mfnr_block_tags #(
       write_pointer <= '0;
       read_pointer  <= '0;
     end else begin
-      for (int l = 0; l < 2; l++) begin
+      for (int l = 0; l < LANES; l++) begin
         if (in_first[l]) begin
           write_pointer[l] <= write_pointer[l] + 3'd1;
         end
@@ -61,7 +63,7 @@ module mfnr_block_tags #(
   end
 
   always_ff @(posedge gclk) begin
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       if (in_first[l]) begin
         queue[l][write_pointer[l][1:0]] <= in_tag[l];
       end
@@ -87,7 +89,7 @@ module mfnr_block_tags #(
 
   always_ff @(posedge gclk) begin
     if (rst_n && checks_armed) begin
-      for (int l = 0; l < 2; l++) begin
+      for (int l = 0; l < LANES; l++) begin
         // at most four blocks in a lane
         assert (!in_first[l] || (write_pointer[l] - read_pointer[l]) != 3'd4);
         assert (!pop[l] || write_pointer[l] != read_pointer[l]);

@@ -1,23 +1,25 @@
-// Two FFT lanes behind one clock gate.
-module mfnr_fft_pipe (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic [1:0]       in_valid,
-  input  logic [1:0]       in_inverse,
-  input  logic [1:0]       in_split,
-  input  logic [1:0][15:0] in_re,
-  input  logic [1:0][15:0] in_im,
-  output logic [1:0]       out_valid,
-  output logic [1:0][3:0]  out_index,
-  output logic [1:0][15:0] out_re,
-  output logic [1:0][15:0] out_im
+// The FFT lanes of a pipe behind one clock gate.
+module mfnr_fft_pipe
+  import mfnr_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic [LANES-1:0]       in_valid,
+  input  logic [LANES-1:0]       in_inverse,
+  input  logic [LANES-1:0]       in_split,
+  input  logic [LANES-1:0][15:0] in_re,
+  input  logic [LANES-1:0][15:0] in_im,
+  output logic [LANES-1:0]       out_valid,
+  output logic [LANES-1:0][3:0]  out_index,
+  output logic [LANES-1:0][15:0] out_re,
+  output logic [LANES-1:0][15:0] out_im
 );
 
   // CLOCK GATE
-  logic       gclk;
-  logic       enable;
-  logic [1:0] lane_busy;
+  logic             gclk;
+  logic             enable;
+  logic [LANES-1:0] lane_busy;
 
   assign enable = (|in_valid) | (|lane_busy) | !rst_n;
 
@@ -29,7 +31,7 @@ module mfnr_fft_pipe (
   );
 
   // LANES
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     mfnr_fft_lane u_lane (
       .clk        (gclk),
       .rst_n      (rst_n),

@@ -1,28 +1,30 @@
-// Wiener merge of two lanes of alternate bins, with the tile's noise threshold.
-module mfnr_merge (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 scan_en,
-  input  logic                 q_load,
-  input  logic [14:0]          dc,
-  input  logic [1:0]           plane,
-  input  mfnr_pkg::mfnr_cfg_t  cfg,
-  input  logic [1:0]           in_valid,
-  input  logic [1:0]           in_ref,
-  input  logic [1:0][15:0]     a_re,
-  input  logic [1:0][15:0]     a_im,
-  input  logic [1:0][15:0]     r_re,
-  input  logic [1:0][15:0]     r_im,
-  output logic [1:0]           out_valid,
-  output logic [1:0][16:0]     m_re,
-  output logic [1:0][16:0]     m_im
+// Wiener merge of the lanes of alternate bins, with the tile's noise threshold.
+module mfnr_merge
+  import mfnr_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   q_load,
+  input  logic [14:0]            dc,
+  input  logic [1:0]             plane,
+  input  mfnr_cfg_t              cfg,
+  input  logic [LANES-1:0]       in_valid,
+  input  logic [LANES-1:0]       in_ref,
+  input  logic [LANES-1:0][15:0] a_re,
+  input  logic [LANES-1:0][15:0] a_im,
+  input  logic [LANES-1:0][15:0] r_re,
+  input  logic [LANES-1:0][15:0] r_im,
+  output logic [LANES-1:0]       out_valid,
+  output logic [LANES-1:0][16:0] m_re,
+  output logic [LANES-1:0][16:0] m_im
 );
 
   // CLOCK GATE
-  logic       gclk;
-  logic       enable;
-  logic       noise_busy;
-  logic [1:0] lane_busy;
+  logic             gclk;
+  logic             enable;
+  logic             noise_busy;
+  logic [LANES-1:0] lane_busy;
 
   assign enable = q_load | noise_busy | (|in_valid) | (|lane_busy) | !rst_n;
 
@@ -49,7 +51,7 @@ module mfnr_merge (
   );
 
   // LANES
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     mfnr_merge_lane u_lane (
       .clk       (gclk),
       .rst_n     (rst_n),

@@ -12,11 +12,11 @@ module mfnr_ola
   input  logic             block_issue,
   output logic             block_ready,
 
-  input  logic [1:0]       in_valid,
-  input  logic [1:0][2:0]  in_pair,
-  input  logic [1:0][1:0]  in_group,
-  input  logic [1:0][63:0] in_even,
-  input  logic [1:0][63:0] in_odd,
+  input  logic [LANES-1:0]       in_valid,
+  input  logic [LANES-1:0][2:0]  in_pair,
+  input  logic [LANES-1:0][1:0]  in_group,
+  input  logic [LANES-1:0][63:0] in_even,
+  input  logic [LANES-1:0][63:0] in_odd,
 
   output logic [1:0]       ola_ce,
   output logic [1:0]       ola_we,
@@ -80,7 +80,7 @@ module mfnr_ola
   logic [4:0] word_count;
   logic [5:0] word_total;
 
-  assign word_total = {1'b0, word_count} + 6'(in_valid[0]) + 6'(in_valid[1]);
+  assign word_total = {1'b0, word_count} + 6'($countones(in_valid));
 
   always_ff @(posedge gclk) begin
     if (tile_start) begin
@@ -114,16 +114,16 @@ module mfnr_ola
   logic       first_col;
   logic       sends_block;
   logic [3:0] left_col;
-  word_t      [1:0] arriving;
-  logic       [1:0] keep;
-  logic       [1:0] drop;
+  word_t      [LANES-1:0] arriving;
+  logic       [LANES-1:0] keep;
+  logic       [LANES-1:0] drop;
 
   assign first_col   = tile_col == '0;
   assign sends_block = !first_row && !first_col;
   assign left_col    = tile_col - 4'd1;
 
   always_comb begin
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       unique case ({in_pair[l][2], in_group[l][1]})
         2'b00: arriving[l].kind = sends_block ? KIND_OUTPUT : KIND_DROP;
         2'b01: arriving[l].kind = first_row ? KIND_STORE : KIND_ADD;
@@ -147,22 +147,40 @@ module mfnr_ola
 
   assign second_ptr = write_ptr + SLOT_BITS'(keep[0]);
 
-  always_ff @(posedge gclk) begin
-    if (keep[0]) begin
-      slot_data[write_ptr] <= {in_odd[0], in_even[0]};
-      slot_word[write_ptr] <= arriving[0];
+  // The second lane's word goes in the slot after the first lane's.
+  if (LANES == 1) begin : g_one_lane_slot
+    always_ff @(posedge gclk) begin
+      if (keep[0]) begin
+        slot_data[write_ptr] <= {in_odd[0], in_even[0]};
+        slot_word[write_ptr] <= arriving[0];
+      end
     end
-    if (keep[1]) begin
-      slot_data[second_ptr] <= {in_odd[1], in_even[1]};
-      slot_word[second_ptr] <= arriving[1];
-    end
-  end
 
-  always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      write_ptr <= '0;
-    end else begin
-      write_ptr <= second_ptr + SLOT_BITS'(keep[1]);
+    always_ff @(posedge gclk) begin
+      if (!rst_n) begin
+        write_ptr <= '0;
+      end else begin
+        write_ptr <= second_ptr;
+      end
+    end
+  end else begin : g_two_lanes_slot
+    always_ff @(posedge gclk) begin
+      if (keep[0]) begin
+        slot_data[write_ptr] <= {in_odd[0], in_even[0]};
+        slot_word[write_ptr] <= arriving[0];
+      end
+      if (keep[1]) begin
+        slot_data[second_ptr] <= {in_odd[1], in_even[1]};
+        slot_word[second_ptr] <= arriving[1];
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      if (!rst_n) begin
+        write_ptr <= '0;
+      end else begin
+        write_ptr <= second_ptr + SLOT_BITS'(keep[1]);
+      end
     end
   end
 
@@ -216,7 +234,7 @@ module mfnr_ola
       if (pop) begin
         issue_ptr <= issue_ptr + 1'b1;
       end
-      stored <= stored + (SLOT_BITS + 1)'(keep[0]) + (SLOT_BITS + 1)'(keep[1]) - (SLOT_BITS + 1)'(pop);
+      stored <= stored + (SLOT_BITS + 1)'($countones(keep)) - (SLOT_BITS + 1)'(pop);
     end
   end
 
@@ -314,7 +332,7 @@ module mfnr_ola
       reserved <= '0;
     end else begin
       reserved <= reserved + (block_issue ? (SLOT_BITS + 1)'(4) : '0)
-                - (SLOT_BITS + 1)'(drop[0]) - (SLOT_BITS + 1)'(drop[1]) - (SLOT_BITS + 1)'(release_word);
+                - (SLOT_BITS + 1)'($countones(drop)) - (SLOT_BITS + 1)'(release_word);
     end
   end
 

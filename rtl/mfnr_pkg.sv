@@ -1,7 +1,17 @@
 // Shared types and constants of the merge engine.
+
+// A build for one lane defines MFNR_LANES as 1.
+`ifndef MFNR_LANES
+`define MFNR_LANES 2
+`endif
+
 package mfnr_pkg;
 
-  localparam int LANES = 2;
+  // LANES
+  // Lanes of each FFT pipe and of the merge, 1 or 2. The macros and their
+  // address maps are those of two lanes, and with one lane it does the work of
+  // both in turn, the logical lane of a block following its pair or column.
+  localparam int LANES = `MFNR_LANES;
 
   // CONFIGURATION SET
   typedef struct packed {

@@ -1,20 +1,22 @@
 // Packs the inverse rows of pipe B into words of four columns for the overlap-add.
-module mfnr_row_pack (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
+module mfnr_row_pack
+  import mfnr_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
 
-  input  logic [1:0]       in_valid,
-  input  logic [1:0][3:0]  in_index,
-  input  logic [1:0][15:0] in_re,
-  input  logic [1:0][15:0] in_im,
-  input  logic [1:0][7:0]  in_tag,
+  input  logic [LANES-1:0]       in_valid,
+  input  logic [LANES-1:0][3:0]  in_index,
+  input  logic [LANES-1:0][15:0] in_re,
+  input  logic [LANES-1:0][15:0] in_im,
+  input  logic [LANES-1:0][7:0]  in_tag,
 
-  output logic [1:0]       out_valid,
-  output logic [1:0][2:0]  out_pair,
-  output logic [1:0][1:0]  out_group,
-  output logic [1:0][63:0] out_even,
-  output logic [1:0][63:0] out_odd
+  output logic [LANES-1:0]       out_valid,
+  output logic [LANES-1:0][2:0]  out_pair,
+  output logic [LANES-1:0][1:0]  out_group,
+  output logic [LANES-1:0][63:0] out_even,
+  output logic [LANES-1:0][63:0] out_odd
 );
 
   // CLOCK GATE
@@ -32,10 +34,10 @@ module mfnr_row_pack (
   );
 
   // PACKING
-  logic [1:0]       take;
+  logic [LANES-1:0] take;
 
   always_comb begin
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       take[l] = in_valid[l] & in_tag[l][7];
     end
   end
@@ -45,14 +47,14 @@ module mfnr_row_pack (
     if (!rst_n) begin
       out_valid <= '0;
     end else begin
-      for (int l = 0; l < 2; l++) begin
+      for (int l = 0; l < LANES; l++) begin
         out_valid[l] <= take[l] & (in_index[l][1:0] == 2'd3);
       end
     end
   end
 
   always_ff @(posedge gclk) begin
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       if (take[l]) begin
         out_even[l]  <= {in_re[l], out_even[l][63:16]};
         out_odd[l]   <= {in_im[l], out_odd[l][63:16]};

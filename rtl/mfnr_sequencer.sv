@@ -45,8 +45,14 @@ module mfnr_sequencer
 
   // Cycles from a decision here to the first sample of the block at the lane
   // input of pipe A: window blocks, then inverse columns of lanes 0 and 1.
-  localparam logic [6:0] WINDOW_LEAD  = 7'd5;
-  localparam logic [6:0] INVERSE_LEAD = 7'd7;
+  localparam int                   WAIT_BITS    = (LANES == 1) ? 8 : 7;
+  localparam logic [WAIT_BITS-1:0] WINDOW_LEAD  = WAIT_BITS'(5);
+  localparam logic [WAIT_BITS-1:0] INVERSE_LEAD = WAIT_BITS'(7);
+  // Cycles that an inverse job holds each lane from that first sample. With
+  // two lanes, lane 0 takes 5 columns and lane 1 takes 4 a cycle later. One
+  // lane takes all 9.
+  localparam logic [WAIT_BITS-1:0] INVERSE_HOLD [2] = (LANES == 1) ? '{WAIT_BITS'(144), '0}
+                                                                   : '{WAIT_BITS'(80), WAIT_BITS'(65)};
   // Forward blocks of a job leave eight cycles apart and jobs sixteen, so that
   // a job's 72 transpose writes take 72 cycles on average and the word queues
   // of the transpose never hold more than four words a lane.
@@ -68,11 +74,12 @@ module mfnr_sequencer
   );
 
   // PIPE A LANES
-  logic [1:0][6:0]  lane_wait;
-  logic [4:0]       spacing;
-  logic             forward_active;
-  logic [2:0]       next_pair;
-  logic             next_select;
+  logic [LANES-1:0][WAIT_BITS-1:0] lane_wait;
+  logic                            head_lane;
+  logic [4:0]                      spacing;
+  logic                            forward_active;
+  logic [2:0]                      next_pair;
+  logic                            next_select;
 
   // BANKS
   logic             alloc_bank;
@@ -105,10 +112,11 @@ module mfnr_sequencer
   assign macro_free      = !a_busy[next_select] & !full[next_select] & !b_hold[next_select];
   assign inverse_pending = bank_done[next_inverse];
 
+  assign head_lane     = (LANES == 1) ? 1'b0 : head_pair[0];
   assign issue_next    = forward_active & head_valid & (spacing >= BLOCK_SPACING)
-                       & (lane_wait[head_pair[0]] <= WINDOW_LEAD);
+                       & (lane_wait[head_lane] <= WINDOW_LEAD);
   assign start_inverse = !forward_active & inverse_pending & macro_free
-                       & (lane_wait[0] <= INVERSE_LEAD) & (lane_wait[1] <= INVERSE_LEAD + 7'd1);
+                       & (lane_wait[0] <= INVERSE_LEAD) & (lane_wait[LANES-1] <= INVERSE_LEAD + WAIT_BITS'(LANES - 1));
   assign start_forward = !forward_active & !inverse_pending & head_valid & macro_free
                        & (spacing == JOB_SPACING) & (lane_wait[0] <= WINDOW_LEAD)
                        & (!head_ref | !bank_busy[alloc_bank]);
@@ -130,23 +138,24 @@ module mfnr_sequencer
     end else begin
       win_issue <= issue_next | start_forward;
       inv_start <= start_inverse;
-      for (int l = 0; l < 2; l++) begin
-        if (lane_wait[l] != 7'd0) begin
-          lane_wait[l] <= lane_wait[l] - 7'd1;
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_wait[l] != '0) begin
+          lane_wait[l] <= lane_wait[l] - WAIT_BITS'(1);
         end
       end
       if (spacing != JOB_SPACING) begin
         spacing <= spacing + 5'd1;
       end
       if (issue_next || start_forward) begin
-        lane_wait[head_pair[0]] <= WINDOW_LEAD + 7'd16;
-        spacing                 <= 5'd1;
-        next_pair               <= head_pair + 3'd1;
-        forward_active          <= head_pair != 3'd7;
+        lane_wait[head_lane] <= WINDOW_LEAD + WAIT_BITS'(16);
+        spacing              <= 5'd1;
+        next_pair            <= head_pair + 3'd1;
+        forward_active       <= head_pair != 3'd7;
       end
       if (start_inverse) begin
-        lane_wait[0] <= INVERSE_LEAD + 7'd80;
-        lane_wait[1] <= INVERSE_LEAD + 7'd65;
+        for (int l = 0; l < LANES; l++) begin
+          lane_wait[l] <= INVERSE_LEAD + INVERSE_HOLD[l];
+        end
       end
       if (start_forward || start_inverse) begin
         next_select <= !next_select;

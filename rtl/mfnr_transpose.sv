@@ -2,55 +2,64 @@
 module mfnr_transpose
   import mfnr_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
 
-  input  logic [1:0]       split_valid,
-  input  logic [1:0][3:0]  split_bin,
-  input  logic [1:0][63:0] split_word,
+  input  logic [1:0]             split_valid,    // one split for each logical lane
+  input  logic [1:0][3:0]        split_bin,
+  input  logic [1:0][63:0]       split_word,
 
-  input  logic [1:0]       a_valid,
-  input  logic [1:0][3:0]  a_index,
-  input  logic [1:0][15:0] a_re,
-  input  logic [1:0][15:0] a_im,
-  input  logic [1:0][5:0]  a_tag,          // inverse, macro, pair or column
-  output logic [1:0]       write_done,
+  input  logic [LANES-1:0]       a_valid,
+  input  logic [LANES-1:0][3:0]  a_index,
+  input  logic [LANES-1:0][15:0] a_re,
+  input  logic [LANES-1:0][15:0] a_im,
+  input  logic [LANES-1:0][5:0]  a_tag,          // inverse, macro, pair or column
+  output logic [1:0]             write_done,
 
-  input  logic             job_valid,
-  output logic             job_ready,
-  input  logic             job_select,
-  input  logic             job_inverse,
-  input  logic             job_bank,
-  input  logic             job_ref,
-  input  logic             job_last,
-  output logic [1:0]       job_release,
-  input  logic             block_ready,
-  output logic             block_issue,
+  input  logic                   job_valid,
+  output logic                   job_ready,
+  input  logic                   job_select,
+  input  logic                   job_inverse,
+  input  logic                   job_bank,
+  input  logic                   job_ref,
+  input  logic                   job_last,
+  output logic [1:0]             job_release,
+  input  logic                   block_ready,
+  output logic                   block_issue,
 
-  output logic [1:0]       b_valid,
-  output logic [1:0]       b_first,
-  output logic [1:0]       b_inverse,
-  output logic [1:0][15:0] b_re,
-  output logic [1:0][15:0] b_im,
-  output logic [1:0][7:0]  b_tag,          // inverse, pair or column, bank, ref, last
+  output logic [LANES-1:0]       b_valid,
+  output logic [LANES-1:0]       b_first,
+  output logic [LANES-1:0]       b_inverse,
+  output logic [LANES-1:0][15:0] b_re,
+  output logic [LANES-1:0][15:0] b_im,
+  output logic [LANES-1:0][7:0]  b_tag,          // inverse, pair or column, bank, ref, last
 
-  output logic [1:0]       tr_ce,
-  output logic [1:0]       tr_we,
-  output logic [1:0][6:0]  tr_addr,
-  output logic [1:0][63:0] tr_wdata,
-  input  logic [1:0][63:0] tr_rdata
+  output logic [1:0]             tr_ce,
+  output logic [1:0]             tr_we,
+  output logic [1:0][6:0]        tr_addr,
+  output logic [1:0][63:0]       tr_wdata,
+  input  logic [1:0][63:0]       tr_rdata
 );
+
+  // A forward job of pipe B takes 5 rounds of 16 cycles with two lanes, each
+  // lane reading a column a round, and 9 rounds with one lane.
+  localparam int FORWARD_CYCLES = (LANES == 1) ? 144 : 80;
+  localparam int COUNT_BITS     = $clog2(FORWARD_CYCLES);
 
   // Pipe A may start its next job on a macro once pipe B, reading it forward,
   // has reached this count. The first write of that job comes at least
-  // FIRST_WRITE cycles after the count, and the last forward read is at count
-  // 79. The margin of four covers pipes that come out shorter than the package
-  // latencies.
-  localparam int         FIRST_WRITE   = FFT_LATENCY + SPLIT_LATENCY + 9;
-  localparam logic [6:0] RELEASE_COUNT = 7'(80 - FIRST_WRITE + 4);
-  localparam logic [6:0] FORWARD_LAST  = 7'd79;
-  localparam logic [4:0] INVERSE_TAIL  = 5'd15;
+  // FIRST_WRITE cycles after the count, and the last forward read is at
+  // FORWARD_LAST. The margin of four covers pipes that come out shorter than
+  // the package latencies.
+  localparam int                    FIRST_WRITE   = FFT_LATENCY + SPLIT_LATENCY + 9;
+  localparam logic [COUNT_BITS-1:0] RELEASE_COUNT = COUNT_BITS'(FORWARD_CYCLES - FIRST_WRITE + 4);
+  localparam logic [COUNT_BITS-1:0] FORWARD_LAST  = COUNT_BITS'(FORWARD_CYCLES - 1);
+  // Pipe B takes its next job this many cycles after the last row-pair issue
+  // of an inverse job. With one lane the first forward sample of that job
+  // must follow the last mirrored bin of the same lane, which takes a cycle
+  // more.
+  localparam logic [4:0]            INVERSE_TAIL  = (LANES == 1) ? 5'd16 : 5'd15;
 
   // CLOCK GATE
   logic gclk;
@@ -87,10 +96,31 @@ module mfnr_transpose
     end
   end
 
+  // The first output of a forward block from pipe A gives the tag of the
+  // split that takes the block. With one lane that is split p % 2.
+  logic [1:0]       block_head;
+  logic [1:0][5:0]  head_tag;
+
+  if (LANES == 1) begin : g_one_lane_head
+    always_comb begin
+      for (int l = 0; l < 2; l++) begin
+        block_head[l] = a_valid[0] & (a_index[0] == 4'd0) & !a_tag[0][5] & (a_tag[0][0] == 1'(l));
+        head_tag[l]   = a_tag[0];
+      end
+    end
+  end else begin : g_two_lanes_head
+    always_comb begin
+      for (int l = 0; l < 2; l++) begin
+        block_head[l] = a_valid[l] & (a_index[l] == 4'd0) & !a_tag[l][5];
+        head_tag[l]   = a_tag[l];
+      end
+    end
+  end
+
   always_ff @(posedge gclk) begin
     for (int l = 0; l < 2; l++) begin
-      if (a_valid[l] && a_index[l] == 4'd0 && !a_tag[l][5]) begin
-        pending_tag[l] <= a_tag[l];
+      if (block_head[l]) begin
+        pending_tag[l] <= head_tag[l];
       end
       if (split_valid[l] && split_bin[l] == 4'd0) begin
         split_tag[l] <= pending_tag[l];
@@ -133,15 +163,15 @@ module mfnr_transpose
   // INVERSE COLUMNS FROM PIPE A
   // The odd row of a pair goes to the macro port together with the even row
   // held from the cycle before.
-  logic [1:0][31:0] even_row;
-  logic [1:0]       inverse_write;
-  logic [1:0]       inverse_select;
-  logic [1:0][6:0]  inverse_addr;
-  logic [1:0][63:0] inverse_word;
-  logic [1:0]       real_column;
+  logic [LANES-1:0][31:0] even_row;
+  logic [LANES-1:0]       inverse_write;
+  logic [LANES-1:0]       inverse_select;
+  logic [LANES-1:0][6:0]  inverse_addr;
+  logic [LANES-1:0][63:0] inverse_word;
+  logic [LANES-1:0]       real_column;
 
   always_comb begin
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       real_column[l]    = (a_tag[l][3:0] == 4'd0) | (a_tag[l][3:0] == 4'd8);
       inverse_write[l]  = a_valid[l] & a_tag[l][5] & a_index[l][0];
       inverse_select[l] = a_tag[l][4];
@@ -151,7 +181,7 @@ module mfnr_transpose
   end
 
   always_ff @(posedge gclk) begin
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       if (a_valid[l] && !a_index[l][0]) begin
         even_row[l] <= {real_column[l] ? 16'd0 : a_im[l], a_re[l]};
       end
@@ -165,7 +195,7 @@ module mfnr_transpose
   logic             bank;
   logic             ref_frame;
   logic             last_frame;
-  logic [6:0]       count;
+  logic [COUNT_BITS-1:0] count;
   logic             reading;
   logic [3:0]       column;
   logic [2:0]       pair;
@@ -176,9 +206,21 @@ module mfnr_transpose
   logic [3:0]       forward_column;
   logic             can_issue;
 
-  assign forward_column = {count[6:4], count[0]};
-  assign forward_read   = busy & !inverse & (forward_column <= 4'd8);
-  assign can_issue      = busy & inverse & (blocks != 4'd8) & (!reading | (column == 4'd8));
+  // Two lanes read columns 2r and 2r + 1 in round r on alternate cycles, and
+  // issue a row pair as soon as the last one is read. One lane reads column r
+  // on even cycles, since a word holds two samples, and issues row pairs 16
+  // cycles apart, the length of a block with its mirrored bins.
+  if (LANES == 1) begin : g_one_lane_job
+    assign forward_column = count[7:4];
+    assign forward_read   = busy & !inverse & !count[0] & (forward_column <= 4'd8);
+    assign can_issue      = busy & inverse & (blocks != 4'd8) & !reading
+                          & ((blocks == 4'd0) | (tail >= 5'd15));
+  end else begin : g_two_lanes_job
+    assign forward_column = {count[6:4], count[0]};
+    assign forward_read   = busy & !inverse & (forward_column <= 4'd8);
+    assign can_issue      = busy & inverse & (blocks != 4'd8) & (!reading | (column == 4'd8));
+  end
+
   assign block_issue    = can_issue & block_ready;
   assign job_ready      = !busy
                         | (!inverse & (count == FORWARD_LAST))
@@ -223,7 +265,7 @@ module mfnr_transpose
       pair       <= '0;
       tail       <= '0;
     end else begin
-      count <= count + 7'd1;
+      count <= count + COUNT_BITS'(1);
       if (block_issue) begin
         column <= '0;
         pair   <= blocks[2:0];
@@ -260,9 +302,16 @@ module mfnr_transpose
     end
   end
 
+  if (LANES == 1) begin : g_one_lane_read
+    assign read_lane = '0;
+  end else begin : g_two_lanes_read
+    always_ff @(posedge gclk) begin
+      read_lane <= {read_lane[0], inverse ? pair[0] : count[0]};
+    end
+  end
+
   always_ff @(posedge gclk) begin
     read_inverse <= {read_inverse[0], inverse};
-    read_lane    <= {read_lane[0], inverse ? pair[0] : count[0]};
     read_first   <= {read_first[0], inverse ? (column == 4'd0) : (count[3:1] == 3'd0)};
     read_number  <= {read_number[0], inverse ? {1'b0, pair} : forward_column};
     read_column  <= {read_column[0], column};
@@ -274,18 +323,18 @@ module mfnr_transpose
   assign read_data = tr_rdata[read_select[1]];
 
   // FORWARD COLUMN SAMPLES
-  logic [1:0][63:0] column_word;
-  logic [1:0]       low_valid;
-  logic [1:0]       high_valid;
-  logic [1:0]       low_first;
-  logic [1:0][3:0]  column_number;
+  logic [LANES-1:0][63:0] column_word;
+  logic [LANES-1:0]       low_valid;
+  logic [LANES-1:0]       high_valid;
+  logic [LANES-1:0]       low_first;
+  logic [LANES-1:0][3:0]  column_number;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       low_valid  <= '0;
       high_valid <= '0;
     end else begin
-      for (int l = 0; l < 2; l++) begin
+      for (int l = 0; l < LANES; l++) begin
         low_valid[l]  <= read_valid[1] & !read_inverse[1] & (read_lane[1] == 1'(l));
         high_valid[l] <= low_valid[l];
       end
@@ -293,7 +342,7 @@ module mfnr_transpose
   end
 
   always_ff @(posedge gclk) begin
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       if (read_valid[1] && !read_inverse[1] && read_lane[1] == 1'(l)) begin
         column_word[l]   <= read_data;
         low_first[l]     <= read_first[1];
@@ -324,13 +373,13 @@ module mfnr_transpose
   logic [15:0]      direct_im;
   logic [15:0]      mirror_re;
   logic [15:0]      mirror_im;
-  logic [31:0]      mirror [2][1:7];
-  logic [1:0]       tail_active;
-  logic [1:0][2:0]  tail_column;
-  logic [1:0]       row_out_valid;
-  logic [1:0]       row_out_first;
-  logic [1:0][2:0]  row_out_pair;
-  logic [1:0][31:0] row_out;
+  logic [31:0]            mirror [LANES][1:7];
+  logic [LANES-1:0]       tail_active;
+  logic [LANES-1:0][2:0]  tail_column;
+  logic [LANES-1:0]       row_out_valid;
+  logic [LANES-1:0]       row_out_first;
+  logic [LANES-1:0][2:0]  row_out_pair;
+  logic [LANES-1:0][31:0] row_out;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -340,9 +389,16 @@ module mfnr_transpose
     end
   end
 
+  if (LANES == 1) begin : g_one_lane_row
+    assign row_lane = 1'b0;
+  end else begin : g_two_lanes_row
+    always_ff @(posedge gclk) begin
+      row_lane <= read_lane[1];
+    end
+  end
+
   always_ff @(posedge gclk) begin
     row_word   <= read_data;
-    row_lane   <= read_lane[1];
     row_first  <= read_first[1];
     row_column <= read_column[1];
     row_pair   <= read_number[1][2:0];
@@ -369,7 +425,7 @@ module mfnr_transpose
       row_out_valid <= '0;
       tail_active   <= '0;
     end else begin
-      for (int l = 0; l < 2; l++) begin
+      for (int l = 0; l < LANES; l++) begin
         row_out_valid[l] <= (row_valid & (row_lane == 1'(l))) | tail_active[l];
         if (row_valid && row_lane == 1'(l) && row_column == 4'd8) begin
           tail_active[l] <= 1'b1;
@@ -381,7 +437,7 @@ module mfnr_transpose
   end
 
   always_ff @(posedge gclk) begin
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       if (row_valid && row_lane == 1'(l)) begin
         if (row_column >= 4'd1 && row_column <= 4'd7) begin
           mirror[l][row_column[2:0]] <= {mirror_im, mirror_re};
@@ -400,7 +456,7 @@ module mfnr_transpose
 
   // PIPE B INPUTS
   always_comb begin
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       b_valid[l]   = low_valid[l] | high_valid[l] | row_out_valid[l];
       b_inverse[l] = row_out_valid[l];
       b_first[l]   = (low_valid[l] & low_first[l]) | (row_out_valid[l] & row_out_first[l]);
@@ -417,18 +473,18 @@ module mfnr_transpose
   end
 
   // MACRO PORTS
-  logic [1:0]       port_read;
-  logic [1:0]       port_forward;
-  logic [1:0][1:0]  port_inverse;
-  logic [1:0]       port_write;
-  logic [1:0][6:0]  write_count;
-  logic [1:0][3:0]  port_access;
+  logic [1:0]                   port_read;
+  logic [1:0]                   port_forward;
+  logic [1:0][LANES-1:0]        port_inverse;
+  logic [1:0]                   port_write;
+  logic [1:0][6:0]              write_count;
+  logic [1:0][LANES+1:0]        port_access;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       port_read[m]    = read_request & (select == 1'(m));
       port_forward[m] = forward_write & (forward_entry[71] == 1'(m));
-      for (int l = 0; l < 2; l++) begin
+      for (int l = 0; l < LANES; l++) begin
         port_inverse[m][l] = inverse_write[l] & (inverse_select[l] == 1'(m));
       end
       port_write[m]  = port_forward[m] | (|port_inverse[m]);
@@ -454,19 +510,35 @@ module mfnr_transpose
     end
   end
 
-  always_ff @(posedge gclk) begin
-    for (int m = 0; m < 2; m++) begin
-      if (port_forward[m]) begin
-        tr_addr[m]  <= forward_entry[70:64];
-        tr_wdata[m] <= forward_entry[63:0];
-      end else if (port_inverse[m][0]) begin
-        tr_addr[m]  <= inverse_addr[0];
-        tr_wdata[m] <= inverse_word[0];
-      end else if (port_inverse[m][1]) begin
-        tr_addr[m]  <= inverse_addr[1];
-        tr_wdata[m] <= inverse_word[1];
-      end else begin
-        tr_addr[m]  <= read_addr;
+  if (LANES == 1) begin : g_one_lane_port
+    always_ff @(posedge gclk) begin
+      for (int m = 0; m < 2; m++) begin
+        if (port_forward[m]) begin
+          tr_addr[m]  <= forward_entry[70:64];
+          tr_wdata[m] <= forward_entry[63:0];
+        end else if (port_inverse[m][0]) begin
+          tr_addr[m]  <= inverse_addr[0];
+          tr_wdata[m] <= inverse_word[0];
+        end else begin
+          tr_addr[m]  <= read_addr;
+        end
+      end
+    end
+  end else begin : g_two_lanes_port
+    always_ff @(posedge gclk) begin
+      for (int m = 0; m < 2; m++) begin
+        if (port_forward[m]) begin
+          tr_addr[m]  <= forward_entry[70:64];
+          tr_wdata[m] <= forward_entry[63:0];
+        end else if (port_inverse[m][0]) begin
+          tr_addr[m]  <= inverse_addr[0];
+          tr_wdata[m] <= inverse_word[0];
+        end else if (port_inverse[m][1]) begin
+          tr_addr[m]  <= inverse_addr[1];
+          tr_wdata[m] <= inverse_word[1];
+        end else begin
+          tr_addr[m]  <= read_addr;
+        end
       end
     end
   end
@@ -491,14 +563,17 @@ module mfnr_transpose
     if (rst_n && checks_armed) begin
       for (int m = 0; m < 2; m++) begin
         // one access per macro and cycle
-        assert ((port_access[m] & (port_access[m] - 4'd1)) == 4'd0);
+        assert ((port_access[m] & (port_access[m] - (LANES + 2)'(1))) == '0);
         // pipe A writes a macro only after pipe B's last read of it
         assert (!(port_write[m] && busy && select == 1'(m)
                   && (inverse ? (blocks != 4'd8 || reading) : (count < FORWARD_LAST))));
       end
       for (int l = 0; l < 2; l++) begin
-        // word queue and lane input
+        // word queue
         assert (!split_valid[l] || queue_level[l] != 3'd4);
+      end
+      for (int l = 0; l < LANES; l++) begin
+        // lane input
         assert (!(low_valid[l] | high_valid[l]) || !row_out_valid[l]);
       end
     end

@@ -1,27 +1,29 @@
 // Raised-cosine window and row-pair packing into the lanes of pipe A.
-module mfnr_window (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
+module mfnr_window
+  import mfnr_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
 
-  input  logic             in_valid,
-  output logic             in_ready,
-  input  logic [3:0][11:0] in_sample,
-  input  logic [5:0]       in_beat,
-  input  logic             in_ref,
-  input  logic             in_last_frame,
+  input  logic                   in_valid,
+  output logic                   in_ready,
+  input  logic [3:0][11:0]       in_sample,
+  input  logic [5:0]             in_beat,
+  input  logic                   in_ref,
+  input  logic                   in_last_frame,
 
-  output logic             head_valid,
-  output logic [2:0]       head_pair,
-  output logic             head_ref,
-  output logic             head_last_frame,
-  input  logic             issue,
+  output logic                   head_valid,
+  output logic [2:0]             head_pair,
+  output logic                   head_ref,
+  output logic                   head_last_frame,
+  input  logic                   issue,
 
-  output logic [1:0]       out_valid,
-  output logic [1:0]       out_first,
-  output logic [1:0][2:0]  out_pair,
-  output logic [1:0][15:0] out_re,
-  output logic [1:0][15:0] out_im
+  output logic [LANES-1:0]       out_valid,
+  output logic [LANES-1:0]       out_first,
+  output logic [LANES-1:0][2:0]  out_pair,
+  output logic [LANES-1:0][15:0] out_re,
+  output logic [LANES-1:0][15:0] out_im
 );
 
   // CLOCK GATE
@@ -150,10 +152,24 @@ module mfnr_window (
   assign head_last_frame = slot_last[read_slot];
 
   // STREAMS
-  logic [1:0]       stream_active;
-  logic [1:0][3:0]  stream_col;
-  logic [1:0]       stream_slot;
-  logic [1:0][2:0]  stream_pair;
+  // With two lanes, lane l streams the slots of pairs p % 2 = l and keeps the
+  // upper slot bit. With one lane, the lane streams every slot and keeps both.
+  logic [LANES-1:0]       stream_active;
+  logic [LANES-1:0][3:0]  stream_col;
+  logic [1:0]             stream_slot;
+  logic [LANES-1:0][2:0]  stream_pair;
+  logic [LANES-1:0][1:0]  stream_source;  // slot that each lane reads
+  logic                   issue_lane;
+
+  if (LANES == 1) begin : g_one_lane
+    assign issue_lane       = 1'b0;
+    assign stream_source[0] = stream_slot;
+  end else begin : g_two_lanes
+    assign issue_lane = read_slot[0];
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_source
+      assign stream_source[lane] = {stream_slot[lane], 1'(lane)};
+    end
+  end
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -165,40 +181,53 @@ module mfnr_window (
       if (write && in_beat[2:0] == 3'd7) begin
         slot_full[write_slot] <= 1'b1;
       end
-      for (int l = 0; l < 2; l++) begin
+      for (int l = 0; l < LANES; l++) begin
         if (stream_active[l] && stream_col[l] == 4'd15) begin
-          stream_active[l]                   <= 1'b0;
-          slot_busy[{stream_slot[l], 1'(l)}] <= 1'b0;
+          stream_active[l]            <= 1'b0;
+          slot_busy[stream_source[l]] <= 1'b0;
         end
       end
       if (issue) begin
-        slot_full[read_slot]        <= 1'b0;
-        slot_busy[read_slot]        <= 1'b1;
-        read_slot                   <= read_slot + 2'd1;
-        stream_active[read_slot[0]] <= 1'b1;
+        slot_full[read_slot]      <= 1'b0;
+        slot_busy[read_slot]      <= 1'b1;
+        read_slot                 <= read_slot + 2'd1;
+        stream_active[issue_lane] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge gclk) begin
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       stream_col[l] <= stream_col[l] + 4'd1;
     end
     if (issue) begin
-      stream_col[read_slot[0]]  <= '0;
-      stream_slot[read_slot[0]] <= read_slot[1];
-      stream_pair[read_slot[0]] <= slot_pair[read_slot];
+      stream_col[issue_lane]  <= '0;
+      stream_pair[issue_lane] <= slot_pair[read_slot];
+    end
+  end
+
+  if (LANES == 1) begin : g_one_lane_slot
+    always_ff @(posedge gclk) begin
+      if (issue) begin
+        stream_slot <= read_slot;
+      end
+    end
+  end else begin : g_two_lanes_slot
+    always_ff @(posedge gclk) begin
+      if (issue) begin
+        stream_slot[read_slot[0]] <= read_slot[1];
+      end
     end
   end
 
   // SAMPLE AND COEFFICIENT SELECT
-  logic [1:0]       select_valid;
-  logic [1:0]       select_first;
-  logic [1:0][2:0]  select_pair;
-  logic [1:0][11:0] select_even;
-  logic [1:0][11:0] select_odd;
-  logic [1:0][15:0] select_h_even;
-  logic [1:0][15:0] select_h_odd;
+  logic [LANES-1:0]       select_valid;
+  logic [LANES-1:0]       select_first;
+  logic [LANES-1:0][2:0]  select_pair;
+  logic [LANES-1:0][11:0] select_even;
+  logic [LANES-1:0][11:0] select_odd;
+  logic [LANES-1:0][15:0] select_h_even;
+  logic [LANES-1:0][15:0] select_h_odd;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -209,11 +238,11 @@ module mfnr_window (
   end
 
   always_ff @(posedge gclk) begin
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       select_first[l]  <= stream_col[l] == 4'd0;
       select_pair[l]   <= stream_pair[l];
-      select_even[l]   <= slot_data[{stream_slot[l], 1'(l)}][0][stream_col[l]];
-      select_odd[l]    <= slot_data[{stream_slot[l], 1'(l)}][1][stream_col[l]];
+      select_even[l]   <= slot_data[stream_source[l]][0][stream_col[l]];
+      select_odd[l]    <= slot_data[stream_source[l]][1][stream_col[l]];
       select_h_even[l] <= coefficient_of({stream_pair[l], 1'b0}, stream_col[l]);
       select_h_odd[l]  <= coefficient_of({stream_pair[l], 1'b1}, stream_col[l]);
     end
@@ -222,15 +251,15 @@ module mfnr_window (
   // PARTIAL PRODUCTS
   // Each coefficient is split into slices of 6, 6 and 4 bits, so that no
   // product in this stage is wider than 12 x 6.
-  logic [1:0]       product_valid;
-  logic [1:0]       product_first;
-  logic [1:0][2:0]  product_pair;
-  logic [1:0][17:0] even_low;
-  logic [1:0][17:0] even_middle;
-  logic [1:0][15:0] even_high;
-  logic [1:0][17:0] odd_low;
-  logic [1:0][17:0] odd_middle;
-  logic [1:0][15:0] odd_high;
+  logic [LANES-1:0]       product_valid;
+  logic [LANES-1:0]       product_first;
+  logic [LANES-1:0][2:0]  product_pair;
+  logic [LANES-1:0][17:0] even_low;
+  logic [LANES-1:0][17:0] even_middle;
+  logic [LANES-1:0][15:0] even_high;
+  logic [LANES-1:0][17:0] odd_low;
+  logic [LANES-1:0][17:0] odd_middle;
+  logic [LANES-1:0][15:0] odd_high;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -241,7 +270,7 @@ module mfnr_window (
   end
 
   always_ff @(posedge gclk) begin
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       product_first[l] <= select_first[l];
       product_pair[l]  <= select_pair[l];
       even_low[l]      <= select_even[l] * select_h_even[l][5:0];
@@ -254,11 +283,11 @@ module mfnr_window (
   end
 
   // ROUNDED SUM
-  logic [1:0][27:0] even_sum;
-  logic [1:0][27:0] odd_sum;
+  logic [LANES-1:0][27:0] even_sum;
+  logic [LANES-1:0][27:0] odd_sum;
 
   always_comb begin
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       even_sum[l] = {even_high[l], 12'd0} + {4'd0, even_middle[l], 6'd0} + {10'd0, even_low[l]} + 28'd32768;
       odd_sum[l]  = {odd_high[l], 12'd0} + {4'd0, odd_middle[l], 6'd0} + {10'd0, odd_low[l]} + 28'd32768;
     end
@@ -273,7 +302,7 @@ module mfnr_window (
   end
 
   always_ff @(posedge gclk) begin
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       out_first[l] <= product_first[l];
       out_pair[l]  <= product_pair[l];
       out_re[l]    <= {4'd0, even_sum[l][27:16]};
@@ -298,7 +327,7 @@ module mfnr_window (
   always_ff @(posedge gclk) begin
     if (rst_n && checks_armed) begin
       issue_has_data: assert (!issue || head_valid);
-      issue_lane_idle: assert (!issue || !stream_active[read_slot[0]] || stream_col[read_slot[0]] == 4'd15);
+      issue_lane_idle: assert (!issue || !stream_active[issue_lane] || stream_col[issue_lane] == 4'd15);
     end
   end
 
