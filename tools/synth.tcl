@@ -4,7 +4,11 @@ file mkdir $out
 set_thread_count $env(THREADS)
 read_liberty -dont_use $env(SYNTH_DONT_USE) {*}$env(SLOW_LIBS)
 read_lef [concat $env(TECH_LEF) $env(CELL_LEFS) $env(SRAM_LEFS)]
-read_rtl -top $env(DESIGN) {*}$env(RTL_FILES)
+set defines {}
+foreach define $env(SYNTH_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top $env(DESIGN) {*}$defines {*}$env(RTL_FILES)
 
 # REGISTERS
 # Registers keep their names and polarity, and no constant or equal register
