@@ -11,6 +11,9 @@ FLOORPLAN_DIR := build/floorplan
 SCAN_DIR := build/scan
 PLACE_DIR := build/place
 
+# Macros for the RTL, such as MFNR_LANES=1 for a build of one lane.
+SYNTH_DEFINES :=
+
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN)_synth.v
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(DESIGN)_floorplan.odb
 SCAN_DB := $(SCAN_DIR)/$(DESIGN)_scan.odb
@@ -24,9 +27,9 @@ export MACRO_HALO MACRO_PLACEMENT MACRO_PIN_ROOM CLOCK_CORNER_KEEPOUT
 export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_SIDES CLOCK_PIN CLOCK_PIN_OFFSET
 export MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER SUPPLY_PIN_LAYER PLACE_DENSITY PLACE_SEED
 export UTILIZATION_TARGET UTILIZATION_TOLERANCE UTILIZATION_LIMIT
-export SYNTH_DIR FLOORPLAN_DIR SCAN_DIR PLACE_DIR SYNTH_NETLIST FLOORPLAN_DB SCAN_DB PLACE_DB PLACE_DEF
+export SYNTH_DEFINES SYNTH_DIR FLOORPLAN_DIR SCAN_DIR PLACE_DIR SYNTH_NETLIST FLOORPLAN_DB SCAN_DB PLACE_DB PLACE_DEF
 
-.PHONY: synth floorplan scan place check-floorplan picture clean-flow FORCE
+.PHONY: synth synth-lanes1 floorplan scan place check-floorplan picture clean-flow FORCE
 
 # INPUT STAMPS
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten only
@@ -43,12 +46,16 @@ PLACE_SCRIPTS := flow/common.tcl flow/place.tcl flow/slices.tcl flow/slice_windo
 
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,'$(SLOW_LIBS)' '$(SYNTH_DONT_USE)' '$(SYNTH_TOOL)')
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,'$(SLOW_LIBS)' '$(SYNTH_DONT_USE)' '$(SYNTH_DEFINES)' '$(SYNTH_TOOL)')
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(SYNTH) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 synth: $(SYNTH_NETLIST)
+
+# Trial synthesis at one lane, in a folder of its own, for the cell count.
+synth-lanes1:
+	$(MAKE) synth SYNTH_DIR=build/synth_lanes1 SYNTH_DEFINES=MFNR_LANES=1
 
 # FLOORPLAN, TAPS AND POWER GRID
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
@@ -103,7 +110,7 @@ picture-final: $(FINAL_DB)
 	python3 scripts/shrink_png.py $(FINAL_DIR)/layout_full.png doc/layout_final.png 3
 
 # MODEL AND VECTORS
-.PHONY: model-check vectors unit bench early signoff
+.PHONY: model-check vectors unit bench bench-lanes1 early signoff
 
 model-check:
 	python3 model/mfnr_model.py --self-check
@@ -115,6 +122,11 @@ unit:
 
 vectors:
 	python3 model/make_vectors.py
+
+# The top-level testbench on a one-lane build. Its throughput figure is
+# printed but not judged, since one lane misses the bound.
+bench-lanes1:
+	bash scripts/bench_lanes1.sh
 
 # SIGN-OFF
 # Each run writes to its own folder, since a run empties its folder first.

@@ -536,7 +536,6 @@ module mfnr_accum
   // flight, so the bank and gain travel with each read.
   logic [LANES-1:0][1:0]  norm_bank;
   logic [16:0]            norm_gain [LANES][3];
-  logic [1:0]             norm_parity;      // macro of the read in lane 0, one lane only
 
   always_ff @(posedge gclk) begin
     for (int l = 0; l < LANES; l++) begin
@@ -555,6 +554,8 @@ module mfnr_accum
   // The bank is selected as the read data is registered, so the products start
   // from a register.
   if (LANES == 1) begin : g_one_lane_norm
+    logic [1:0] norm_parity;  // lane bit of the macro read
+
     always_ff @(posedge gclk) begin
       norm_parity <= {norm_parity[0], inverse_macro[0][0]};
       norm_re[0]  <= acc_read_data[{norm_bank[0][1], norm_parity[1]}][19:0];
