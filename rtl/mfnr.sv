@@ -128,16 +128,16 @@ module mfnr
   );
 
   // WINDOW
-  logic             head_valid;
-  logic [2:0]       head_pair;
-  logic             head_ref;
-  logic             head_last_frame;
-  logic             win_issue;
-  logic [LANES-1:0]             win_valid;
-  logic [LANES-1:0]             win_first;
-  logic [LANES-1:0][2:0]        win_pair;
-  logic [LANES-1:0][15:0]       win_re;
-  logic [LANES-1:0][15:0]       win_im;
+  logic                   head_valid;
+  logic [2:0]             head_pair;
+  logic                   head_ref;
+  logic                   head_last_frame;
+  logic                   win_issue;
+  logic [LANES-1:0]       win_valid;
+  logic [LANES-1:0]       win_first;
+  logic [LANES-1:0][2:0]  win_pair;
+  logic [LANES-1:0][15:0] win_re;
+  logic [LANES-1:0][15:0] win_im;
 
   mfnr_window u_window (
     .clk             (clk),
@@ -221,21 +221,21 @@ module mfnr
   );
 
   // PIPE A
-  logic [LANES-1:0]             inv_valid;
-  logic [LANES-1:0]             inv_first;
-  logic [LANES-1:0][3:0]        inv_column;
-  logic [LANES-1:0][15:0]       inv_re;
-  logic [LANES-1:0][15:0]       inv_im;
-  logic [LANES-1:0]             pa_in_valid;
-  logic [LANES-1:0]             pa_in_first;
-  logic [LANES-1:0][15:0]       pa_in_re;
-  logic [LANES-1:0][15:0]       pa_in_im;
-  logic [LANES-1:0][5:0]        pa_in_tag;
-  logic [LANES-1:0]             pa_out_valid;
-  logic [LANES-1:0][3:0]        pa_out_index;
-  logic [LANES-1:0][15:0]       pa_out_re;
-  logic [LANES-1:0][15:0]       pa_out_im;
-  logic [LANES-1:0][5:0]        pa_out_tag;
+  logic [LANES-1:0]       inv_valid;
+  logic [LANES-1:0]       inv_first;
+  logic [LANES-1:0][3:0]  inv_column;
+  logic [LANES-1:0][15:0] inv_re;
+  logic [LANES-1:0][15:0] inv_im;
+  logic [LANES-1:0]       pa_in_valid;
+  logic [LANES-1:0]       pa_in_first;
+  logic [LANES-1:0][15:0] pa_in_re;
+  logic [LANES-1:0][15:0] pa_in_im;
+  logic [LANES-1:0][5:0]  pa_in_tag;
+  logic [LANES-1:0]       pa_out_valid;
+  logic [LANES-1:0][3:0]  pa_out_index;
+  logic [LANES-1:0][15:0] pa_out_re;
+  logic [LANES-1:0][15:0] pa_out_im;
+  logic [LANES-1:0][5:0]  pa_out_tag;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -343,19 +343,19 @@ module mfnr
   );
 
   // TRANSPOSE
-  logic [1:0]       tr_ce;
-  logic [1:0]       tr_we;
-  logic [1:0][6:0]  tr_addr;
-  logic [1:0][63:0] tr_wdata;
-  logic [1:0][63:0] tr_rdata;
-  logic             block_ready;
-  logic             block_issue;
-  logic [LANES-1:0]             pb_in_valid;
-  logic [LANES-1:0]             pb_in_first;
-  logic [LANES-1:0]             pb_in_inverse;
-  logic [LANES-1:0][15:0]       pb_in_re;
-  logic [LANES-1:0][15:0]       pb_in_im;
-  logic [LANES-1:0][7:0]        pb_in_tag;
+  logic [1:0]             tr_ce;
+  logic [1:0]             tr_we;
+  logic [1:0][6:0]        tr_addr;
+  logic [1:0][63:0]       tr_wdata;
+  logic [1:0][63:0]       tr_rdata;
+  logic                   block_ready;
+  logic                   block_issue;
+  logic [LANES-1:0]       pb_in_valid;
+  logic [LANES-1:0]       pb_in_first;
+  logic [LANES-1:0]       pb_in_inverse;
+  logic [LANES-1:0][15:0] pb_in_re;
+  logic [LANES-1:0][15:0] pb_in_im;
+  logic [LANES-1:0][7:0]  pb_in_tag;
 
   mfnr_transpose u_transpose (
     .clk         (clk),
@@ -412,11 +412,11 @@ module mfnr
   );
 
   // PIPE B
-  logic [LANES-1:0]             pb_out_valid;
-  logic [LANES-1:0][3:0]        pb_out_index;
-  logic [LANES-1:0][15:0]       pb_out_re;
-  logic [LANES-1:0][15:0]       pb_out_im;
-  logic [LANES-1:0][7:0]        pb_out_tag;
+  logic [LANES-1:0]       pb_out_valid;
+  logic [LANES-1:0][3:0]  pb_out_index;
+  logic [LANES-1:0][15:0] pb_out_re;
+  logic [LANES-1:0][15:0] pb_out_im;
+  logic [LANES-1:0][7:0]  pb_out_tag;
 
   mfnr_fft_pipe u_pipe_b (
     .clk        (clk),
@@ -447,30 +447,30 @@ module mfnr
   );
 
   // MERGE AND ACCUMULATORS
-  logic             q_load;
-  logic [14:0]      q_dc;
-  logic [1:0]       q_plane;
-  mfnr_cfg_t        q_cfg;
-  logic [LANES-1:0]             merge_valid;
-  logic [LANES-1:0]             merge_ref;
-  logic [LANES-1:0][15:0]       merge_a_re;
-  logic [LANES-1:0][15:0]       merge_a_im;
-  logic [LANES-1:0][15:0]       merge_r_re;
-  logic [LANES-1:0][15:0]       merge_r_im;
-  logic [LANES-1:0]             merged_valid;
-  logic [LANES-1:0][16:0]       merged_re;
-  logic [LANES-1:0][16:0]       merged_im;
-  logic             ref_ce;
-  logic             ref_we;
-  logic [6:0]       ref_addr;
-  logic [63:0]      ref_wdata;
-  logic [63:0]      ref_rdata;
-  logic [3:0]       acc_read_enable;
-  logic [3:0][6:0]  acc_read_addr;
-  logic [3:0][63:0] acc_read_data;
-  logic [3:0]       acc_write_enable;
-  logic [3:0][6:0]  acc_write_addr;
-  logic [3:0][63:0] acc_write_data;
+  logic                   q_load;
+  logic [14:0]            q_dc;
+  logic [1:0]             q_plane;
+  mfnr_cfg_t              q_cfg;
+  logic [LANES-1:0]       merge_valid;
+  logic [LANES-1:0]       merge_ref;
+  logic [LANES-1:0][15:0] merge_a_re;
+  logic [LANES-1:0][15:0] merge_a_im;
+  logic [LANES-1:0][15:0] merge_r_re;
+  logic [LANES-1:0][15:0] merge_r_im;
+  logic [LANES-1:0]       merged_valid;
+  logic [LANES-1:0][16:0] merged_re;
+  logic [LANES-1:0][16:0] merged_im;
+  logic                   ref_ce;
+  logic                   ref_we;
+  logic [6:0]             ref_addr;
+  logic [63:0]            ref_wdata;
+  logic [63:0]            ref_rdata;
+  logic [3:0]             acc_read_enable;
+  logic [3:0][6:0]        acc_read_addr;
+  logic [3:0][63:0]       acc_read_data;
+  logic [3:0]             acc_write_enable;
+  logic [3:0][6:0]        acc_write_addr;
+  logic [3:0][63:0]       acc_write_data;
 
   mfnr_merge u_merge (
     .clk       (clk),
@@ -593,21 +593,21 @@ module mfnr
   );
 
   // OVERLAP-ADD
-  logic [LANES-1:0]             row_valid;
-  logic [LANES-1:0][2:0]        row_pair;
-  logic [LANES-1:0][1:0]        row_group;
-  logic [LANES-1:0][63:0]       row_even;
-  logic [LANES-1:0][63:0]       row_odd;
-  logic [1:0]       ola_ce;
-  logic [1:0]       ola_we;
-  logic [1:0][7:0]  ola_addr;
-  logic [1:0][63:0] ola_wdata;
-  logic [1:0][63:0] ola_rdata;
-  logic             out_valid;
-  logic             out_ready;
-  logic [31:0]      out_data;
-  logic             out_last;
-  logic [1:0]       out_user;
+  logic [LANES-1:0]       row_valid;
+  logic [LANES-1:0][2:0]  row_pair;
+  logic [LANES-1:0][1:0]  row_group;
+  logic [LANES-1:0][63:0] row_even;
+  logic [LANES-1:0][63:0] row_odd;
+  logic [1:0]             ola_ce;
+  logic [1:0]             ola_we;
+  logic [1:0][7:0]        ola_addr;
+  logic [1:0][63:0]       ola_wdata;
+  logic [1:0][63:0]       ola_rdata;
+  logic                   out_valid;
+  logic                   out_ready;
+  logic [31:0]            out_data;
+  logic                   out_last;
+  logic [1:0]             out_user;
 
   mfnr_row_pack u_row_pack (
     .clk       (clk),

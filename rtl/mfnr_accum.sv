@@ -292,11 +292,11 @@ module mfnr_accum
     end
   end
 
-  logic [LANES-1:0]       decide;
-  logic [LANES-1:0]       decide_read;
-  logic [LANES-1:0][1:0]  decide_macro;
-  logic [LANES-1:0][6:0]  decide_addr;
-  logic [LANES-1:0]       decide_final;
+  logic [LANES-1:0]      decide;
+  logic [LANES-1:0]      decide_read;
+  logic [LANES-1:0][1:0] decide_macro;
+  logic [LANES-1:0][6:0] decide_addr;
+  logic [LANES-1:0]      decide_final;
 
   // The macro of column k is that of its logical lane, k % 2, which is the
   // physical lane when there are two.
@@ -313,11 +313,11 @@ module mfnr_accum
 
   // WRITE REPLAY
   // Stages 0 to 2 are the read, the read data and the sum.
-  logic [LANES-1:0][2:0]  replay_valid;
-  logic [LANES-1:0]       replay_ref [3];
-  logic [LANES-1:0]       replay_final [3];
-  logic [LANES-1:0][1:0]  replay_macro [3];
-  logic [LANES-1:0][6:0]  replay_addr [3];
+  logic [LANES-1:0][2:0] replay_valid;
+  logic [LANES-1:0]      replay_ref [3];
+  logic [LANES-1:0]      replay_final [3];
+  logic [LANES-1:0][1:0] replay_macro [3];
+  logic [LANES-1:0][6:0] replay_addr [3];
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -534,8 +534,8 @@ module mfnr_accum
 
   // A second inverse job may start while the last reads of the first are in
   // flight, so the bank and gain travel with each read.
-  logic [LANES-1:0][1:0]  norm_bank;
-  logic [16:0]            norm_gain [LANES][3];
+  logic [LANES-1:0][1:0] norm_bank;
+  logic [16:0]           norm_gain [LANES][3];
 
   always_ff @(posedge gclk) begin
     for (int l = 0; l < LANES; l++) begin

@@ -111,12 +111,12 @@ module mfnr_ola
   // QUADRANT RULES
   // Rows 0 to 7 of the tile fall in the upper macro, u_ola(j % 2), and rows 8
   // to 15 in the lower one. Column groups 0 and 1 are the left half.
-  logic       first_col;
-  logic       sends_block;
-  logic [3:0] left_col;
-  word_t      [LANES-1:0] arriving;
-  logic       [LANES-1:0] keep;
-  logic       [LANES-1:0] drop;
+  logic              first_col;
+  logic              sends_block;
+  logic [3:0]        left_col;
+  word_t [LANES-1:0] arriving;
+  logic [LANES-1:0]  keep;
+  logic [LANES-1:0]  drop;
 
   assign first_col   = tile_col == '0;
   assign sends_block = !first_row && !first_col;

@@ -116,7 +116,8 @@ module mfnr_sequencer
   assign issue_next    = forward_active & head_valid & (spacing >= BLOCK_SPACING)
                        & (lane_wait[head_lane] <= WINDOW_LEAD);
   assign start_inverse = !forward_active & inverse_pending & macro_free
-                       & (lane_wait[0] <= INVERSE_LEAD) & (lane_wait[LANES-1] <= INVERSE_LEAD + WAIT_BITS'(LANES - 1));
+                       & (lane_wait[0] <= INVERSE_LEAD)
+                       & (lane_wait[LANES-1] <= INVERSE_LEAD + WAIT_BITS'(LANES - 1));
   assign start_forward = !forward_active & !inverse_pending & head_valid & macro_free
                        & (spacing == JOB_SPACING) & (lane_wait[0] <= WINDOW_LEAD)
                        & (!head_ref | !bank_busy[alloc_bank]);

@@ -363,16 +363,16 @@ module mfnr_transpose
   // INVERSE ROW SAMPLES
   // Bins 9 to 15 of a row pair are the conjugates of bins 7 to 1, so each word
   // read gives T(k) at once and T(16-k) into the mirror for later.
-  logic [63:0]      row_word;
-  logic             row_valid;
-  logic             row_lane;
-  logic             row_first;
-  logic [3:0]       row_column;
-  logic [2:0]       row_pair;
-  logic [15:0]      direct_re;
-  logic [15:0]      direct_im;
-  logic [15:0]      mirror_re;
-  logic [15:0]      mirror_im;
+  logic [63:0]            row_word;
+  logic                   row_valid;
+  logic                   row_lane;
+  logic                   row_first;
+  logic [3:0]             row_column;
+  logic [2:0]             row_pair;
+  logic [15:0]            direct_re;
+  logic [15:0]            direct_im;
+  logic [15:0]            mirror_re;
+  logic [15:0]            mirror_im;
   logic [31:0]            mirror [LANES][1:7];
   logic [LANES-1:0]       tail_active;
   logic [LANES-1:0][2:0]  tail_column;
@@ -473,12 +473,12 @@ module mfnr_transpose
   end
 
   // MACRO PORTS
-  logic [1:0]                   port_read;
-  logic [1:0]                   port_forward;
-  logic [1:0][LANES-1:0]        port_inverse;
-  logic [1:0]                   port_write;
-  logic [1:0][6:0]              write_count;
-  logic [1:0][LANES+1:0]        port_access;
+  logic [1:0]            port_read;
+  logic [1:0]            port_forward;
+  logic [1:0][LANES-1:0] port_inverse;
+  logic [1:0]            port_write;
+  logic [1:0][6:0]       write_count;
+  logic [1:0][LANES+1:0] port_access;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin

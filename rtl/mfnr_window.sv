@@ -154,12 +154,12 @@ module mfnr_window
   // STREAMS
   // With two lanes, lane l streams the slots of pairs p % 2 = l and keeps the
   // upper slot bit. With one lane, the lane streams every slot and keeps both.
-  logic [LANES-1:0]       stream_active;
-  logic [LANES-1:0][3:0]  stream_col;
-  logic [1:0]             stream_slot;
-  logic [LANES-1:0][2:0]  stream_pair;
-  logic [LANES-1:0][1:0]  stream_source;  // slot that each lane reads
-  logic                   issue_lane;
+  logic [LANES-1:0]      stream_active;
+  logic [LANES-1:0][3:0] stream_col;
+  logic [1:0]            stream_slot;
+  logic [LANES-1:0][2:0] stream_pair;
+  logic [LANES-1:0][1:0] stream_source;  // slot that each lane reads
+  logic                  issue_lane;
 
   if (LANES == 1) begin : g_one_lane
     assign issue_lane       = 1'b0;
