@@ -31,7 +31,7 @@ Unit interfaces
 ---------------
 
 ``mfnr_fft_pipe``
-  Two lanes. Per lane: ``in_valid``, ``in_inverse`` and ``in_split`` (sampled on
+  ``LANES`` lanes, two in this design. Per lane: ``in_valid``, ``in_inverse`` and ``in_split`` (sampled on
   the first sample of a block), ``in_re`` and ``in_im`` (16-bit signed). Output
   per lane: ``out_valid``, ``out_index`` (the bin ``k`` of the sample),
   ``out_re`` and ``out_im`` (16-bit, ``sat16``). A block's 16 outputs leave on
@@ -41,13 +41,13 @@ Unit interfaces
   arrives on adjacent cycles. ``in_inverse`` gives ``G`` in place of ``F``.
 
 ``mfnr_split``
-  One lane's split stage. Takes the split-ordered samples of one row-pair block
+  The split stage of one logical lane, the row pairs ``p % 2 = l``. Takes the split-ordered samples of one row-pair block
   and gives nine transpose words, bins 0 to 8, each ``{X(2p+1,k).im,
   X(2p+1,k).re, X(2p,k).im, X(2p,k).re}`` with ``out_bin``. The first word
   leaves ``SPLIT_LATENCY`` cycles after the first sample.
 
 ``mfnr_merge``
-  Two lanes. ``q_load`` with ``dc``, ``scale``, ``offset`` and ``shrink`` forms
+  ``LANES`` lanes. ``q_load`` with ``dc``, ``scale``, ``offset`` and ``shrink`` forms
   ``Q`` for the tile (at least 16 cycles before the first alternate bin). Per
   lane: ``in_valid``, ``in_ref``, ``a`` and ``r`` (16-bit I/Q) in; ``out_valid``
   and ``m`` (17-bit I/Q) out, ``MERGE_LATENCY`` cycles later. With ``in_ref``

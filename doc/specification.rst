@@ -67,11 +67,44 @@ corrected to about 95,000 cells. The units synthesized alone give the split:
      - about 37,500
      - 7,700
 
-The RTL is written for two lanes, since the macro maps above serve exactly two,
-and ``LANES`` in ``mfnr_pkg`` is not a working parameter of it. A one-lane build
-was therefore not synthesized. Removing one lane of each pipe, of the merge and
-of the split from the figures above would leave about 72,000 cells, an estimate
-that ignores the narrower buffers and maps a one-lane design would need.
+``LANES`` can also be set to 1 for trial synthesis, by defining ``MFNR_LANES``
+as 1. The nine macros and their address maps stay the same, and the single
+lane of each pipe and of the merge does the work of both lanes in turn:
+
+- Pipe A takes all eight row pairs of a tile, 16 cycles apart, and all nine
+  inverse columns in 144 cycles.
+- Pipe B takes the nine forward columns in 9 rounds of 16 cycles, reading a
+  transpose word every other cycle, and the eight inverse row pairs 16 cycles
+  apart.
+- The merge lane writes and reads both lane macros of a bank, the macro of
+  column ``k`` being ``u_acc(2b + k % 2)`` as before.
+- Both splits stay, one for the pairs ``p % 2 = l`` of each logical lane, so
+  that the two-lane netlist keeps its instance names.
+
+We ran both builds with the current RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cells
+     - registers
+     - area (um2)
+     - ``tile_cycles`` (workload)
+   * - 2
+     - 92,921
+     - 20,964
+     - 17,226
+     - 796.7
+   * - 1
+     - 62,483
+     - 14,913
+     - 12,623
+     - 1,313.6
+
+One lane misses the bound of 1,152 cycles, as expected. The two-lane netlist is
+unchanged by the parameter. ``make synth-lanes1`` and ``make bench-lanes1``
+repeat the one-lane synthesis and testbench runs.
 
 Window
 ------
@@ -313,3 +346,6 @@ The RTL is frozen at commit 05a0399. The die outline is 203.904 x 170.64 um
 starting utilization gives at 1.2:1 for the 93,314 cells of the first
 synthesis and the nine macros (:doc:`floorplan`). Later RTL changes need a
 reason from a report, a review or a failing test, and each is listed here.
+
+- ``LANES`` is a working parameter, for the one-lane trial synthesis that the
+  plan asks for. The synthesized two-lane netlist is the same as before.
