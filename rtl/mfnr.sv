@@ -37,6 +37,11 @@ module mfnr
   // Scan chains are stitched after synthesis, so the chain ports stay open here.
   assign scan_out = '0;
 
+  // The macro maps serve one or two lanes only.
+  if (LANES != 1 && LANES != 2) begin : g_lanes_check
+    $error("LANES must be 1 or 2");
+  end
+
   // RESETS
   logic core_rst_n;
   logic apb_rst_n;
