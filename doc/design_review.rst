@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Each finding below has a failing case, the
 fix that the specification carries, and the test or run that covers it. A
 second reading of the plan added the cases R-1 to R-3, and the first whole
-sign-off run added R-4. Bench runs are named as in the test plan
+sign-off run added R-4. R-5 came from making ``LANES`` a working parameter
+after RTL freeze. Bench runs are named as in the test plan
 (:doc:`verification`).
 
 .. list-table::
@@ -116,3 +117,14 @@ sign-off run added R-4. Bench runs are named as in the test plan
        interface now states, so the APB side's reset has cleared the request
        before the core side leaves reset.
      - ``both_resets`` run, on RTL and on the gate-level netlists from random starts.
+   * - R-5
+     - low
+     - At one lane, the first forward sample of a job met the last mirrored bin
+       of an inverse job on the same transpose macro, since pipe B's turn-round
+       after an inverse job was counted for two lanes. Seen as a transpose
+       assertion in the one-lane ``n1_small`` run. The two-lane build is not
+       affected.
+     - At one lane, pipe B waits 16 cycles after an inverse job, not 15. The
+       two-lane netlist is unchanged by the parameter.
+     - ``make bench-lanes1`` (all twelve runs at one lane); the two-lane
+       synthesized netlist compared byte for byte with the frozen one.

@@ -347,5 +347,6 @@ starting utilization gives at 1.2:1 for the 93,314 cells of the first
 synthesis and the nine macros (:doc:`floorplan`). Later RTL changes need a
 reason from a report, a review or a failing test, and each is listed here.
 
-- ``LANES`` is a working parameter, for the one-lane trial synthesis that the
-  plan asks for. The synthesized two-lane netlist is the same as before.
+- ``LANES`` is a working parameter, so that the one-lane build can be
+  synthesized and simulated. The synthesized two-lane netlist is byte for byte
+  the same as before, so the layout is unchanged.

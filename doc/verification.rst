@@ -328,6 +328,38 @@ sign-off command's design check refuses a bench that reaches inside the
 design, bind included, so the bench keeps to the ports and these six stay as
 survivors within the bars.
 
+Unit benches
+------------
+
+``make unit`` runs benches of single units in Verilator, which reach cases
+that the top-level runs meet rarely. It is part of the landing checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - stimulus and reference
+   * - ``mfnr_fft_pipe``
+     - random blocks, forward and inverse, with gaps between blocks, against the
+       model's transform
+   * - ``mfnr_split``
+     - random spectra against the model's row-pair split
+   * - ``mfnr_merge``
+     - random and extreme operands and noise settings against the model's merge
+   * - ``mfnr_ola``
+     - generated tile sequences, with output stalls of 20% and 95%, and a short
+       stride with long latency
+   * - ``mfnr_apb_regs``
+     - register accesses and the configuration transfer at two clock ratios
+
+One-lane build
+--------------
+
+``make bench-lanes1`` builds the testbench on the one-lane RTL
+(``MFNR_LANES`` = 1) and runs all twelve runs. The throughput figure is
+printed and not judged there, since one lane misses its bound. Coverage,
+mutants and the gate-level runs are taken at two lanes only.
+
 Not covered here
 ----------------
 

@@ -22,3 +22,4 @@ signoff-full1,signoff,47.0,0.0,8.5,0,251026,16061,"first whole sign-off run, bot
 signoff-full2,signoff,35.6,0.0,6.9,0,257384,16069,"whole sign-off run of commit ae623b3 rebuilt from a clean checkout; 25 checks pass, drc and lvs judged a mismatched GDS"
 gds-merge-cell-lefs,final,39.9,0.0,6.6,0,0,19815,"placement of 102,501 instances; clock 298.2 ps, 40.8 ps skew at SS; SLVT 10.40%; GDS matches the database"
 decks-rerun,decks,,,,,319,,"LVS passes every item on the stream written with every LEF; DRC 319 markers, all in the power grid"
+lanes-one,synth,,,,,,12623,"LANES = 1: 62,483 cells, 14,913 registers; LANES = 2 netlist unchanged (92,921 cells); tile_cycles 1,313.6 at one lane"
