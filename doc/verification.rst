@@ -262,7 +262,7 @@ six.
      - what it changes
      - check that catches it
      - seen failing
-   * - ``mfnr_transpose.sv:60``, ``rst_n`` stuck at 1 in ``!rst_n`` of the transpose
+   * - ``mfnr_transpose.sv:69``, ``rst_n`` stuck at 1 in ``!rst_n`` of the transpose
        gate enable
      - The transpose gate is no longer forced open by the core reset, so a
        reset that meets an idle transpose leaves its write counts as they were
@@ -277,20 +277,20 @@ six.
        that they already hold.
      - None, equivalent.
      - Passes all twelve runs.
-   * - ``mfnr_fft_pipe.sv:22``, pipe A, ``|in_valid`` stuck at 1 in the gate enable
+   * - ``mfnr_fft_pipe.sv:24``, pipe A, ``|in_valid`` stuck at 1 in the gate enable
      - Pipe A's clock gate never closes.
      - None, power only.
      - Passes all twelve runs.
-   * - ``mfnr_accum.sv:567``, ``(|b_valid) | (|delay_valid) | (|ref_return)`` stuck
+   * - ``mfnr_accum.sv:623``, ``(|b_valid) | (|delay_valid) | (|ref_return)`` stuck
        at 1 in ``active``
      - The accumulator unit's clock gate never closes.
      - None, power only.
      - Passes all twelve runs.
-   * - ``mfnr_transpose.sv:475``, the first line of ``active`` stuck at 1
+   * - ``mfnr_transpose.sv:547``, the first line of ``active`` stuck at 1
      - The transpose gate never closes.
      - None, power only.
      - Passes all twelve runs.
-   * - ``mfnr_transpose.sv:477``, ``|job_release`` stuck at 1 in ``active``
+   * - ``mfnr_transpose.sv:549``, ``|job_release`` stuck at 1 in ``active``
      - The transpose gate never closes.
      - None, power only.
      - Passes all twelve runs.
