@@ -23,3 +23,5 @@ signoff-full2,signoff,35.6,0.0,6.9,0,257384,16069,"whole sign-off run of commit 
 gds-merge-cell-lefs,final,39.9,0.0,6.6,0,0,19815,"placement of 102,501 instances; clock 298.2 ps, 40.8 ps skew at SS; SLVT 10.40%; GDS matches the database"
 decks-rerun,decks,,,,,319,,"LVS passes every item on the stream written with every LEF; DRC 319 markers, all in the power grid"
 lanes-one,synth,,,,,,12623,"LANES = 1: 62,483 cells, 14,913 registers; LANES = 2 netlist unchanged (92,921 cells); tile_cycles 1,313.6 at one lane"
+power-grid-m7,final,30.9,0.0,8.7,0,0,19801,"M7 mesh joins M6 to M8; no DRC marker on the grid; flow's own final report"
+signoff-full3,signoff,40.5,0.0,7.9,0,0,16058,"whole run of 4945728 rebuilt clean; every design check passes; drc, sdc and record failed only on stale pending rows"
