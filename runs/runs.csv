@@ -25,3 +25,4 @@ decks-rerun,decks,,,,,319,,"LVS passes every item on the stream written with eve
 lanes-one,synth,,,,,,12623,"LANES = 1: 62,483 cells, 14,913 registers; LANES = 2 netlist unchanged (92,921 cells); tile_cycles 1,313.6 at one lane"
 power-grid-m7,final,30.9,0.0,8.7,0,0,19801,"M7 mesh joins M6 to M8; no DRC marker on the grid; flow's own final report"
 signoff-full3,signoff,40.5,0.0,7.9,0,0,16058,"whole run of 4945728 rebuilt clean; every design check passes; drc, sdc and record failed only on stale pending rows"
+signoff-full4,signoff,40.5,0.0,7.9,0,0,16058,"whole run of e484a4b rebuilt clean: SIGNOFF PASS, 28 checks; record written"

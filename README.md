@@ -14,66 +14,81 @@ SS, 0.63 V, 100 C.
 
 ## Status
 
-The block is **not signed off**. The second whole sign-off run
-(`signoff-full2` in [runs/](runs/)), on a clean rebuild of commit ae623b3,
-passed 25 checks: timing in both modes at SS, TT and FF, clocks, electrical,
-power, IR drop, routing, placement, crossings, equivalence with the RTL,
-gate-level simulation, coverage and mutants. It failed sdc (since fixed and
-passed by the early run), DRC and LVS, which judged a GDS whose cells were off
-their places, and record, which needs a whole recording run. With the stream
-mended, LVS passes every item (`decks-rerun`); DRC still shows markers in the
-power grid's via stacks. The causes and
-fixes are in [runs/signoff-full2.rst](runs/signoff-full2.rst); what is still
-open stands in [signoff/pending](signoff/pending).
+The block is **signed off**: the whole sign-off run `signoff-full4`, on a
+clean rebuild of commit e484a4b from synthesis to GDS, ended in
+`SIGNOFF PASS` with 28 checks passed, in both modes at SS, TT and FF, and
+wrote the record in [runs/signoff.csv](runs/signoff.csv). The project's own
+post-layout scripts passed on the same layout. Later commits changed only
+documents, the landing checks and the sign-off time-outs. The record is in
+[runs/signoff-full4.rst](runs/signoff-full4.rst), and the verdict lines in
+[runs/excerpts/signoff-full4.txt](runs/excerpts/signoff-full4.txt).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 888.8 ps | setup slack +35.6 ps | signoff-full2 |
-| hold at FF | met, 8 ps uncertainty | +6.9 ps | signoff-full2 |
-| scan shift mode, both clocks | 10 ns | setup slack +4,180.8 ps | signoff-full2 |
-| cycles per eight-frame tile | at most 1,152 | 796.7 | signoff-full2 (bench, workload run) |
-| 12.5-megapixel eight-frame burst | at most 200 ms | 149.0 ms | signoff-full2 (goal `burst_ms`) |
-| clock insertion delay | at most 350 ps | 290.3 ps at SS | own script on the full2 layout |
-| clock skew | at most 80 ps | 42.7 ps at SS | own script on the full2 layout |
-| clock-pin slew at TT | at most 60 ps | 29.1 ps | signoff-full2 |
-| SLVT share of cells | at most 32% | 6.09% | own script on the full2 layout |
-| static IR drop | at most 3% a rail | 1.26% | signoff-full2 |
-| signal layers | M1 to M7, power M8 and M9 | held | signoff-full2 (routing) |
-| scan chains | eight, shift through every chain | 8 chains pass | own shift simulation on the full2 netlist |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 888.8 ps | setup slack +40.5 ps | signoff-full4 |
+| hold at every corner | met, 8 ps uncertainty | +7.9 ps at FF | signoff-full4 |
+| scan shift mode, both clocks | 10 ns | setup slack +4,272.6 ps | signoff-full4 |
+| cycles per eight-frame tile | at most 1,152 | 796.7 | signoff-full4 (bench, workload run) |
+| 12.5-megapixel eight-frame burst | at most 200 ms | 149.0 ms | signoff-full4 (goal `burst_ms`) |
+| clock insertion delay | at most 350 ps | 290.7 ps at SS | own script on the full4 layout |
+| clock skew | at most 80 ps | 28.5 ps at SS | own script on the full4 layout |
+| clock-pin slew at TT | at most 60 ps | 34.7 ps | signoff-full4 |
+| SLVT share of cells | at most 32% | 7.89% | own script on the full4 layout |
+| static IR drop | at most 3% a rail | 1.84% (VDD), 1.60% (VSS) | signoff-full4 |
+| signal layers | M1 to M7, power M8 and M9 | held | signoff-full4 (routing) |
+| scan chains | eight, shift through every chain | 8 chains pass | own shift simulation on the full4 netlist |
+| control outputs after reset | none unknown | none unknown | own four-state simulation on the full4 netlist |
 | starting utilization, aspect | 53%, 1.2:1 | 52.1%, 1.20:1 | p08 |
-| coverage | 90% of lines and branches | 100%, 100% | signoff-full2 |
-| mutants caught | 85% of all, 70% of control | 90%, 80% | signoff-full2 |
-| LVS | clean | every item passes | decks-rerun |
-| DRC | clean | 319 markers, all in the power grid's via stacks | decks-rerun |
+| coverage | 90% of lines and branches | 100%, 100% | signoff-full4 |
+| mutants caught | 85% of all, 70% of control | 90%, 85% | signoff-full4 |
+| LVS | clean | every item passes | signoff-full4 |
+| DRC | clean | 0 markers judged | signoff-full4 |
+| cells at synthesis | planned 100,000 (lock), about 50,000 (requirements) | 92,912 | signoff-full4 (size) |
 
 Figures come from the run named in the last column (see
 [runs/runs.csv](runs/runs.csv)). The layout picture is the routed layout of
-signoff-full2. Paths that touch the SRAM macros, and macro power, rest on
-typical-only views and are estimates. The design has one level, so flat timing
-across a hierarchy does not apply. The four-state simulation of the final
-netlist passed on an earlier layout of the back end and was not rerun on the
-full2 layout.
+signoff-full4. Paths that touch the SRAM macros, and macro power and drop,
+rest on typical-only views and are estimates. The design has one level, so
+flat timing across a hierarchy does not apply.
+
+Open: the planned size. The locked limits plan 100,000 cells where the
+requirements estimate about 50,000; the design has 92,912 at synthesis. The
+item stands in [signoff/pending](signoff/pending) and does not fail a check.
 
 ## RTL freeze
 
-The RTL is frozen at commit 05a0399, the last commit that changed rtl/. The die outline is
-203.904 x 170.64 um (34,794 um2), with a core of 199.584 x 166.32 um
-(33,195 um2), which 53% starting utilization gives at 1.2:1 for the 93,314
-cells of the first synthesis and the nine macros. From here on an RTL change
-needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 05a0399. The die outline is 203.904 x 170.64 um
+(34,794 um2), with a core of 199.584 x 166.32 um (33,195 um2), which 53%
+starting utilization gives at 1.2:1 for the 93,314 cells of the first
+synthesis and the nine macros. From here on an RTL change needs a reason from
+a report, a review or a failing test. One has been made since: `LANES` became
+a working parameter (commit a04def4), so that a one-lane build could be
+synthesized and simulated. The two-lane netlist stayed byte for byte the
+same, so the layout did not change.
 
 ## Known weaknesses
 
-- The design is about 95,000 cells, not the 50,000 of the plan. The
-  specification corrects the planned size; the locked planned size is 100,000.
-- `LANES` is not a working parameter: the RTL is written for two lanes, and no
-  one-lane build was synthesized. The specification gives an estimate instead.
+- The design is about 93,000 cells at synthesis, not the 50,000 of the plan.
+  The specification corrects the planned size; the locked planned size is
+  100,000 (listed in [signoff/pending](signoff/pending)). One lane would give
+  62,483 cells but misses the throughput bound ([runs/lanes-one.rst](runs/lanes-one.rst)).
 - Rounding half up at every step gathers a positive bias into sample (0, 0)
   and row and column 0 of each tile (about +13.7 LSB at N = 1 on a smooth
   plane). This follows from the specified rounding.
-- Mutant survivors are mostly clock-gate enables stuck at 1, which change no
-  output. They are listed in the mutant report and are not yet answered by a
-  test.
+- Six mutants survive the sign-off draw, within its bars. Four keep a unit's
+  clock gate open, one reloads flags with the value they hold, and one writes
+  dead words of the strip buffer; none changes a port, and the sign-off bench
+  may not reach inside the design. The test plan gives the reasoning for each.
+- Whether two clock-gate mutants count as proved or as survivors depended on
+  the machine's load, which once put the mutant figure under its bar. The
+  sign-off time-outs were doubled for that.
+- The RTL check proves 62,842 of 63,919 compare points; the other 1,077
+  (accumulator registers) rest on 20,000 random cycles.
+- DRC ran on a sample of 76 of the die's 378 windows, as the sign-off command
+  draws them. Macro timing and power rest on typical-only views and are
+  estimates.
+- The one-lane build keeps both split stages (about 420 cells) and was not
+  taken through coverage, mutants, gate-level simulation or placement.
 
 ## Documents
 
@@ -107,7 +122,9 @@ command `signoff`, which is the project's sign-off.
 | `make early` | early sign-off on the placed layout |
 | `make final` | scan stitching, clock tree, routing, GDS and views |
 | `make signoff` | the whole sign-off run and the project's own post-layout checks |
+| `make synth-lanes1`, `make bench-lanes1` | synthesis and the testbench runs of the one-lane build |
 
-`.ci/run` runs the landing checks: vectors, model self-check, `make unit`, `make bench`,
-the flow through global placement with its checks, equivalence and the early
-sign-off run.
+`.ci/run` runs the landing checks: vectors, model self-check, `make unit`,
+`make bench`, the flow through global placement with its checks, equivalence
+and the early sign-off run. After a change that moves the sign-off figures,
+`signoff run signoff/mfnr.toml --record` renews [runs/signoff.csv](runs/signoff.csv).
