@@ -1,9 +1,6 @@
 include = "signoff/mfnr.limits.toml"
 design = "design.json"
-# The mutant check's equivalence proofs on a 93,000-cell design ran out of
-# time under load, and the same clock-gate mutant was then counted as a
-# survivor in one run and as proved in the next, so every time-out is doubled.
-patience = 6
+patience = 3
 
 # A frozen copy of a build can be judged with -D synth_dir=... -D final_dir=...
 [vars]

@@ -19,7 +19,7 @@ clean rebuild of commit e484a4b from synthesis to GDS, ended in
 `SIGNOFF PASS` with 28 checks passed, in both modes at SS, TT and FF, and
 wrote the record in [runs/signoff.csv](runs/signoff.csv). The project's own
 post-layout scripts passed on the same layout. Later commits changed only
-documents, the landing checks and the sign-off time-outs. The record is in
+documents and the landing checks. The record is in
 [runs/signoff-full4.rst](runs/signoff-full4.rst), and the verdict lines in
 [runs/excerpts/signoff-full4.txt](runs/excerpts/signoff-full4.txt).
 
@@ -79,9 +79,11 @@ same, so the layout did not change.
   clock gate open, one reloads flags with the value they hold, and one writes
   dead words of the strip buffer; none changes a port, and the sign-off bench
   may not reach inside the design. The test plan gives the reasoning for each.
-- Whether two clock-gate mutants count as proved or as survivors depended on
-  the machine's load, which once put the mutant figure under its bar. The
-  sign-off time-outs were doubled for that.
+- Two clock-gate mutants of the merge are proved equivalent in some runs of
+  the mutant check and left as survivors in others, since the proofs run
+  under a fixed CPU limit. Of eight runs of the check on the current RTL, five
+  gave 90% of all mutants, two 86.7%, and one, beside a layout build, 83.3%,
+  under the bar of 85%. The landing checks should run alone.
 - The RTL check proves 62,842 of 63,919 compare points; the other 1,077
   (accumulator registers) rest on 20,000 random cycles.
 - DRC ran on a sample of 76 of the die's 378 windows, as the sign-off command
