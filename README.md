@@ -19,7 +19,7 @@ clean rebuild of commit e484a4b from synthesis to GDS, ended in
 `SIGNOFF PASS` with 28 checks passed, in both modes at SS, TT and FF, and
 wrote the record in [runs/signoff.csv](runs/signoff.csv). The project's own
 post-layout scripts passed on the same layout. Later commits changed only
-documents and the landing checks. The record is in
+documents and run records. The record is in
 [runs/signoff-full4.rst](runs/signoff-full4.rst), and the verdict lines in
 [runs/excerpts/signoff-full4.txt](runs/excerpts/signoff-full4.txt).
 
