@@ -81,7 +81,7 @@ same, so the layout did not change.
   may not reach inside the design. The test plan gives the reasoning for each.
 - Two clock-gate mutants of the merge are proved equivalent in some runs of
   the mutant check and left as survivors in others, since the proofs run
-  under a fixed CPU limit. Of eight runs of the check on the current RTL, five
+  under a fixed CPU limit. Of nine runs of the check on the current RTL, six
   gave 90% of all mutants, two 86.7%, and one, beside a layout build, 83.3%,
   under the bar of 85%. The landing checks should run alone.
 - The RTL check proves 62,842 of 63,919 compare points; the other 1,077
