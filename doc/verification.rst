@@ -254,6 +254,13 @@ reset of ``core_reset`` in place, the sign-off check catches 27 of 30 mutants
 over all modules and 17 of 20 in control logic, and its survivors are these
 six.
 
+Two further mutants, clock-gate enables of the merge (``mfnr_merge_gain.sv:66``
+and ``mfnr_merge.sv:29``), are equivalent. The check replaces them only when
+its proofs finish within their fixed CPU time, which they do in most runs
+but not all; when neither is decided the check catches 25 of 30 and fails.
+The run record "Mutant check: proofs against their CPU limit" gives the runs
+and why the landing checks run the check at four jobs.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 36 20 20

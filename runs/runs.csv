@@ -26,3 +26,7 @@ lanes-one,synth,,,,,,12623,"LANES = 1: 62,483 cells, 14,913 registers; LANES = 2
 power-grid-m7,final,30.9,0.0,8.7,0,0,19801,"M7 mesh joins M6 to M8; no DRC marker on the grid; flow's own final report"
 signoff-full3,signoff,40.5,0.0,7.9,0,0,16058,"whole run of 4945728 rebuilt clean; every design check passes; drc, sdc and record failed only on stale pending rows"
 signoff-full4,signoff,40.5,0.0,7.9,0,0,16058,"whole run of e484a4b rebuilt clean: SIGNOFF PASS, 28 checks; record written"
+mutants-j4a,mutants,,,,,,,"mutant check at 4 jobs alone: 90% of all, 85% of control; both merge gate mutants proved"
+mutants-j4-p1,mutants,,,,,,,"as mutants-j4a with patience = 1: same CPU limits (20 s, 23 s), 90% of all"
+mutants-j2,mutants,,,,,,,"mutant check at 2 jobs alone: 86.7% of all; mfnr_merge.sv:29 left undecided"
+mutants-j4b,mutants,,,,,,,"mutant check at 4 jobs alone: 90% of all; reachability proof 4.8 s of CPU time"

@@ -19,7 +19,7 @@ clean rebuild of commit e484a4b from synthesis to GDS, ended in
 `SIGNOFF PASS` with 28 checks passed, in both modes at SS, TT and FF, and
 wrote the record in [runs/signoff.csv](runs/signoff.csv). The project's own
 post-layout scripts passed on the same layout. Later commits changed only
-documents and run records. The record is in
+documents, run records and the landing checks' script. The record is in
 [runs/signoff-full4.rst](runs/signoff-full4.rst), and the verdict lines in
 [runs/excerpts/signoff-full4.txt](runs/excerpts/signoff-full4.txt).
 
@@ -79,11 +79,15 @@ same, so the layout did not change.
   clock gate open, one reloads flags with the value they hold, and one writes
   dead words of the strip buffer; none changes a port, and the sign-off bench
   may not reach inside the design. The test plan gives the reasoning for each.
-- Two clock-gate mutants of the merge are proved equivalent in some runs of
-  the mutant check and left as survivors in others, since the proofs run
-  under a fixed CPU limit. Of nine runs of the check on the current RTL, six
-  gave 90% of all mutants, two 86.7%, and one, beside a layout build, 83.3%,
-  under the bar of 85%. The landing checks should run alone.
+- Two clock-gate mutants of the merge are equivalent, and the mutant check
+  proves them, or sets them aside, only when its proofs finish within their
+  fixed CPU time, which depends on the machine's load and speed. The check
+  passes when at least one of them is decided. The landing checks of commit
+  5d46a2f, at eight jobs, decided neither and caught 83.3% of all mutants,
+  under the bar of 85%. The landing checks now run the mutant check at four
+  jobs with nothing beside it: four such runs gave 90%, and one at two jobs
+  86.7% ([runs/mutant-proof-time.rst](runs/mutant-proof-time.rst)). A slow
+  host can still leave both undecided.
 - The RTL check proves 62,842 of 63,919 compare points; the other 1,077
   (accumulator registers) rest on 20,000 random cycles.
 - DRC ran on a sample of 76 of the die's 378 windows, as the sign-off command
@@ -126,7 +130,7 @@ command `signoff`, which is the project's sign-off.
 | `make signoff` | the whole sign-off run and the project's own post-layout checks |
 | `make synth-lanes1`, `make bench-lanes1` | synthesis and the testbench runs of the one-lane build |
 
-`.ci/run` runs the landing checks: vectors, model self-check, `make unit`,
-`make bench`, the flow through global placement with its checks, equivalence
-and the early sign-off run. After a change that moves the sign-off figures,
+`.ci/run` runs the landing checks: vectors, model self-check, `make bench`
+at four jobs, the flow through global placement with its checks, `make unit`
+beside it, equivalence and the early sign-off run. After a change that moves the sign-off figures,
 `signoff run signoff/mfnr.toml --record` renews [runs/signoff.csv](runs/signoff.csv).
