@@ -82,6 +82,11 @@ with the default draw.
      - proved
      - proved
      - 90%
+   * - landing check of 0db0a9f, run on a clean clone
+     - 4
+     - proved
+     - proved
+     - 90%
 
 "Set aside" is the command's own verdict for a mutant that changes only what
 no output uses; it is replaced as a proved one is. Over all modules the
@@ -98,7 +103,8 @@ The landing checks run the mutant check at four jobs with nothing else
 beside it (``.ci/run``), which took 560 to 624 s against about 365 s at eight
 jobs. The unit benches moved beside synthesis and placement, which have no
 time-bound verdict, to keep the landing checks near 20 minutes (19.5 minutes
-for the landing check of 6d4f274).
+for the landing check of 6d4f274 and 17.1 for that of 0db0a9f, both 9 of 9
+steps passed).
 
 This lowers the chance of a miss but does not remove it: the run at two jobs
 left one of the two undecided, so the host's speed still matters. The design

@@ -30,3 +30,4 @@ mutants-j4a,mutants,,,,,,,"mutant check at 4 jobs alone: 90% of all, 85% of cont
 mutants-j4-p1,mutants,,,,,,,"as mutants-j4a with patience = 1: same CPU limits (20 s, 23 s), 90% of all"
 mutants-j2,mutants,,,,,,,"mutant check at 2 jobs alone: 86.7% of all; mfnr_merge.sv:29 left undecided"
 mutants-j4b,mutants,,,,,,,"mutant check at 4 jobs alone: 90% of all; reachability proof 4.8 s of CPU time"
+landing-0db0a9f,ci,,,,,,,"landing checks on a clean clone: 9 of 9 steps in 17.1 min; mutants 90% of all at 4 jobs"

@@ -85,7 +85,7 @@ same, so the layout did not change.
   passes when at least one of them is decided. The landing checks of commit
   5d46a2f, at eight jobs, decided neither and caught 83.3% of all mutants,
   under the bar of 85%. The landing checks now run the mutant check at four
-  jobs with nothing beside it: four such runs gave 90%, and one at two jobs
+  jobs with nothing beside it: five such runs gave 90%, and one at two jobs
   86.7% ([runs/mutant-proof-time.rst](runs/mutant-proof-time.rst)). A slow
   host can still leave both undecided.
 - The RTL check proves 62,842 of 63,919 compare points; the other 1,077
