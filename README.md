@@ -93,6 +93,9 @@ same, so the layout did not change.
 - DRC ran on a sample of 76 of the die's 378 windows, as the sign-off command
   draws them. Macro timing and power rest on typical-only views and are
   estimates.
+- The kit's simulation model of `fakeram_256x64` makes the read data unknown
+  while `ce_in` is low; the project's own macro models hold it. Whether any
+  read of the design relies on held read data was not checked.
 - The one-lane build keeps both split stages (about 420 cells) and was not
   taken through coverage, mutants, gate-level simulation or placement.
 
