@@ -73,3 +73,8 @@ max = 1152
 figure = "burst_ms"
 value = "bench_tile_cycles * 210432 * period_ns * 1e-6"
 max = 200
+
+# The outline fixed at RTL freeze: 203.904 x 170.64 um at 1.2:1, from 53% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 34795
