@@ -83,7 +83,7 @@ export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export PHYSICAL_CELLS CELL_GDS GDS_ALLOW_EMPTY_CELLS VIEW_CORNERS
 export CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT SLVT_LIMIT
 
-.PHONY: stitch cts route eco final views check-clock-tree check-slvt scan-shift-sim four-state-sim backend-checks clean-backend
+.PHONY: stitch cts route eco final views check-floorplan-final check-clock-tree check-slvt scan-shift-sim four-state-sim backend-checks clean-backend
 
 STITCH_SCRIPTS := flow/scan_stitch.tcl flow/common.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/scenes.tcl flow/common.tcl
@@ -161,7 +161,12 @@ scan-shift-sim: $(FINAL_DB)
 four-state-sim: $(FINAL_DB)
 	SIMULATOR='$(SIM)' scripts/four_state_sim.sh $(FINAL_NETLIST) $(SIM_DIR)/four_state 2>&1 | tee $(FINAL_DIR)/four_state_sim.log
 
-backend-checks: check-clock-tree check-slvt scan-shift-sim four-state-sim
+# The floorplan, pin and slice check of the placed design, again on the
+# routed one, since repair and the router could move a pin or a register.
+check-floorplan-final: $(FINAL_DB)
+	CHECK_DEF=$(FINAL_DEF) openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(FINAL_DIR)/check_floorplan.log
+
+backend-checks: check-floorplan-final check-clock-tree check-slvt scan-shift-sim four-state-sim
 
 clean-backend:
 	rm -rf $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(SIM_DIR)

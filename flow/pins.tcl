@@ -1,25 +1,38 @@
 # PIN PLACEMENT
-# Ports go to the edge that faces their partner: input stream west, output
-# stream east, APB and resets south, scan north. The clock is placed by hand
-# at the southwest corner, where the clock tap sits.
-set edges {west left east right south bottom north top}
+# Every port is placed where the pin order file puts it, and a port that the
+# file leaves out, or a name that the design lacks, stops the run.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
 
-foreach side $::env(PIN_SIDES) {
-  lassign [split $side :] edge first last patterns
-  set names {}
-  foreach pattern [split $patterns ,] {
-    foreach port [get_ports $pattern] {
-      lappend names [get_name $port]
-    }
+set planned {}
+set order_file [open $::env(PIN_ORDER)]
+while {[gets $order_file line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
   }
-  if {![llength $names]} {
-    error "no port matches $patterns"
+  if {[llength $line] != 5} {
+    error "pin order: cannot read '$line'"
   }
-  set_io_pin_constraint -pin_names $names -region [dict get $edges $edge]:$first-$last
+  lassign $line port edge order layer offset
+  if {![llength [get_ports -quiet $port]]} {
+    error "pin order: $port is not a port of the design"
+  }
+  switch $edge {
+    west { set location [list 0 $offset]; set size {0.084 0.024} }
+    east { set location [list $die_width $offset]; set size {0.084 0.024} }
+    south { set location [list $offset 0]; set size {0.024 0.084} }
+    north { set location [list $offset $die_height]; set size {0.024 0.084} }
+    default { error "pin order: $port on unknown edge $edge" }
+  }
+  place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
+  lappend planned $port
 }
+close $order_file
 
-place_pin -pin_name $::env(CLOCK_PIN) -layer $::env(PIN_LAYER_VERTICAL) \
-  -location [list $::env(CLOCK_PIN_OFFSET) 0] -force_to_die_boundary
-
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
-  -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
+foreach port [get_ports *] {
+  if {[lsearch -exact $planned [get_name $port]] < 0} {
+    error "pin order: port [get_name $port] has no place"
+  }
+}

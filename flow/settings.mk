@@ -59,16 +59,10 @@ MACRO_PLACEMENT := \
   u_ola0.u_macro:north:182.844:R0 \
   u_ola1.u_macro:south:182.844:R0
 
-# Ports by edge: edge, first and last um along it, port patterns.
-PIN_LAYER_HORIZONTAL := M4
-PIN_LAYER_VERTICAL := M5
-PIN_SIDES := \
-  west:40:130:s_axis_* \
-  east:60:110:m_axis_* \
-  south:4:46:apb_*,pclk,presetn,rst_n \
-  north:4:40:scan_*
+# Each port's edge, order and layer are in the pin order file, which
+# flow/pin_order.py writes.
+PIN_ORDER := flow/pin_order.txt
 CLOCK_PIN := clk
-CLOCK_PIN_OFFSET := 1.008
 
 # ROUTING
 # Signals may use M1 to M7. The router starts on M2, since M1 holds the cell

@@ -63,6 +63,9 @@ set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
   if {[$master isBlock]} {
@@ -157,13 +160,23 @@ foreach inst [$block getInsts] {
 check {[llength $intruders] == 0} "no cell within $halo um of a macro ([llength $intruders] found: [lrange $intruders 0 4])"
 
 # PINS
-set sides {}
-foreach side $::env(PIN_SIDES) {
-  lassign [split $side :] edge first last patterns
-  foreach pattern [split $patterns ,] {
-    lappend sides [list $pattern $edge $first $last]
+# Each signal pin must sit at its place in the pin order file: edge, layer and
+# offset along the edge, and so in the file's order.
+set planned_pins [dict create]
+set order_file [open $::env(PIN_ORDER)]
+while {[gets $order_file line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
   }
+  if {[llength $line] != 5} {
+    fail "pin order line not read: '$line'"
+    continue
+  }
+  lassign $line port edge order layer offset
+  dict set planned_pins $port [list $edge $order $layer $offset]
 }
+close $order_file
+
 set die_urx [um [$die xMax]]
 set die_ury [um [$die yMax]]
 set signal_layers {}
@@ -177,10 +190,10 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 }
 set misplaced {}
 set off_layer {}
-set ports 0
+set seen {}
+set along [dict create]
 foreach bterm [$block getBTerms] {
   set name [plain_name [$bterm getName]]
-  set net [$bterm getNet]
   set supply [expr {[$bterm getSigType] eq "POWER" || [$bterm getSigType] eq "GROUND"}]
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -194,39 +207,52 @@ foreach bterm [$block getBTerms] {
       if {[lsearch $signal_layers $layer] < 0} {
         lappend off_layer "$name on $layer"
       }
-      set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
-      set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
-      if {$name eq $::env(CLOCK_PIN)} {
-        check {$y < 1.0 && $x <= $core_llx + $corner} [format "clock pin %s at the southwest corner (%.2f, %.2f)" $name $x $y]
+      lappend seen $name
+      if {![dict exists $planned_pins $name]} {
+        lappend misplaced "$name not in the pin order"
         continue
       }
-      set found 0
-      foreach rule $sides {
-        lassign $rule pattern edge first last
-        if {![string match $pattern $name]} {
-          continue
-        }
-        set found 1
-        switch $edge {
-          west { set ok [expr {$x < 1.0 && $y >= $first && $y <= $last}] }
-          east { set ok [expr {$x > $die_urx - 1.0 && $y >= $first && $y <= $last}] }
-          south { set ok [expr {$y < 1.0 && $x >= $first && $x <= $last}] }
-          north { set ok [expr {$y > $die_ury - 1.0 && $x >= $first && $x <= $last}] }
-        }
-        if {!$ok} {
-          lappend misplaced [format "%s at (%.2f, %.2f) off %s %s-%s" $name $x $y $edge $first $last]
-        }
-        break
+      lassign [dict get $planned_pins $name] edge order planned_layer offset
+      set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+      set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+      switch $edge {
+        west { set ok [expr {[um [$box xMin]] < 0.001}]; set position $y }
+        east { set ok [expr {[um [$box xMax]] > $die_urx - 0.001}]; set position $y }
+        south { set ok [expr {[um [$box yMin]] < 0.001}]; set position $x }
+        north { set ok [expr {[um [$box yMax]] > $die_ury - 0.001}]; set position $x }
+        default { set ok 0; set position 0 }
       }
-      if {!$found} {
-        lappend misplaced "$name has no planned side"
+      if {!$ok || abs($position - $offset) > 0.001 || $layer ne $planned_layer} {
+        lappend misplaced [format "%s on %s at (%.3f, %.3f) against %s %s %.3f" $name $layer $x $y $edge $planned_layer $offset]
       }
-      incr ports
+      dict lappend along $edge [list $order $position $name]
     }
   }
 }
-check {$ports > 0 && [llength $misplaced] == 0} "$ports signal pins on their planned sides ([llength $misplaced] off: [lrange $misplaced 0 4])"
+set missing {}
+foreach port [dict keys $planned_pins] {
+  if {[lsearch -exact $seen $port] < 0} {
+    lappend missing $port
+  }
+}
+set disordered {}
+dict for {edge pins} $along {
+  set last -1.0
+  foreach pin [lsort -integer -index 0 $pins] {
+    lassign $pin order position name
+    if {$position <= $last} {
+      lappend disordered "$name on $edge"
+    }
+    set last $position
+  }
+}
+check {[llength $seen] > 0 && [llength $misplaced] == 0 && [llength $missing] == 0} \
+  "[llength $seen] signal pins at their places in $::env(PIN_ORDER) ([llength $misplaced] off: [lrange $misplaced 0 3]; [llength $missing] missing: [lrange $missing 0 3])"
+check {[llength $disordered] == 0} "signal pins in the file's order along each edge ([llength $disordered] not: [lrange $disordered 0 3])"
 check {[llength $off_layer] == 0} "signal pins on $signal_layers, supply pins on $::env(SUPPLY_PIN_LAYER) ([llength $off_layer] off: [lrange $off_layer 0 4])"
+set clock_offset [lindex [dict get $planned_pins $::env(CLOCK_PIN)] 3]
+check {[lindex [dict get $planned_pins $::env(CLOCK_PIN)] 0] eq "south" && $clock_offset <= $core_llx + $corner} \
+  "clock pin $::env(CLOCK_PIN) at the southwest corner ($clock_offset um along the south edge)"
 
 # ROUTING LAYERS
 # The flow's layer settings must equal the locked limits, and no routed signal
