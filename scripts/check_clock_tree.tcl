@@ -74,6 +74,8 @@ report_worst_slack -max
 # one scene, so the derate weighs alike on every pin.
 set edge "($clock ^) r "
 puts [format "%-10s %6s %10s %10s %8s %s" scene sinks earliest latest skew "latest pin"]
+set worst_insertion {-1e30 none}
+set worst_skew {-1e30 none}
 foreach scene $scenes {
   set latest -1e30
   set earliest 1e30
@@ -102,6 +104,12 @@ foreach scene $scenes {
   puts [format "%-10s %6d %10.1f %10.1f %8.1f %s" $scene $found $earliest $latest $skew $latest_pin]
   puts [format "FIGURE clock_insertion_%s_ps %.1f" $scene $latest]
   puts [format "FIGURE clock_skew_%s_ps %.1f" $scene $skew]
+  if {$latest > [lindex $worst_insertion 0]} {
+    set worst_insertion [list $latest $scene]
+  }
+  if {$skew > [lindex $worst_skew 0]} {
+    set worst_skew [list $skew $scene]
+  }
   if {$latest > $insertion_limit} {
     fail [format "%s: insertion delay %.1f ps over %s ps" $scene $latest $insertion_limit]
   }
@@ -109,6 +117,12 @@ foreach scene $scenes {
     fail [format "%s: skew %.1f ps over %s ps" $scene $skew $skew_limit]
   }
 }
+
+# WORST OVER CORNERS AND MODES
+puts [format "worst insertion delay %.1f ps in %s, worst skew %.1f ps in %s" \
+  {*}$worst_insertion {*}$worst_skew]
+puts [format "FIGURE clock_insertion_worst_ps %.1f" [lindex $worst_insertion 0]]
+puts [format "FIGURE clock_skew_worst_ps %.1f" [lindex $worst_skew 0]]
 
 if {$failures} {
   puts "clock tree: $failures failed"
