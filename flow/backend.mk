@@ -83,7 +83,7 @@ export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export PHYSICAL_CELLS CELL_GDS GDS_ALLOW_EMPTY_CELLS VIEW_CORNERS
 export CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT SLVT_LIMIT
 
-.PHONY: stitch cts route eco final views check-floorplan-final check-clock-tree check-slvt scan-shift-sim four-state-sim backend-checks clean-backend
+.PHONY: stitch cts route eco final views check-floorplan-final check-clock-tree check-slvt slice-slack scan-shift-sim four-state-sim four-state-sim-unknown-read bench-unknown-read backend-checks clean-backend
 
 STITCH_SCRIPTS := flow/scan_stitch.tcl flow/common.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/scenes.tcl flow/common.tcl
@@ -155,18 +155,31 @@ check-clock-tree: $(FINAL_DB)
 check-slvt: $(FINAL_DB)
 	python3 scripts/check_slvt.py $(FINAL_DEF) $(SLVT_LIMIT) 2>&1 | tee $(FINAL_DIR)/check_slvt.log
 
+# Worst setup at SS and hold at FF of every path that starts or ends at a
+# slice register, one run per corner and mode.
+slice-slack: $(FINAL_DB)
+	python3 scripts/slice_slack.py $(FINAL_DIR)/slice_slack.txt -- $(PNR) 2>&1 | tee $(FINAL_DIR)/slice_slack.log
+
 scan-shift-sim: $(FINAL_DB)
 	scripts/scan_shift_sim.sh $(FINAL_NETLIST) $(STITCH_DIR)/scan_chains.txt $(SIM_DIR)/scan 2>&1 | tee $(FINAL_DIR)/scan_shift_sim.log
 
 four-state-sim: $(FINAL_DB)
 	SIMULATOR='$(SIM)' scripts/four_state_sim.sh $(FINAL_NETLIST) $(SIM_DIR)/four_state 2>&1 | tee $(FINAL_DIR)/four_state_sim.log
 
+# The same run with macro models whose read data is unknown after a cycle
+# without a read, and the top-level testbench with those models.
+four-state-sim-unknown-read: $(FINAL_DB)
+	MACRO_MODELS=tb/macros_unknown SIMULATOR='$(SIM)' scripts/four_state_sim.sh $(FINAL_NETLIST) $(SIM_DIR)/four_state_unknown 2>&1 | tee $(FINAL_DIR)/four_state_sim_unknown.log
+
+bench-unknown-read:
+	bash scripts/bench_unknown_read.sh
+
 # The floorplan, pin and slice check of the placed design, again on the
 # routed one, since repair and the router could move a pin or a register.
 check-floorplan-final: $(FINAL_DB)
 	CHECK_DEF=$(FINAL_DEF) openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(FINAL_DIR)/check_floorplan.log
 
-backend-checks: check-floorplan-final check-clock-tree check-slvt scan-shift-sim four-state-sim
+backend-checks: check-floorplan-final check-clock-tree check-slvt slice-slack scan-shift-sim four-state-sim four-state-sim-unknown-read
 
 clean-backend:
 	rm -rf $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(SIM_DIR)

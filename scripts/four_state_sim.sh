@@ -12,6 +12,7 @@ if [[ -z ${SIMULATOR:-} ]]; then
   exit 1
 fi
 mkdir -p "$work"
+macro_models=${MACRO_MODELS:-tb/macros}
 
 # CELL MODELS
 # The kit's models are written for its RVT cells alone, so run-time copies
@@ -26,7 +27,7 @@ done
 {
   echo "$work/cells_L.v"
   echo "$work/cells_SL.v"
-  ls tb/macros/*.sv
+  ls "$macro_models"/*.sv
   echo "$netlist"
   echo scripts/four_state_sim.sv
 } > "$work/files.f"
