@@ -152,34 +152,44 @@ Pins
 ----
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and
-south edges. Positions are in um along the edge from the die's south or west
-end.
+south edges. The pin order file (``flow/pin_order.txt``, written by
+``flow/pin_order.py``) gives each port its edge, its order along the edge, its
+layer and its offset in um from the die's south or west end. Neighbouring pins
+are four tracks (0.192 um) apart, and every bus runs from bit 0 at its lowest
+offset upwards.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - ports
-     - span (um)
+     - ports, in order
+     - offsets (um)
    * - west
-     - ``s_axis_*``
-     - 40 to 130
+     - ``s_axis_tvalid``, ``tready``, ``tlast``, ``tuser[5:0]``, ``tdata[63:0]``
+     - 40.092 to 53.916
    * - east
-     - ``m_axis_*``
-     - 60 to 110
-   * - south
-     - ``apb_*``, ``pclk``, ``presetn``, ``rst_n``
-     - 4 to 46
+     - ``m_axis_tvalid``, ``tready``, ``tlast``, ``tuser[1:0]``, ``tdata[31:0]``
+     - 60.060 to 66.972
    * - south, corner
      - ``clk``
-     - 1.0
+     - 1.020
+   * - south
+     - ``rst_n``, ``presetn``, ``pclk``, ``apb_psel``, ``penable``, ``pwrite``,
+       ``paddr[7:0]``, ``pwdata[31:0]``, ``pready``, ``pslverr``, ``prdata[31:0]``
+     - 38.364 to 53.532
    * - north
-     - ``scan_*``
-     - 4 to 40
+     - ``scan_in[7:0]``
+     - 4.092 to 5.436
+   * - north
+     - ``scan_en``, ``scan_mode``, ``scan_out[7:0]``
+     - 39.132 to 40.860
 
-The input stream span faces the window and pipe A. The output span lies
-between the two strip buffers. The APB span and the scan span stay west of
-the transpose column, clear of the macros on those edges.
+The input stream pins face the input unit and pipe A. The output pins lie
+between the two strip buffers. The groups start where the placer put them in
+the earlier layouts, which kept the ports next to the registers they meet.
+The last fifteen bits of ``apb_prdata`` lie below the south transpose macro
+(from x = 50.76 um). They are on the 10 ns APB clock, and the routed layout
+has no router violation and meets timing with them there.
 
 Clock entry
 -----------
@@ -337,15 +347,15 @@ each must have ``scan_en`` as its test enable.
 Checks
 ------
 
-``make check-floorplan`` reads the placed DEF and holds it to the settings of
-the flow. It fails on any of these:
+``make check-floorplan`` reads the placed DEF, and ``make check-floorplan-final``
+the routed one, and holds it to the settings of the flow. It fails on any of these:
 
 - core size, 1.2:1 aspect, starting utilization within 2 points of 53%, and
   placed utilization above 70%
 - a macro off its planned edge, offset or orientation, not fixed, with less
   than 8 um in front of its pins, or within 20 um of the southwest corner
 - any cell within 2 um of a macro
-- a pin off its planned edge and span, a signal pin above M7, a supply pin
+- a pin off its edge, offset, layer or order in the pin order file, a signal pin above M7, a supply pin
   off M9, a routed signal wire above M7, or layer settings that differ from
   the locked limits
 - a flop that is not a scan flop, or a scan enable that does not trace back

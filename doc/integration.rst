@@ -1,0 +1,623 @@
+Integration notes
+=================
+
+``mfnr`` is one flat ASAP7 block with nine SRAM macros. The alignment engine
+feeds it tiles on the west edge, the write DMA takes merged samples on the
+east edge, and software programs it over APB on the south edge. The core runs
+on ``clk`` at 888.8 ps and the registers on ``pclk`` at 10 ns, asynchronous to
+each other. These notes give what the chip top needs to place, connect, time
+and start the block. Ports, registers and their behaviour are specified in
+:doc:`interface`.
+
+Every figure names the run it comes from. ``signoff-full4`` is the whole
+sign-off run of the signed-off layout, and "the full4 layout" is the same
+layout measured by the project's own scripts. The pin positions below come
+from the pin order file and are newer than that layout. The layout with the
+new pins is being built, and its figures will replace those in the clock,
+slack and IR tables, which hold every figure that depends on the layout.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 203.904 x 170.64 um (34,794 um2), origin (0, 0) at the lower left corner
+   * - core
+     - 199.584 x 166.32 um, from (2.16, 2.16) to (201.744, 168.48)
+   * - abstract
+     - ``CLASS BLOCK``, obstructed from M1 to M9 over the whole die
+   * - macros
+     - flush with the north and south core edges (:doc:`floorplan`, section
+       Macros)
+
+Pins
+----
+
+Signal pins are on M4 on the west and east edges and on M5 on the south and
+north edges. Offsets are the pin centres in um from the die's lower left
+corner, along y on the west and east edges and along x on the south and
+north edges. Neighbouring pins are 0.192 um (four tracks) apart. A pin is
+0.084 x 0.024 um on M4 and 0.024 x 0.084 um on M5. Every bus runs from bit 0
+at its lowest offset upwards. The position of each pin is in the pin order
+file (``flow/pin_order.txt``), which ``flow/pin_order.py`` generates.
+
+West edge, M4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - order
+     - offset (um)
+     - bit order
+   * - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``
+     - 1 to 3
+     - 40.092 to 40.476
+     - as listed, south to north
+   * - ``s_axis_tuser[5:0]``
+     - 4 to 9
+     - 40.668 to 41.628
+     - bit 0 south
+   * - ``s_axis_tdata[63:0]``
+     - 10 to 73
+     - 41.820 to 53.916
+     - bit 0 south
+
+East edge, M4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - order
+     - offset (um)
+     - bit order
+   * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
+     - 1 to 3
+     - 60.060 to 60.444
+     - as listed, south to north
+   * - ``m_axis_tuser[1:0]``
+     - 4 to 5
+     - 60.636 to 60.828
+     - bit 0 south
+   * - ``m_axis_tdata[31:0]``
+     - 6 to 37
+     - 61.020 to 66.972
+     - bit 0 south
+
+South edge, M5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - order
+     - offset (um)
+     - bit order
+   * - ``clk``
+     - 1
+     - 1.020
+     -
+   * - ``rst_n``, ``presetn``, ``pclk``
+     - 2 to 4
+     - 38.364 to 38.748
+     - as listed, west to east
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 5 to 7
+     - 38.940 to 39.324
+     - as listed, west to east
+   * - ``apb_paddr[7:0]``
+     - 8 to 15
+     - 39.516 to 40.860
+     - bit 0 west
+   * - ``apb_pwdata[31:0]``
+     - 16 to 47
+     - 41.052 to 47.004
+     - bit 0 west
+   * - ``apb_pready``, ``apb_pslverr``
+     - 48 to 49
+     - 47.196 to 47.388
+     - as listed, west to east
+   * - ``apb_prdata[31:0]``
+     - 50 to 81
+     - 47.580 to 53.532
+     - bit 0 west
+
+North edge, M5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - order
+     - offset (um)
+     - bit order
+   * - ``scan_in[7:0]``
+     - 1 to 8
+     - 4.092 to 5.436
+     - bit 0 west
+   * - ``scan_en``, ``scan_mode``
+     - 9 to 10
+     - 39.132 to 39.324
+     - as listed, west to east
+   * - ``scan_out[7:0]``
+     - 11 to 18
+     - 39.516 to 40.860
+     - bit 0 west
+
+``clk`` is 1.02 um from the southwest corner, where the clock tap of the
+camera subsystem sits.
+
+Supply and routing over the block
+---------------------------------
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps. They run north
+to south, 1.6 um wide, from y = 2.151 to 168.489 um, one strap of each net
+every 10.8 um. In the full4 layout the ``VSS`` straps are centred at
+x = 4.86 + 10.8 k um (19 straps, to 199.26) and the ``VDD`` straps at
+x = 7.46 + 10.8 k um (18 straps, to 191.06). The grid script has not changed
+since, so the new layout has the same straps. The block has no other supply
+connection.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch of each net (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps, reach the SRAM M4 bars
+     - 0.12
+     - 5.4
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - mesh, about a tenth of the M7 tracks
+     - 0.544
+     - 10.8
+   * - M8
+     - mesh, ``VDD`` and ``VSS`` 5.4 um apart
+     - 1.6
+     - 10.8
+   * - M9
+     - mesh and supply pins, ``VDD`` and ``VSS`` 2.6 um apart
+     - 1.6
+     - 10.8
+
+Signals inside the block use M2 to M7. M1 holds the cell pins and rails, and
+M8 and M9 carry only the supply mesh. Between the straps M8 has gaps of
+3.8 um and M9 gaps of 6.6 um between pairs, but the abstract obstructs every
+layer from M1 to M9 over the whole die. The top must therefore keep to these
+rules:
+
+- No signal of the top crosses the block, on any layer. Wires reach the
+  block only at its edge pins, on the pin's layer, from outside the outline.
+- The top's power grid joins the block only on the M9 straps. Any M9 supply
+  of the top over the block lies on the block's strap positions, and the top
+  puts no M8 of its own over the block.
+
+Clocks
+------
+
+``clk`` runs from its pin through a trunk of three SLVT buffers, north on M5
+and east on M6 to the centre of the core, where a balanced SLVT tree starts. The
+insertion delay is the latest arrival of the rising edge at any register or
+SRAM clock pin of ``clk``, with the 5% late derate. The skew is the spread of
+those arrivals in one scene. Both are measured by the project's clock tree
+script on the routed database, in the func and shift modes at SS, TT and FF.
+The two modes give the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest arrival (ps)
+     - insertion delay (ps)
+     - skew (ps)
+     - run
+   * - SS
+     - 262.2
+     - 290.7
+     - 28.5
+     - the full4 layout
+   * - TT
+     - 208.4
+     - 228.3
+     - 19.9
+     - the full4 layout
+   * - FF
+     - 180.3
+     - 196.7
+     - 16.4
+     - the full4 layout
+   * - SS, sign-off clock report
+     -
+     - 262.2 (latency)
+     - 14.4
+     - ``signoff-full4``
+   * - limit
+     -
+     - 350
+     - 80
+     -
+
+The measurement covers 20,626 clock pins of ``clk``. The port budgets below
+count from the mean arrival of ``clk`` at the block's registers, which lies
+between the earliest and latest arrivals of the table. To balance the ISP
+stages on the two streams, the top should clock their stream registers at
+that arrival. Any difference adds to one side of the 360 ps and 400 ps
+budgets and takes from the other.
+
+``pclk`` has a tree of its own from its pin. The script measures ``clk``
+only, so no insertion delay of ``pclk`` has been measured. The APB budget
+is 5 ns of its 10 ns period.
+
+Resets and start-up
+-------------------
+
+Each reset passes a two-stage synchronizer in its own domain, for assertion
+as well as release, so the internal reset follows its pin by two rising edges
+in both directions. Both clocks must run while their resets are low, because
+the synchronizers are ordinary flops and every other reset in the block is
+synchronous. In functional
+operation ``scan_en`` and ``scan_mode`` are held at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+   * - ``rst_n`` alone
+     - 8 ``clk`` cycles (7.1 ns)
+   * - ``presetn`` alone
+     - 4 ``pclk`` cycles (40 ns)
+   * - both, at power-up
+     - both pins low together for 4 ``pclk`` cycles, the longer of the two
+
+A joint reset must hold ``rst_n`` low until ``presetn`` has been low for its
+own minimum. With each pin held only for its own minimum, the core side left
+reset while the APB side's request register still held its power-up value,
+took it as a commit and raised ``s_axis_tready`` with no set committed
+(finding R-4 of :doc:`design_review`).
+
+Before the first tile:
+
+1. Start ``clk`` and ``pclk``, with ``scan_en`` and ``scan_mode`` at 0.
+2. Pull ``rst_n`` and ``presetn`` low together and release them together after
+   at least 4 ``pclk`` cycles.
+3. ``apb_pready`` stays low while the APB side is in reset. An access can
+   start in the first ``pclk`` cycle after the internal reset ends and
+   completes in its first access cycle.
+4. Write ``FRAMES``, ``GEOMETRY``, ``SHRINK`` and ``NOISE0`` to ``NOISE3``, then
+   1 to ``CTRL.COMMIT``. The set crosses to ``clk`` (``STATUS.BUSY`` = 1) and
+   waits in the queue (``STATUS.QUEUED`` = 1).
+5. The alignment engine may offer the first tile at any time. ``s_axis_tready``
+   stays low until the set is queued, and the first beat of the strip makes it
+   the active set.
+6. Each further strip needs one commit, written once ``BUSY`` and ``QUEUED``
+   both read 0. A commit written while ``BUSY`` is 1 is dropped and sets
+   ``STATUS.COMMIT_ERR``.
+
+A reset of one domain alone is specified in :doc:`interface` (section
+Resets). After ``rst_n`` alone the core fetches the committed set again and
+needs no new commit, unless none has been made since ``presetn``. Tiles in
+flight are lost, and so are the up to two beats that the input can accept
+between the fall of ``rst_n`` and the internal reset. After ``presetn`` alone
+the core keeps its active and queued sets, so the running strip goes on. The
+shadow registers return to their reset values and a commit that the core has
+not yet taken is dropped, so software programs and commits the next set
+again.
+
+Port timing
+-----------
+
+The constraints are split into the ``func`` and ``shift`` modes. In ``func``
+every port group has these budgets, as delays outside the block counted from
+the mean clock arrival at the block's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay max, min (ps)
+     - output delay max, min (ps)
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``
+     - ``clk``
+     - 360, 0
+     -
+   * - ``s_axis_tready``
+     - ``clk``
+     -
+     - 360, 0
+   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid``
+     - ``clk``
+     -
+     - 400, 0
+   * - ``m_axis_tready``
+     - ``clk``
+     - 400, 0
+     -
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - ``pclk``
+     - 5,000, 0
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``
+     -
+     - 5,000, 0
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 360, 0
+     - 0
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 360, 0
+     - 0
+
+- ``rst_n`` and ``presetn`` have no budget. Each is held to one ``clk`` period
+  (888.8 ps) to its synchronizer, without clock latency, and has no hold
+  check.
+- ``scan_en`` and ``scan_mode`` are constant 0 in ``func`` and are not timed
+  there.
+- In ``shift`` both clocks run at 10 ns, every port has 5,000 ps input or
+  output delay (minimum 0), and ``rst_n`` and ``presetn`` are held at 1.
+- Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF.
+  Clock uncertainty is 30 ps for setup and 8 ps for hold, with 5% derate on
+  cells and nets and 10% on the macros.
+
+Every handshake and data output comes from a register, through at most an
+AND with its domain's reset. The table gives the registers behind each port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - register at the port
+   * - ``s_axis_tdata`` (sample bits)
+     - the two skid buffer entries of ``mfnr_axis_in`` (``entry_q``)
+   * - ``s_axis_tdata`` (reserved bits), ``s_axis_tuser[2:0]``, ``s_axis_tuser[5]``,
+       ``s_axis_tlast``
+     - ``tag_err_q`` of ``mfnr_axis_in``, through the tag checks
+   * - ``s_axis_tuser[4:3]``
+     - ``context_plane`` of ``mfnr_axis_in``
+   * - ``s_axis_tvalid``
+     - the beat counters, ``tready_q``, the skid pointers and the active set
+       of ``mfnr_axis_in``, the queue flag ``cfg_next_valid`` of
+       ``mfnr_apb_regs``, and the clock gate enables of both modules
+   * - ``s_axis_tready``
+     - ``tready_q`` of ``mfnr_axis_in``, ANDed with the second stage of the
+       core reset synchronizer
+   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``
+     - output registers of ``mfnr_axis_out``
+   * - ``m_axis_tvalid``
+     - ``tvalid_reg`` of ``mfnr_axis_out``, ANDed with the second stage of the
+       core reset synchronizer
+   * - ``m_axis_tready``
+     - ``tvalid_reg``, the output registers' load and the read pointer and count
+       of the 32-beat FIFO in ``mfnr_axis_out``
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - ``pready_reg``, ``pslverr_reg``, ``prdata_reg``, the shadow set and the
+       commit registers of ``mfnr_apb_regs``
+   * - ``apb_prdata``, ``apb_pslverr``
+     - ``prdata_reg``, ``pslverr_reg`` of ``mfnr_apb_regs``
+   * - ``apb_pready``
+     - ``pready_reg`` of ``mfnr_apb_regs``, ANDed with the second stage of the
+       APB reset synchronizer
+   * - ``rst_n``, ``presetn``
+     - first stage of ``u_reset_sync_core`` and ``u_reset_sync_apb``. In
+       ``scan_mode`` the pin also passes the synchronizer through one gate.
+   * - ``scan_in[i]``
+     - first flop of chain ``i``
+   * - ``scan_out[i]``
+     - last flop of chain ``i``, through an AND with ``scan_en``
+
+Timing and power results
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+     - run
+   * - setup slack at SS, ``func``
+     - +40.5 ps
+     - 0 at 888.8 ps
+     - ``signoff-full4``
+   * - setup slack at SS, ``shift``
+     - +4,272.6 ps
+     - 0 at 10 ns
+     - ``signoff-full4``
+   * - hold slack at FF
+     - +7.9 ps
+     - 0 with 8 ps uncertainty
+     - ``signoff-full4``
+   * - clock pin slew at TT
+     - 34.7 ps
+     - 60 ps
+     - ``signoff-full4``
+   * - power on the workload run (estimate)
+     - 103.3 mW
+     -
+     - ``signoff-full4``
+
+Static IR drop
+--------------
+
+The rail budget is 3% of the supply. The block's drop was analysed alone,
+with ideal supplies at its M9 pins and the macros at 2.0 mW for each
+256x64 and 1.2 mW for each 128x64. Drops of the levels add, so the top's
+grid, from the supply down to the block's M9 straps, must keep within what
+the block leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - drop in the block
+     - left for the levels above
+     - run
+   * - ``VDD``
+     - 1.84%
+     - 1.16%
+     - ``signoff-full4``
+   * - ``VSS``
+     - 1.60%
+     - 1.40%
+     - ``signoff-full4``
+
+The worst point lies at ``u_acc1``, in the north row of macros. The drop
+rests on the macros' stated power and is an estimate.
+
+Scan
+----
+
+The block has full scan with eight chains, stitched by location after the
+first global placement. Chains 0 to 6 are on ``clk`` and chain 7 on ``pclk``,
+so no chain crosses domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - pattern at ``scan_out``
+     - run
+   * - 0
+     - ``clk``
+     - 2,944
+     - as shifted in
+     - the full4 layout
+   * - 1
+     - ``clk``
+     - 2,944
+     - as shifted in
+     - the full4 layout
+   * - 2
+     - ``clk``
+     - 2,947
+     - inverted
+     - the full4 layout
+   * - 3
+     - ``clk``
+     - 2,944
+     - as shifted in
+     - the full4 layout
+   * - 4
+     - ``clk``
+     - 2,945
+     - inverted
+     - the full4 layout
+   * - 5
+     - ``clk``
+     - 2,944
+     - as shifted in
+     - the full4 layout
+   * - 6
+     - ``clk``
+     - 2,945
+     - inverted
+     - the full4 layout
+   * - 7
+     - ``pclk``
+     - 351
+     - inverted
+     - the full4 layout
+
+The scan flops have an inverted output only, so a chain of odd length
+returns its pattern inverted. A synchronizer's two stages move together
+through the ordering, so chain lengths on the new layout can differ from
+these by a few flops. The project's shift simulation passed all eight
+chains on the full4 netlist.
+
+To shift:
+
+- ``scan_mode`` = 1, which bypasses both reset synchronizers.
+- ``rst_n`` = ``presetn`` = 1, so that every flop takes its scan input.
+- ``scan_en`` = 1, which also opens every unit clock gate.
+- ``clk`` and ``pclk`` at 10 ns or slower. The longest chain then loads in
+  about 29.5 us.
+
+``scan_out`` reads 0 while ``scan_en`` is 0. The constraints time the shift
+mode only, and the sign-off equivalence check compared the netlist with
+``scan_en`` = 0 and left the scan outputs out.
+
+Macro views
+-----------
+
+- The kit's views of ``fakeram7_128x64``, ``fakeregfile_128x64`` and
+  ``fakeram_256x64`` give typical timing only, and the same view serves SS,
+  TT and FF. Their cell delays are derated by 10% instead of 5%, and every
+  timing figure of a path through a macro is an estimate.
+- The macros' power is taken as stated above, so the block's power and IR
+  drop are estimates.
+- The GDS holds the nine macros as empty cells, since the kit has no layout
+  for them. DRC and LVS took them as their LEF pins.
+- Simulation needs the project's own macro models. The kit ships none for
+  ``fakeram7_128x64`` and one with wrong ports for the register file.
+
+Known weaknesses
+----------------
+
+The README lists the known weaknesses. Those that matter to integration:
+
+- The sign-off figures are of the layout before the new pins. The layout with
+  the new pins has not been signed off yet.
+- Macro timing, power and IR drop are estimates, as above.
+- DRC ran on 76 of the die's 378 windows, as the sign-off command draws them.
+- The kit's model of ``fakeram_256x64`` makes read data unknown while
+  ``ce_in`` is low, and the project's models hold it. Whether any read of the
+  design relies on held data has not been checked. A top-level simulation
+  with the kit's model may therefore differ.
+- Rounding half up at every step leaves a positive bias in sample (0, 0) and
+  in row and column 0 of each tile, about +13.7 LSB at N = 1 on a smooth
+  plane (:doc:`specification`, section Accumulation and inverse path). The
+  ISP stages downstream see it.
+- The equivalence of RTL and netlist is proven for 62,844 of 63,919 compare
+  points. The other 1,075 (accumulator registers) rest on 20,000 random
+  cycles (``signoff-full4``).
+
+Hand-off
+--------
+
+``make handoff`` builds ``build/handoff/`` from the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - contents
+   * - GDS
+     - the merged layout, macros as empty cells
+   * - LEF
+     - the abstract, with the pins above and M1 to M9 obstructed
+   * - Liberty
+     - timing models at SS and at FF, from the ``func`` constraints
+   * - netlist
+     - the final netlist, without taps and fillers
+   * - SPEF
+     - parasitics extracted from the final layout
+   * - SDC
+     - standalone constraints of ``func`` and of ``shift``
+   * - pin order
+     - the pin order file
+   * - ``MANIFEST``
+     - the source commit and a checksum of every file
+
+The standalone constraints refer each port delay to the clock pin of one of
+the block's registers, which stands for the mean clock arrival, so they are
+read with the block's netlist.
