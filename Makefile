@@ -29,7 +29,7 @@ export MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER SUPPLY_PIN_LAYER PLACE_DENSITY PLACE_SE
 export UTILIZATION_TARGET UTILIZATION_TOLERANCE UTILIZATION_LIMIT
 export SYNTH_DEFINES SYNTH_DIR FLOORPLAN_DIR SCAN_DIR PLACE_DIR SYNTH_NETLIST FLOORPLAN_DB SCAN_DB PLACE_DB PLACE_DEF
 
-.PHONY: synth synth-lanes1 floorplan scan place check-floorplan picture clean-flow FORCE
+.PHONY: synth synth-lanes1 unit-breakdown floorplan scan place check-floorplan picture clean-flow FORCE
 
 # INPUT STAMPS
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten only
@@ -56,6 +56,13 @@ synth: $(SYNTH_NETLIST)
 # Trial synthesis at one lane, in a folder of its own, for the cell count.
 synth-lanes1:
 	$(MAKE) synth SYNTH_DIR=build/synth_lanes1 SYNTH_DEFINES=MFNR_LANES=1
+
+# Cells, registers and area of each unit, with the scan swap taken from the
+# scan stage's DEF.
+unit-breakdown: $(SYNTH_NETLIST)
+	python3 scripts/unit_breakdown.py --netlist $< --results $(SYNTH_DIR)/results.txt \
+	  --stamp $(SYNTH_DIR)/inputs.sha --scan-def $(SCAN_DIR)/$(DESIGN)_scan.def \
+	  --out doc/unit_breakdown.rst $(SLOW_LIBS)
 
 # FLOORPLAN, TAPS AND POWER GRID
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE

@@ -40,32 +40,81 @@ accumulator macros.
 The plan estimated 50,000 cells. The first synthesis of the complete RTL at
 ``LANES`` = 2 gave 93,314 cells (20,964 registers, 17,175 um2), and the layout
 about 103,000 after scan, the clock tree and repair, so the planned size is
-corrected to about 95,000 cells. The units synthesized alone give the split:
+corrected to about 95,000 cells.
+
+The table below gives the share of each unit in the current two-lane netlist,
+synthesized flat. It is generated from the netlist and the slow Liberty files by
+``scripts/unit_breakdown.py`` (``make unit-breakdown``), which fails if a cell
+falls in no unit or the rows do not add up to the netlist's totals. Logic that
+a unit computes without a register before its outputs is counted with the unit
+that takes them, so the figures follow the registers more closely than the RTL
+files. Every flop becomes a scan flop after the floorplan, which adds
+0.073 um2 to each single-drive flop. The clock gates are one ICG cell in each
+gated unit.
+
+.. include:: unit_breakdown.rst
+
+Most registers are data storage in a few groups:
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells
+     - group
      - registers
-   * - each FFT pipe (two lanes)
-     - 13,600
-     - 3,150
-   * - merge (two lanes)
-     - 13,200
-     - 2,800
+     - contents
    * - overlap-add
-     - 10,600
-     - 3,600
-   * - output FIFO
-     - 3,300
-     - 1,170
-   * - APB and configuration crossing
-     - 1,500
-     - 510
-   * - window, transpose, accumulators, input, sequencer and the rest
-     - about 37,500
-     - 7,700
+     - ``slot_data``, ``slot_word``
+     - 2,240
+     - input buffer of 16 row-pair words (128 bits each, with their tags) waiting
+       for their read, add and write in the strip buffer
+   * - overlap-add
+     - ``block_word``
+     - 1,024
+     - the 8x8 output block (64 samples of 16 bits), assembled here and sent in
+       raster order
+   * - output stream
+     - ``beats``
+     - 1,120
+     - output FIFO of 32 beats of 35 bits (data, last and user), one whole block
+   * - window
+     - ``slot_data``
+     - 1,536
+     - four row-pair slots of 2 x 16 samples of 12 bits
+   * - each FFT pipe
+     - ``u_reorder.slot_re``, ``slot_im``, ``slot_of``
+     - 1,152
+     - output reorder of 16 complex values a lane, with its slot table
+   * - each FFT pipe
+     - ``u_stage1`` to ``u_stage3`` delay lines
+     - 1,016
+     - SDF feedback delay lines of 8, 4 and 2 complex values a lane
+   * - merge
+     - ``u_divider`` and ``u_power`` side words
+     - 1,056
+     - the operands that travel beside the squarers and the six divider stages
+       (66 bits a lane and stage)
+   * - merge
+     - ``u_divider.remainder``, ``divisor``, ``quotient``
+     - 764
+     - partial remainders and quotients of the gain divider
+   * - transpose control
+     - ``word_queue``, ``mirror``
+     - 1,024
+     - four forward words a lane from the split waiting for the transpose write,
+       and seven conjugate bins a lane for the Hermitian rebuild
+   * - APB registers and crossing
+     - ``shadow``, ``committed``, ``cfg_next``
+     - 453
+     - three copies of the 151-bit configuration: written over APB, held across
+       the handshake and taken in the ``clk`` domain
+   * - input stream
+     - ``active_q``
+     - 151
+     - the configuration of the tile in progress
+
+The strip itself is held in the two 256x64 macros. The overlap-add registers
+only buffer the words on their way in and the finished block on its way out.
 
 ``LANES`` can also be set to 1 for trial synthesis, by defining ``MFNR_LANES``
 as 1. The nine macros and their address maps stay the same, and the single
