@@ -6,7 +6,7 @@ working concrete cases through it. Each finding below has a failing case, the
 fix that the specification carries, and the test or run that covers it. A
 second reading of the plan added the cases R-1 to R-3, and the first whole
 sign-off run added R-4. R-5 came from making ``LANES`` a working parameter
-after RTL freeze. Bench runs are named as in the test plan
+after RTL freeze, and closure inside the frozen outline added R-6 to R-8. Bench runs are named as in the test plan
 (:doc:`verification`).
 
 .. list-table::
@@ -128,3 +128,33 @@ after RTL freeze. Bench runs are named as in the test plan
        two-lane netlist is unchanged by the parameter.
      - ``make bench-lanes1`` (all twelve runs at one lane); the two-lane
        synthesized netlist compared byte for byte with the frozen one.
+   * - R-6
+     - low
+     - The port placer put the pins of each bus in the order that suited its
+       wire lengths, not in bit order, and nothing held them to a written pin
+       order (for example ``apb_paddr[2]`` east of ``apb_paddr[6]``). Seen by
+       the pin check on the routed DEF of ``signoff-full4``: 206 of 209 pins
+       off their places.
+     - Every port takes its edge, order, layer and offset from the pin order
+       file, and the floorplan check holds the placed and the routed DEF to it.
+     - ``make check-floorplan`` and ``make check-floorplan-final`` on the layout
+       of ``signoff-full5``.
+   * - R-7
+     - low
+     - The floorplan check, run on a routed DEF, counted filler cells into the
+       placed utilization (96.1% against the limit of 70%).
+     - Filler cells are left out of the count.
+     - ``make check-floorplan-final`` on the layout of ``signoff-full5``.
+   * - R-8
+     - low
+     - 195 registers serve no function at two lanes: 51 are constant (zero
+       padding, the first reorder slot and lane-index bits) and 144 equal
+       another register (lane 1's normalisation chain in the accumulators,
+       equal bits of the twiddle and gain tables). With the 98 cells that feed
+       only them they take about 77 um2, 0.6% of the standard-cell area. Found
+       by a one-off structural comparison of the synthesized netlist's
+       registers (constant inputs, equal next-state logic), which is not part
+       of the flow.
+     - Not changed, since the RTL is frozen. Listed as a known weakness; area
+       recovery waits for the next release.
+     - None.

@@ -330,6 +330,156 @@ the die. Register counts are from the current placement.
 Together the windows hold 8,984 registers, 42% of all flops. Each window is
 sized so that its registers fill a third to two fifths of it.
 
+On the routed database
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-floorplan-final`` holds the routed DEF to the same windows and
+bit order, and ``make slice-slack`` (``scripts/slice_slack.py``) reports, for
+each window, the worst slack of every path that starts or ends at one of its
+registers: setup at SS and hold at FF, each corner in a run of its own. The
+figures below are from run ``signoff-full5`` (clean clone of commit 38c2ce9).
+Every register stayed in its window and order. The worst hold paths are scan
+paths from one register's output to the next one's scan input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - registers
+     - setup at SS, func (ps)
+     - hold at FF, func (ps)
+     - setup at SS, shift (ps)
+   * - ``pipe_a_lane0_stage1``
+     - 390
+     - 46.9
+     - 10.9
+     - 9,158.1
+   * - ``pipe_a_lane0_stage2``
+     - 199
+     - 64.0
+     - 10.8
+     - 9,175.2
+   * - ``pipe_a_lane0_twiddle``
+     - 166
+     - 46.7
+     - 12.6
+     - 9,157.9
+   * - ``pipe_a_lane0_stage3``
+     - 123
+     - 52.1
+     - 11.9
+     - 9,163.3
+   * - ``pipe_a_lane0_stage4``
+     - 84
+     - 43.2
+     - 10.0
+     - 9,154.4
+   * - ``pipe_a_lane0_reorder``
+     - 623
+     - 58.8
+     - 10.0
+     - 9,170.0
+   * - ``pipe_a_lane1_stage1``
+     - 390
+     - 58.3
+     - 9.8
+     - 9,169.5
+   * - ``pipe_a_lane1_stage2``
+     - 199
+     - 37.2
+     - 10.9
+     - 9,148.4
+   * - ``pipe_a_lane1_twiddle``
+     - 166
+     - 44.9
+     - 11.9
+     - 9,159.8
+   * - ``pipe_a_lane1_stage3``
+     - 123
+     - 47.3
+     - 11.2
+     - 9,158.5
+   * - ``pipe_a_lane1_stage4``
+     - 84
+     - 47.3
+     - 11.0
+     - 9,158.5
+   * - ``pipe_a_lane1_reorder``
+     - 623
+     - 61.7
+     - 11.0
+     - 9,172.9
+   * - ``pipe_b_lane0_stage1``
+     - 390
+     - 58.9
+     - 11.1
+     - 9,170.1
+   * - ``pipe_b_lane0_stage2``
+     - 199
+     - 49.4
+     - 10.9
+     - 9,160.6
+   * - ``pipe_b_lane0_twiddle``
+     - 166
+     - 41.2
+     - 13.2
+     - 9,162.2
+   * - ``pipe_b_lane0_stage3``
+     - 123
+     - 43.2
+     - 11.0
+     - 9,154.4
+   * - ``pipe_b_lane0_stage4``
+     - 84
+     - 45.0
+     - 10.7
+     - 9,156.2
+   * - ``pipe_b_lane0_reorder``
+     - 623
+     - 94.0
+     - 10.7
+     - 9,205.2
+   * - ``pipe_b_lane1_stage1``
+     - 390
+     - 48.2
+     - 11.2
+     - 9,159.4
+   * - ``pipe_b_lane1_stage2``
+     - 199
+     - 56.6
+     - 11.1
+     - 9,167.8
+   * - ``pipe_b_lane1_twiddle``
+     - 166
+     - 45.5
+     - 12.9
+     - 9,156.7
+   * - ``pipe_b_lane1_stage3``
+     - 123
+     - 39.9
+     - 10.9
+     - 9,151.1
+   * - ``pipe_b_lane1_stage4``
+     - 84
+     - 44.5
+     - 11.8
+     - 9,155.7
+   * - ``pipe_b_lane1_reorder``
+     - 623
+     - 107.7
+     - 9.6
+     - 9,218.9
+   * - ``merge_lane0``
+     - 1,322
+     - 50.4
+     - 9.8
+     - 9,161.6
+   * - ``merge_lane1``
+     - 1,322
+     - 46.2
+     - 10.0
+     - 9,157.4
+
 Scan flops and clock gates
 --------------------------
 
