@@ -109,6 +109,7 @@ FORCE:
 
 # BACK END
 include flow/backend.mk
+include flow/handoff.mk
 
 # The routed layout's picture for the README, drawn as the placed one.
 picture-final: $(FINAL_DB)
