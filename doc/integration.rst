@@ -9,12 +9,11 @@ each other. These notes give what the chip top needs to place, connect, time
 and start the block. Ports, registers and their behaviour are specified in
 :doc:`interface`.
 
-Every figure names the run it comes from. ``signoff-full4`` is the whole
-sign-off run of the signed-off layout, and "the full4 layout" is the same
-layout measured by the project's own scripts. The pin positions below come
-from the pin order file and are newer than that layout. The layout with the
-new pins is being built, and its figures will replace those in the clock,
-slack and IR tables, which hold every figure that depends on the layout.
+Every figure names the run it comes from. ``signoff-full5`` is the whole
+sign-off run of the layout with the pin order file, on a clean clone of
+commit 38c2ce9, and "the full5 layout" is the same layout measured by the
+project's own scripts. ``signoff-full4`` is the run of the layout before it,
+whose pins were placed by the port placer.
 
 Outline
 -------
@@ -227,20 +226,20 @@ The two modes give the same figures.
      - skew (ps)
      - run
    * - SS
-     - 262.2
-     - 290.7
-     - 28.5
-     - the full4 layout
+     - 245.2
+     - 283.1
+     - 37.9
+     - the full5 layout
    * - TT
-     - 208.4
-     - 228.3
-     - 19.9
-     - the full4 layout
+     - 193.0
+     - 222.2
+     - 29.2
+     - the full5 layout
    * - FF
-     - 180.3
-     - 196.7
-     - 16.4
-     - the full4 layout
+     - 165.1
+     - 191.5
+     - 26.4
+     - the full5 layout
    * - SS, sign-off clock report
      -
      - 262.2 (latency)
@@ -501,48 +500,48 @@ so no chain crosses domains.
      - ``clk``
      - 2,944
      - as shifted in
-     - the full4 layout
+     - the full5 layout
    * - 1
      - ``clk``
-     - 2,944
-     - as shifted in
-     - the full4 layout
+     - 2,945
+     - inverted
+     - the full5 layout
    * - 2
      - ``clk``
-     - 2,947
-     - inverted
-     - the full4 layout
+     - 2,946
+     - as shifted in
+     - the full5 layout
    * - 3
      - ``clk``
      - 2,944
      - as shifted in
-     - the full4 layout
+     - the full5 layout
    * - 4
      - ``clk``
      - 2,945
      - inverted
-     - the full4 layout
+     - the full5 layout
    * - 5
      - ``clk``
      - 2,944
      - as shifted in
-     - the full4 layout
+     - the full5 layout
    * - 6
      - ``clk``
      - 2,945
      - inverted
-     - the full4 layout
+     - the full5 layout
    * - 7
      - ``pclk``
      - 351
      - inverted
-     - the full4 layout
+     - the full5 layout
 
 The scan flops have an inverted output only, so a chain of odd length
 returns its pattern inverted. A synchronizer's two stages move together
-through the ordering, so chain lengths on the new layout can differ from
-these by a few flops. The project's shift simulation passed all eight
-chains on the full4 netlist.
+through the ordering, so chain lengths can change by a few flops from one
+layout to the next. The project's shift simulation passed all eight chains
+on the full5 netlist.
 
 To shift:
 
