@@ -242,9 +242,9 @@ The two modes give the same figures.
      - the full5 layout
    * - SS, sign-off clock report
      -
-     - 262.2 (latency)
-     - 14.4
-     - ``signoff-full4``
+     - 255.4 (latency)
+     - 16.1
+     - ``signoff-full5``
    * - limit
      -
      - 350
@@ -433,25 +433,25 @@ Timing and power results
      - limit
      - run
    * - setup slack at SS, ``func``
-     - +40.5 ps
+     - +46.2 ps
      - 0 at 888.8 ps
-     - ``signoff-full4``
+     - ``signoff-full5``
    * - setup slack at SS, ``shift``
-     - +4,272.6 ps
+     - +4,262.6 ps
      - 0 at 10 ns
-     - ``signoff-full4``
+     - ``signoff-full5``
    * - hold slack at FF
-     - +7.9 ps
+     - +8.6 ps
      - 0 with 8 ps uncertainty
-     - ``signoff-full4``
+     - ``signoff-full5``
    * - clock pin slew at TT
-     - 34.7 ps
+     - 38.3 ps
      - 60 ps
-     - ``signoff-full4``
+     - ``signoff-full5``
    * - power on the workload run (estimate)
-     - 103.3 mW
+     - 103.2 mW
      -
-     - ``signoff-full4``
+     - ``signoff-full5``
 
 Static IR drop
 --------------
@@ -469,11 +469,15 @@ the block leaves.
      - drop in the block
      - left for the levels above
      - run
-   * - ``VDD``
+   * - worst of ``VDD`` and ``VSS``
+     - 1.83%
+     - 1.17%
+     - ``signoff-full5``
+   * - ``VDD``, previous layout
      - 1.84%
      - 1.16%
      - ``signoff-full4``
-   * - ``VSS``
+   * - ``VSS``, previous layout
      - 1.60%
      - 1.40%
      - ``signoff-full4``
@@ -586,9 +590,9 @@ The README lists the known weaknesses. Those that matter to integration:
   in row and column 0 of each tile, about +13.7 LSB at N = 1 on a smooth
   plane (:doc:`specification`, section Accumulation and inverse path). The
   ISP stages downstream see it.
-- The equivalence of RTL and netlist is proven for 62,844 of 63,919 compare
-  points. The other 1,075 (accumulator registers) rest on 20,000 random
-  cycles (``signoff-full4``).
+- The equivalence of RTL and netlist is proven for 62,840 of 63,919 compare
+  points. The other 1,079 (accumulator registers) rest on 20,000 random
+  cycles (``signoff-full5``).
 
 Hand-off
 --------

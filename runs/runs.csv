@@ -34,3 +34,4 @@ landing-0db0a9f,ci,,,,,,,"landing checks on a clean clone: 9 of 9 steps in 17.1 
 unknown-read,bench,,,,,,,"twelve testbench runs with read data unknown after a cycle without a read: 12 of 12 pass; four-state simulation passes"
 handoff-readback,views,,,,,,,"LEF matches the routed DEF; 11 of 16 port rows within 5 ps, 3 explained by clock path credit, 2 output rows 0.3 ps over after it (model pessimistic)"
 drc-draws,drc,,,,,0,,"two DRC draws (default and seed 1) on the pin-order layout: 130 of 378 windows judged, 0 markers"
+signoff-full5,signoff,46.2,0.0,8.6,0,0,16052,"whole run of 38c2ce9 rebuilt clean, pins from the pin order file: SIGNOFF PASS, 28 checks, outline goal met; record written"

@@ -14,47 +14,93 @@ SS, 0.63 V, 100 C.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run `signoff-full4`, on a
-clean rebuild of commit e484a4b from synthesis to GDS, ended in
-`SIGNOFF PASS` with 28 checks passed, in both modes at SS, TT and FF, and
-wrote the record in [runs/signoff.csv](runs/signoff.csv). The project's own
-post-layout scripts passed on the same layout. Later commits changed only
-documents, run records and the landing checks' script. The record is in
-[runs/signoff-full4.rst](runs/signoff-full4.rst), and the verdict lines in
-[runs/excerpts/signoff-full4.txt](runs/excerpts/signoff-full4.txt).
+The block is **signed off** inside the outline fixed at RTL freeze: the
+whole sign-off run `signoff-full5`, on a clean clone of commit 38c2ce9
+rebuilt from synthesis to GDS with build/ empty, ended in `SIGNOFF PASS`
+with 28 checks passed, in both modes at SS, TT and FF, including the goals
+`die_area_um2`, `bench_tile_cycles` and `burst_ms`, and wrote the record in
+[runs/signoff.csv](runs/signoff.csv). The project's own post-layout scripts
+passed on the same layout. Later commits changed documents, run records and
+the hand-off and DRC tabulation scripts, and the views part of the final
+stage, which the sign-off does not read. The record is in
+[runs/signoff-full5.rst](runs/signoff-full5.rst), and the verdict lines in
+[runs/excerpts/signoff-full5.txt](runs/excerpts/signoff-full5.txt).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 888.8 ps | setup slack +40.5 ps | signoff-full4 |
-| hold at every corner | met, 8 ps uncertainty | +7.9 ps at FF | signoff-full4 |
-| scan shift mode, both clocks | 10 ns | setup slack +4,272.6 ps | signoff-full4 |
-| cycles per eight-frame tile | at most 1,152 | 796.7 | signoff-full4 (bench, workload run) |
-| 12.5-megapixel eight-frame burst | at most 200 ms | 149.0 ms | signoff-full4 (goal `burst_ms`) |
-| clock insertion delay | at most 350 ps | 290.7 ps at SS | own script on the full4 layout |
-| clock skew | at most 80 ps | 28.5 ps at SS | own script on the full4 layout |
-| clock-pin slew at TT | at most 60 ps | 34.7 ps | signoff-full4 |
-| SLVT share of cells | at most 32% | 7.89% | own script on the full4 layout |
-| static IR drop | at most 3% a rail | 1.84% (VDD), 1.60% (VSS) | signoff-full4 |
-| signal layers | M1 to M7, power M8 and M9 | held | signoff-full4 (routing) |
-| scan chains | eight, shift through every chain | 8 chains pass | own shift simulation on the full4 netlist |
-| control outputs after reset | none unknown | none unknown | own four-state simulation on the full4 netlist |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 888.8 ps | setup slack +46.2 ps | signoff-full5 |
+| hold at every corner | met, 8 ps uncertainty | +8.6 ps at FF | signoff-full5 |
+| scan shift mode, both clocks | 10 ns | setup slack +4,262.6 ps | signoff-full5 |
+| cycles per eight-frame tile | at most 1,152 | 796.7 | signoff-full5 (bench, workload run) |
+| 12.5-megapixel eight-frame burst | at most 200 ms | 149.0 ms | signoff-full5 (goal `burst_ms`) |
+| die outline | at most 34,795 um2 (goal) | 34,794 um2, 203.904 x 170.64 um | signoff-full5 (goal `die_area_um2`) |
+| clock insertion delay, worst of SS, TT, FF and both modes | at most 350 ps | 283.1 ps (SS, func and shift) | own script on the full5 layout |
+| clock skew, worst of SS, TT, FF and both modes | at most 80 ps | 37.9 ps (SS, func and shift) | own script on the full5 layout |
+| clock-pin slew at TT | at most 60 ps | 38.3 ps | signoff-full5 |
+| SLVT share of cells | at most 32% | 9.09% | own script on the full5 layout |
+| static IR drop | at most 3% a rail | 1.83% | signoff-full5 |
+| signal layers | M1 to M7, power M8 and M9 | held | signoff-full5 (routing) |
+| pin order | every port at its place in `flow/pin_order.txt` | 209 of 209 | own floorplan check on the placed and routed DEF |
+| sliced registers on the routed database | in window and bit order, targets met | 26 of 26 windows, worst setup +37.2 ps, worst hold +9.6 ps | own scripts on the full5 layout |
+| scan chains | eight, shift through every chain | 8 chains pass | own shift simulation on the full5 netlist |
+| control outputs after reset | none unknown | none unknown, with held and with unknown macro read data | own four-state simulation on the full5 netlist |
+| macro read data unknown after a cycle without a read | no run fails | 12 of 12 runs pass | [runs/unknown-read-data.rst](runs/unknown-read-data.rst) |
 | starting utilization, aspect | 53%, 1.2:1 | 52.1%, 1.20:1 | p08 |
-| coverage | 90% of lines and branches | 100%, 100% | signoff-full4 |
-| mutants caught | 85% of all, 70% of control | 90%, 85% | signoff-full4 |
-| LVS | clean | every item passes | signoff-full4 |
-| DRC | clean | 0 markers judged | signoff-full4 |
-| cells at synthesis | ceiling 100,000; about 50,000 estimated by the requirements, about 95,000 planned by the specification | 92,912 | signoff-full4 (size) |
-| die outline (goal) | at most 34,795 um2 | 34,794 um2 (203.904 x 170.64 um) | floorplan since p08 |
+| coverage | 90% of lines and branches | 100%, 100% | signoff-full5 |
+| mutants caught | 85% of all, 70% of control | 86.7%, 85% | signoff-full5 |
+| LVS | clean | every item passes | signoff-full5 |
+| DRC | clean | 0 markers judged in 130 of 378 windows | signoff-full5 and one more draw |
+| cells at synthesis | ceiling 100,000; about 50,000 estimated by the requirements, about 95,000 planned by the specification | 92,912 | signoff-full5 (size) |
 
 Figures come from the run named in the last column (see
 [runs/runs.csv](runs/runs.csv)). The layout picture is the routed layout of
-signoff-full4. Paths that touch the SRAM macros, and macro power and drop,
+signoff-full5. Paths that touch the SRAM macros, and macro power and drop,
 rest on typical-only views and are estimates. The design has one level, so
-flat timing across a hierarchy does not apply.
+flat timing across a hierarchy does not apply. The specification gives the
+cells, registers and area of every unit.
 
-The limits' cell count of 100,000 is a ceiling at twice the requirements'
-estimate, not a planned size. The outline fixed at RTL freeze is now a goal of
-the limits. The run that judges it has not been made yet.
+Worst slack of the paths that start or end at the registers of each slice
+window, on the routed database of signoff-full5 (func mode; `make slice-slack`):
+
+| window | registers | setup at SS (ps) | hold at FF (ps) |
+|---|---|---|---|
+| pipe_a_lane0_stage1 | 390 | 46.9 | 10.9 |
+| pipe_a_lane0_stage2 | 199 | 64.0 | 10.8 |
+| pipe_a_lane0_twiddle | 166 | 46.7 | 12.6 |
+| pipe_a_lane0_stage3 | 123 | 52.1 | 11.9 |
+| pipe_a_lane0_stage4 | 84 | 43.2 | 10.0 |
+| pipe_a_lane0_reorder | 623 | 58.8 | 10.0 |
+| pipe_a_lane1_stage1 | 390 | 58.3 | 9.8 |
+| pipe_a_lane1_stage2 | 199 | 37.2 | 10.9 |
+| pipe_a_lane1_twiddle | 166 | 44.9 | 11.9 |
+| pipe_a_lane1_stage3 | 123 | 47.3 | 11.2 |
+| pipe_a_lane1_stage4 | 84 | 47.3 | 11.0 |
+| pipe_a_lane1_reorder | 623 | 61.7 | 11.0 |
+| pipe_b_lane0_stage1 | 390 | 58.9 | 11.1 |
+| pipe_b_lane0_stage2 | 199 | 49.4 | 10.9 |
+| pipe_b_lane0_twiddle | 166 | 41.2 | 13.2 |
+| pipe_b_lane0_stage3 | 123 | 43.2 | 11.0 |
+| pipe_b_lane0_stage4 | 84 | 45.0 | 10.7 |
+| pipe_b_lane0_reorder | 623 | 94.0 | 10.7 |
+| pipe_b_lane1_stage1 | 390 | 48.2 | 11.2 |
+| pipe_b_lane1_stage2 | 199 | 56.6 | 11.1 |
+| pipe_b_lane1_twiddle | 166 | 45.5 | 12.9 |
+| pipe_b_lane1_stage3 | 123 | 39.9 | 10.9 |
+| pipe_b_lane1_stage4 | 84 | 44.5 | 11.8 |
+| pipe_b_lane1_reorder | 623 | 107.7 | 9.6 |
+| merge_lane0 | 1,322 | 50.4 | 9.8 |
+| merge_lane1 | 1,322 | 46.2 | 10.0 |
+
+Open:
+
+- DRC has judged 130 of the die's 378 windows in two draws; the other eight
+  draws were not made ([runs/drc-draws.rst](runs/drc-draws.rst)).
+- The hand-off views were built and read back, and two output rows of the
+  read-back differ from the flat layout by 0.3 ps more than the 5 ps bound
+  after the clock path credit is taken out; the model is the pessimistic side
+  ([runs/handoff-readback.rst](runs/handoff-readback.rst)). Release 1.0, a
+  release run of `make signoff` and `make handoff` on one clean checkout of
+  one commit, has not been made, and no release is tagged.
 
 ## RTL freeze
 
@@ -70,7 +116,8 @@ same, so the layout did not change.
 ## Known weaknesses
 
 - The design is about 93,000 cells at synthesis, not the 50,000 of the plan.
-  The specification corrects the planned size to about 95,000. One lane would give
+  The specification corrects the planned size to about 95,000 and gives the
+  cells, registers and area of every unit. One lane would give
   62,483 cells but misses the throughput bound ([runs/lanes-one.rst](runs/lanes-one.rst)).
 - Rounding half up at every step gathers a positive bias into sample (0, 0)
   and row and column 0 of each tile (about +13.7 LSB at N = 1 on a smooth
@@ -88,14 +135,17 @@ same, so the layout did not change.
   jobs with nothing beside it: five such runs gave 90%, and one at two jobs
   86.7% ([runs/mutant-proof-time.rst](runs/mutant-proof-time.rst)). A slow
   host can still leave both undecided.
-- The RTL check proves 62,842 of 63,919 compare points; the other 1,077
-  (accumulator registers) rest on 20,000 random cycles.
-- DRC ran on a sample of 76 of the die's 378 windows, as the sign-off command
-  draws them. Macro timing and power rest on typical-only views and are
-  estimates.
-- The kit's simulation model of `fakeram_256x64` makes the read data unknown
-  while `ce_in` is low; the project's own macro models hold it. Whether any
-  read of the design relies on held read data was not checked.
+- The RTL check proves 62,840 of 63,919 compare points in signoff-full5; the
+  other 1,079 (accumulator registers) rest on 20,000 random cycles.
+- DRC has judged 130 of the die's 378 windows (two draws). Macro timing and
+  power rest on typical-only views and are estimates.
+- 195 registers serve no function at two lanes: 51 are constant and 144
+  equal another register (lane 1's normalisation chain in the accumulators,
+  equal bits of the twiddle and gain tables). With the cells that feed only
+  them they take about 77 um2, 0.6% of the standard-cell area (review row
+  R-8). Area recovery waits for the next release.
+- The last fifteen bits of `apb_prdata` lie on the south edge below the south
+  transpose macro. They route and meet timing on the 10 ns APB clock.
 - The one-lane build keeps both split stages (about 420 cells) and was not
   taken through coverage, mutants, gate-level simulation or placement.
 
@@ -110,6 +160,7 @@ same, so the layout did not change.
 | [doc/verification.rst](doc/verification.rst) | testbench runs and checks |
 | [doc/model.rst](doc/model.rst) | reference model and test cases |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the runs that cover them |
+| [doc/integration.rst](doc/integration.rst) | outline, pins, supplies, clock, resets, port budgets, scan and IR budget for chip integration |
 | [runs/](runs/) | run table and records |
 | [tools/README.rst](tools/README.rst) | the implementation tools, their versions and which step each runs |
 
@@ -130,7 +181,10 @@ command `signoff`, which is the project's sign-off.
 | `make equiv` | proves the placed netlist equal to the RTL |
 | `make early` | early sign-off on the placed layout |
 | `make final` | scan stitching, clock tree, routing, GDS and views |
-| `make signoff` | the whole sign-off run and the project's own post-layout checks |
+| `make signoff` | the whole sign-off run and the project's own post-layout checks (floorplan and pins on the routed DEF, clock tree, SLVT share, slice slack, scan shift, four-state simulation with both macro model sets) |
+| `make handoff`, `make handoff-readback` | the hand-off folder (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, manifest) and its read-back against the flat layout |
+| `make bench-unknown-read` | the twelve testbench runs with macro read data unknown after a cycle without a read |
+| `make unit-breakdown` | cells, registers and area of every unit of the synthesized netlist |
 | `make synth-lanes1`, `make bench-lanes1` | synthesis and the testbench runs of the one-lane build |
 
 `.ci/run` runs the landing checks: vectors, model self-check, `make bench`
