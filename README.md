@@ -133,8 +133,9 @@ same, so the layout did not change.
   5d46a2f, at eight jobs, decided neither and caught 83.3% of all mutants,
   under the bar of 85%. The landing checks now run the mutant check at four
   jobs with nothing beside it: five such runs gave 90%, and one at two jobs
-  86.7% ([runs/mutant-proof-time.rst](runs/mutant-proof-time.rst)). A slow
-  host can still leave both undecided.
+  86.7% ([runs/mutant-proof-time.rst](runs/mutant-proof-time.rst)). The
+  whole run signoff-full5, at ten jobs, decided one of them and caught 86.7%.
+  A slow host can still leave both undecided.
 - The RTL check proves 62,840 of 63,919 compare points in signoff-full5; the
   other 1,079 (accumulator registers) rest on 20,000 random cycles.
 - DRC has judged 130 of the die's 378 windows (two draws). Macro timing and
