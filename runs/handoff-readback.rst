@@ -28,16 +28,44 @@ with SPEF at the same corner. Lines from ``runs/excerpts/handoff-readback.txt``:
    s_axis_  output    ff     hold     78.68    60.60     -18.08    56.96  crpr
    FAIL 16 rows: 2 failed, 3 explained by crpr
 
-Eleven of the sixteen rows agree within 5 ps. At the outputs the model is
-pessimistic: the flat run credits the clock path that the launching register
-shares with the register that the port budget counts from, and the model has
-no internal clock path to share. Timed without that credit the flat figures
-come within 5 ps for three rows, and within 5.3 ps for the two SS output
-setup rows of the streams, which therefore stay as a listed miss of 0.3 ps
-over the bound. In every output row the model gives less slack than the flat
-layout, so a top timed with the views is not optimistic there. At the inputs
-the model is optimistic by 4.1 ps at SS, since the one-corner session counts
-the port budgets from a different reference register than the SDC names.
+In that first read-back eleven of the sixteen rows agreed within 5 ps; the
+two SS output setup rows of the streams were 5.3 ps apart even without the
+common clock path credit, and the inputs were 4.1 ps optimistic at SS.
+
+Cause and second read-back
+--------------------------
+
+The flat side read the flow's own constraints, whose port budgets count from
+the register nearest the mean clock arrival, picked again in each session.
+In a session with only the SS corner loaded that is another register than the
+one that the final SDC names (the final SDC was written with every corner
+loaded), and the two arrivals differ by 4.1 ps. The wrapper counts from the
+final SDC's register. The difference was one of constraints, not of the
+model. From commit 1d929c1 the flat side reads the hand-off SDC, as the
+wrapper does. ``make handoff-readback`` at 1d929c1, on the same hand-off
+folder and layout, then passed all 16 rows (lines from
+``runs/excerpts/handoff-readback.txt``):
+
+.. code-block:: text
+
+   group    direction corner check     flat    model difference  no crpr  verdict
+   m_axis_  input     ss     setup    49.04    49.15      +0.11    49.04  pass
+   m_axis_  output    ss     setup   145.20   130.30     -14.90   130.52  crpr
+   s_axis_  input     ss     setup    62.79    62.91      +0.12    62.79  pass
+   s_axis_  output    ss     setup   236.73   221.82     -14.91   222.05  crpr
+   s_axis_  output    ff     hold     70.75    60.60     -10.15    60.70  crpr
+   PASS 16 rows: 0 failed, 5 explained by crpr
+
+Inputs now agree within 0.5 ps at both corners. At the outputs the model is
+pessimistic by 10 to 15 ps, all of it the common clock path credit that the
+flat layout gives between the launching register and the reference register
+and that a model, with no internal clock path to share, cannot give; without
+that credit the flat figures lie within 0.5 ps of the model's, except the APB
+read data at SS (0.7 ps). In every row where the two differ by more than 1 ps
+the model gives less slack, so a top timed with the views is not optimistic.
+Timed with the hand-off SDC the flat inputs show about 4 ps more slack at SS
+than sign-off's figures, which count from the register of the one-corner
+session; the sign-off figures stand.
 
 Not done: the read-back ran on one layout only. The release run of the
 requirements, ``make signoff`` and ``make handoff`` on one clean checkout of

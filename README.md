@@ -95,9 +95,10 @@ Open:
 
 - DRC has judged 130 of the die's 378 windows in two draws; the other eight
   draws were not made ([runs/drc-draws.rst](runs/drc-draws.rst)).
-- The hand-off views were built and read back, and two output rows of the
-  read-back differ from the flat layout by 0.3 ps more than the 5 ps bound
-  after the clock path credit is taken out; the model is the pessimistic side
+- The hand-off views were built and read back: with the flat side reading
+  the hand-off SDC (commit 1d929c1), all 16 port-group rows agree within the
+  5 ps bound, or differ only by the clock path credit that a model cannot
+  give, the model being the pessimistic side
   ([runs/handoff-readback.rst](runs/handoff-readback.rst)). Release 1.0, a
   release run of `make signoff` and `make handoff` on one clean checkout of
   one commit, has not been made, and no release is tagged.
