@@ -583,9 +583,12 @@ The README lists the known weaknesses. Those that matter to integration:
 - Macro timing, power and IR drop are estimates, as above.
 - DRC ran on 76 of the die's 378 windows, as the sign-off command draws them.
 - The kit's model of ``fakeram_256x64`` makes read data unknown while
-  ``ce_in`` is low, and the project's models hold it. Whether any read of the
-  design relies on held data has not been checked. A top-level simulation
-  with the kit's model may therefore differ.
+  ``ce_in`` is low, and the project's models hold it. The twelve testbench
+  runs and the four-state gate-level simulation were also run with macro
+  models whose read data is unknown in every cycle that does not follow a
+  read, and passed (``make bench-unknown-read``,
+  ``make four-state-sim-unknown-read``), so the design relies on no held read
+  data in those runs.
 - Rounding half up at every step leaves a positive bias in sample (0, 0) and
   in row and column 0 of each tile, about +13.7 LSB at N = 1 on a smooth
   plane (:doc:`specification`, section Accumulation and inverse path). The
@@ -616,6 +619,9 @@ Hand-off
      - parasitics extracted from the final layout
    * - SDC
      - standalone constraints of ``func`` and of ``shift``
+   * - reference arrivals
+     - at SS and at FF, the clock arrival at each register that the
+       constraints count the port budgets from
    * - pin order
      - the pin order file
    * - ``MANIFEST``
@@ -623,4 +629,12 @@ Hand-off
 
 The standalone constraints refer each port delay to the clock pin of one of
 the block's registers, which stands for the mean clock arrival, so they are
-read with the block's netlist.
+read with the block's netlist. A top that times the block from its LEF and
+Liberty adds that register's arrival, from the reference arrival file of the
+corner, to each port delay and counts it from the clock port.
+``make handoff-readback`` does so in a wrapper and compares each port group
+with the flat routed layout under the same constraints: inputs agree within
+0.5 ps, and outputs are 10 to 15 ps pessimistic in the model, the credit for
+the clock path that the launching register shares with the reference
+register, which a model cannot give (run record "Hand-off views and their
+read-back").
