@@ -118,7 +118,7 @@ picture-final: $(FINAL_DB)
 	python3 scripts/shrink_png.py $(FINAL_DIR)/layout_full.png doc/layout_final.png 3
 
 # MODEL AND VECTORS
-.PHONY: model-check vectors unit bench bench-lanes1 early signoff
+.PHONY: model-check vectors unit bench bench-lanes1 early signoff release
 
 model-check:
 	python3 model/mfnr_model.py --self-check
@@ -146,8 +146,20 @@ bench:
 early: $(PLACE_DB)
 	signoff run signoff/mfnr.toml --early $(PLACE_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
+# SIGNOFF_ARGS=--release holds the run to the release bars: every check, and
+# nothing may be open.
+SIGNOFF_ARGS ?=
+
 signoff: final backend-checks
-	signoff run signoff/mfnr.toml -j $(SIGNOFF_JOBS) --out build/signoff/mfnr
+	signoff run signoff/mfnr.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/mfnr
+
+# RELEASE RUN
+# On a clean checkout with build/ empty: the whole sign-off at the release
+# bars, then the hand-off folder and its read-back, from one build.
+release:
+	$(MAKE) signoff SIGNOFF_ARGS=--release
+	$(MAKE) handoff
+	$(MAKE) handoff-readback
 
 # EQUIVALENCE
 include tools/equiv.mk

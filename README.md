@@ -184,6 +184,7 @@ command `signoff`, which is the project's sign-off.
 | `make early` | early sign-off on the placed layout |
 | `make final` | scan stitching, clock tree, routing, GDS and views |
 | `make signoff` | the whole sign-off run and the project's own post-layout checks (floorplan and pins on the routed DEF, clock tree, SLVT share, slice slack, scan shift, four-state simulation with both macro model sets) |
+| `make release` | the release run: `make signoff` at the release bars (`--release`: every check, nothing open), then `make handoff` and `make handoff-readback` |
 | `make handoff`, `make handoff-readback` | the hand-off folder (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, manifest) and its read-back against the flat layout |
 | `make bench-unknown-read` | the twelve testbench runs with macro read data unknown after a cycle without a read |
 | `make unit-breakdown` | cells, registers and area of every unit of the synthesized netlist |
