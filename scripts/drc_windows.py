@@ -55,6 +55,9 @@ def main():
     print(f"covered {len(covered)} of {total} windows ({columns} x {rows} of {width / columns:.2f} x {height / rows:.2f} um)")
     missing = sorted(set((x, y) for x in range(columns) for y in range(rows)) - covered)
     print(f"not judged: {len(missing)}")
+    # A map of the die, north at the top: '#' judged at least once, '.' not.
+    for y in reversed(range(rows)):
+        print("  " + "".join("#" if (x, y) in covered else "." for x in range(columns)))
 
 
 if __name__ == "__main__":
