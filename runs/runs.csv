@@ -35,3 +35,5 @@ unknown-read,bench,,,,,,,"twelve testbench runs with read data unknown after a c
 handoff-readback,views,,,,,,,"LEF matches the routed DEF; 11 of 16 port rows within 5 ps, 3 explained by clock path credit, 2 output rows 0.3 ps over after it (model pessimistic)"
 drc-draws,drc,,,,,0,,"two DRC draws (default and seed 1) on the pin-order layout: 130 of 378 windows judged, 0 markers"
 signoff-full5,signoff,46.2,0.0,8.6,0,0,16052,"whole run of 38c2ce9 rebuilt clean, pins from the pin order file: SIGNOFF PASS, 28 checks, outline goal met; record written"
+handoff-readback-2,views,,,,,,,"read-back at 1d929c1 with the flat side on the hand-off SDC: 16 of 16 port rows pass, inputs within 0.5 ps, outputs pessimistic by the clock path credit"
+drc-draws-10,drc,,,,,0,,"ten DRC draws (default, seeds 1 to 9) on the pin-order layout: 279 of 378 windows judged at least once, 0 markers"
