@@ -6,7 +6,7 @@ working concrete cases through it. Each finding below has a failing case, the
 fix that the specification carries, and the test or run that covers it. A
 second reading of the plan added the cases R-1 to R-3, and the first whole
 sign-off run added R-4. R-5 came from making ``LANES`` a working parameter
-after RTL freeze, and closure inside the frozen outline added R-6 to R-8. Bench runs are named as in the test plan
+after RTL freeze, and closure inside the frozen outline added R-6 to R-8, and the hand-off read-back R-9. Bench runs are named as in the test plan
 (:doc:`verification`).
 
 .. list-table::
@@ -158,3 +158,14 @@ after RTL freeze, and closure inside the frozen outline added R-6 to R-8. Bench 
      - Not changed, since the RTL is frozen. Listed as a known weakness; area
        recovery waits for the next release.
      - None.
+
+   * - R-9
+     - low
+     - The read-back of the hand-off views timed the flat layout with the flow's
+       own constraints, whose port budgets count from the register nearest the
+       mean clock arrival, picked again in each one-corner session, while the
+       wrapper counted from the register that the final SDC names. At SS the
+       two lie 4.1 ps apart, which showed as inputs 4.1 ps optimistic and two
+       stream output rows 0.3 ps over the 5 ps bound.
+     - The flat side reads the hand-off SDC, as the wrapper does.
+     - ``make handoff-readback`` at 1d929c1: 16 of 16 rows pass.

@@ -49,7 +49,7 @@ stage, which the sign-off does not read. The record is in
 | coverage | 90% of lines and branches | 100%, 100% | signoff-full5 |
 | mutants caught | 85% of all, 70% of control | 86.7%, 85% | signoff-full5 |
 | LVS | clean | every item passes | signoff-full5 |
-| DRC | clean | 0 markers judged in 130 of 378 windows | signoff-full5 and one more draw |
+| DRC | clean | 0 markers judged in 279 of 378 windows | signoff-full5 and nine more draws ([runs/drc-draws.rst](runs/drc-draws.rst)) |
 | cells at synthesis | ceiling 100,000; about 50,000 estimated by the requirements, about 95,000 planned by the specification | 92,912 | signoff-full5 (size) |
 
 Figures come from the run named in the last column (see
@@ -93,8 +93,10 @@ window, on the routed database of signoff-full5 (func mode; `make slice-slack`):
 
 Open:
 
-- DRC has judged 130 of the die's 378 windows in two draws; the other eight
-  draws were not made ([runs/drc-draws.rst](runs/drc-draws.rst)).
+- DRC has judged 279 of the die's 378 windows in ten draws, with no marker;
+  99 windows, mostly in the macro rows at the north and south edges and the
+  two eastern columns, were never drawn and stay unjudged
+  ([runs/drc-draws.rst](runs/drc-draws.rst)).
 - The hand-off views were built and read back: with the flat side reading
   the hand-off SDC (commit 1d929c1), all 16 port-group rows agree within the
   5 ps bound, or differ only by the clock path credit that a model cannot
