@@ -6,7 +6,8 @@ working concrete cases through it. Each finding below has a failing case, the
 fix that the specification carries, and the test or run that covers it. A
 second reading of the plan added the cases R-1 to R-3, and the first whole
 sign-off run added R-4. R-5 came from making ``LANES`` a working parameter
-after RTL freeze, and closure inside the frozen outline added R-6 to R-8, and the hand-off read-back R-9. Bench runs are named as in the test plan
+after RTL freeze, closure inside the frozen outline added R-6 to R-8, and
+the hand-off read-back R-9. Bench runs are named as in the test plan
 (:doc:`verification`).
 
 .. list-table::
