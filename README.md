@@ -14,53 +14,56 @@ SS, 0.63 V, 100 C.
 
 ## Status
 
-The block is **signed off** inside the outline fixed at RTL freeze: the
-whole sign-off run `signoff-full5`, on a clean clone of commit 38c2ce9
-rebuilt from synthesis to GDS with build/ empty, ended in `SIGNOFF PASS`
-with 28 checks passed, in both modes at SS, TT and FF, including the goals
-`die_area_um2`, `bench_tile_cycles` and `burst_ms`, and wrote the record in
-[runs/signoff.csv](runs/signoff.csv). The project's own post-layout scripts
-passed on the same layout. Later commits changed documents, run records and
-the hand-off and DRC tabulation scripts, and the views part of the final
-stage, which the sign-off does not read. The record is in
-[runs/signoff-full5.rst](runs/signoff-full5.rst), and the verdict lines in
-[runs/excerpts/signoff-full5.txt](runs/excerpts/signoff-full5.txt).
+Release **1.0** is signed off inside the outline fixed at RTL freeze. Its
+release run, on a clean clone of commit 577e788 (tag `v1.0`) with build/
+empty, rebuilt the block from synthesis to GDS, passed the project's own
+post-layout scripts, ended the whole sign-off run at the release bars
+(`signoff run --release`: every check, nothing open) in `SIGNOFF PASS` with
+29 checks passed, in both modes at SS, TT and FF, including the goals
+`die_area_um2`, `bench_tile_cycles` and `burst_ms` and the record of
+[runs/signoff.csv](runs/signoff.csv), and built and read back the hand-off
+views. The record is in [runs/release-1.0.rst](runs/release-1.0.rst), and
+the verdict lines in
+[runs/excerpts/release-1.0.txt](runs/excerpts/release-1.0.txt). Its layout
+is the one of `signoff-full5` (same routed DEF, GDS equal shape for shape).
+Later commits changed documents, run records and the landing checks.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 888.8 ps | setup slack +46.2 ps | signoff-full5 |
-| hold at every corner | met, 8 ps uncertainty | +8.6 ps at FF | signoff-full5 |
-| scan shift mode, both clocks | 10 ns | setup slack +4,262.6 ps | signoff-full5 |
-| cycles per eight-frame tile | at most 1,152 | 796.7 | signoff-full5 (bench, workload run) |
-| 12.5-megapixel eight-frame burst | at most 200 ms | 149.0 ms | signoff-full5 (goal `burst_ms`) |
-| die outline | at most 34,795 um2 (goal) | 34,794 um2, 203.904 x 170.64 um | signoff-full5 (goal `die_area_um2`) |
-| clock insertion delay, worst of SS, TT, FF and both modes | at most 350 ps | 283.1 ps (SS, func and shift) | own script on the full5 layout |
-| clock skew, worst of SS, TT, FF and both modes | at most 80 ps | 37.9 ps (SS, func and shift) | own script on the full5 layout |
-| clock-pin slew at TT | at most 60 ps | 38.3 ps | signoff-full5 |
-| SLVT share of cells | at most 32% | 9.09% | own script on the full5 layout |
-| static IR drop | at most 3% a rail | 1.83% | signoff-full5 |
-| signal layers | M1 to M7, power M8 and M9 | held | signoff-full5 (routing) |
-| pin order | every port at its place in `flow/pin_order.txt` | 209 of 209 | own floorplan check on the placed and routed DEF |
-| sliced registers on the routed database | in window and bit order, targets met | 26 of 26 windows, worst setup +37.2 ps, worst hold +9.6 ps | own scripts on the full5 layout |
-| scan chains | eight, shift through every chain | 8 chains pass | own shift simulation on the full5 netlist |
-| control outputs after reset | none unknown | none unknown, with held and with unknown macro read data | own four-state simulation on the full5 netlist |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 888.8 ps | setup slack +46.2 ps | release-1.0 |
+| hold at every corner | met, 8 ps uncertainty | +8.6 ps at FF | release-1.0 |
+| scan shift mode, both clocks | 10 ns | setup slack +4,262.6 ps | release-1.0 |
+| cycles per eight-frame tile | at most 1,152 | 796.7 | release-1.0 (bench, workload run) |
+| 12.5-megapixel eight-frame burst | at most 200 ms | 149.0 ms | release-1.0 (goal `burst_ms`) |
+| die outline | at most 34,795 um2 (goal) | 34,794 um2, 203.904 x 170.64 um | release-1.0 (goal `die_area_um2`) |
+| clock insertion delay, worst of SS, TT, FF and both modes | at most 350 ps | 283.1 ps (SS, func and shift) | own script in release-1.0 |
+| clock skew, worst of SS, TT, FF and both modes | at most 80 ps | 37.9 ps (SS, func and shift) | own script in release-1.0 |
+| clock-pin slew at TT | at most 60 ps | 38.3 ps | release-1.0 |
+| SLVT share of cells | at most 32% | 9.09% | own script in release-1.0 |
+| static IR drop | at most 3% a rail | 1.83% | release-1.0 |
+| signal layers | M1 to M7, power M8 and M9 | held | release-1.0 (routing) |
+| pin order | every port at its place in `flow/pin_order.txt` | 209 of 209 | own floorplan check on the placed and routed DEF, release-1.0 |
+| sliced registers on the routed database | in window and bit order, targets met | 26 of 26 windows, worst setup +37.2 ps, worst hold +9.6 ps | own scripts in release-1.0 |
+| scan chains | eight, shift through every chain | 8 chains pass | own shift simulation in release-1.0 |
+| control outputs after reset | none unknown | none unknown, with held and with unknown macro read data | own four-state simulation in release-1.0 |
 | macro read data unknown after a cycle without a read | no run fails | 12 of 12 runs pass | [runs/unknown-read-data.rst](runs/unknown-read-data.rst) |
 | starting utilization, aspect | 53%, 1.2:1 | 52.1%, 1.20:1 | p08 |
-| coverage | 90% of lines and branches | 100%, 100% | signoff-full5 |
-| mutants caught | 85% of all, 70% of control | 86.7%, 85% | signoff-full5 |
-| LVS | clean | every item passes | signoff-full5 |
-| DRC | clean | 0 markers judged in 279 of 378 windows | signoff-full5 and nine more draws ([runs/drc-draws.rst](runs/drc-draws.rst)) |
-| cells at synthesis | ceiling 100,000; about 50,000 estimated by the requirements, about 95,000 planned by the specification | 92,912 | signoff-full5 (size) |
+| coverage | 90% of lines and branches | 100%, 100% | release-1.0 |
+| mutants caught | 85% of all, 70% of control | 90%, 85% | release-1.0 |
+| LVS | clean | every item passes | release-1.0 |
+| DRC | clean | 0 markers judged in 279 of 378 windows | release-1.0 and nine more draws on the same layout ([runs/drc-draws.rst](runs/drc-draws.rst)) |
+| cells at synthesis | ceiling 100,000; about 50,000 estimated by the requirements, about 95,000 planned by the specification | 92,912 | release-1.0 (size) |
 
 Figures come from the run named in the last column (see
 [runs/runs.csv](runs/runs.csv)). The layout picture is the routed layout of
-signoff-full5. Paths that touch the SRAM macros, and macro power and drop,
+signoff-full5, which release-1.0 rebuilt unchanged. Paths that touch the SRAM macros, and macro power and drop,
 rest on typical-only views and are estimates. The design has one level, so
 flat timing across a hierarchy does not apply. The specification gives the
 cells, registers and area of every unit.
 
 Worst slack of the paths that start or end at the registers of each slice
-window, on the routed database of signoff-full5 (func mode; `make slice-slack`):
+window, on the routed database of release-1.0 (func mode; `make slice-slack`,
+the same figures as on signoff-full5):
 
 | window | registers | setup at SS (ps) | hold at FF (ps) |
 |---|---|---|---|
@@ -91,19 +94,52 @@ window, on the routed database of signoff-full5 (func mode; `make slice-slack`):
 | merge_lane0 | 1,322 | 50.4 | 9.8 |
 | merge_lane1 | 1,322 | 46.2 | 10.0 |
 
-Open:
+## Release 1.0
 
-- DRC has judged 279 of the die's 378 windows in ten draws, with no marker;
+- Release commit: 577e788, tagged `v1.0`.
+- Release run: `make final backend-checks`, then `make release` (the whole
+  sign-off at the release bars, `make handoff`, `make handoff-readback`), on
+  a clean clone of 577e788 with build/ empty
+  ([runs/release-1.0.rst](runs/release-1.0.rst)). Every figure in the table
+  above names the run it comes from; those named release-1.0 come from this
+  run.
+
+Closed in this release:
+
+- Sign-off: `SIGNOFF PASS` at the release bars, 29 checks, with the goals
+  `die_area_um2` (34,794 of at most 34,795 um2), `bench_tile_cycles` (796.7)
+  and `burst_ms` (149.0), and the record within 2% on 17 figures.
+- Timing in both modes at SS, TT and FF: setup +46.2 ps at SS, hold +8.6 ps
+  at FF, shift +4,262.6 ps; clock insertion 283.1 ps and skew 37.9 ps at
+  worst (own script), clock-pin slew 38.3 ps at TT.
+- Layout: the die at the outline fixed at RTL freeze, every pin at its place
+  in the pin order file, every sliced register in its window and bit order on
+  the routed database, LVS every item, IR drop 1.83%, DRC no marker in any
+  judged window.
+- Function: coverage 100% of lines and branches, mutants 90% of all and 85%
+  in control logic, gate-level simulation and equivalence, eight scan chains,
+  no control output unknown after reset with held or unknown macro read data.
+- Hand-off: `make handoff` builds GDS, LEF, Liberty at SS and FF with the
+  reference arrivals, netlist, SPEF, standalone SDC of both modes, pin order
+  and manifest; the read-back passes all 16 port-group rows and the LEF
+  matches the routed DEF. Integration notes: [doc/integration.rst](doc/integration.rst).
+
+Open, with figure and reason:
+
+- DRC coverage: 279 of the die's 378 windows judged in ten draws, no marker;
   99 windows, mostly in the macro rows at the north and south edges and the
   two eastern columns, were never drawn and stay unjudged
   ([runs/drc-draws.rst](runs/drc-draws.rst)).
-- The hand-off views were built and read back: with the flat side reading
-  the hand-off SDC (commit 1d929c1), all 16 port-group rows agree within the
-  5 ps bound, or differ only by the clock path credit that a model cannot
-  give, the model being the pessimistic side
-  ([runs/handoff-readback.rst](runs/handoff-readback.rst)). Release 1.0, a
-  release run of `make signoff` and `make handoff` on one clean checkout of
-  one commit, has not been made, and no release is tagged.
+- Mutant verdict depends on the host: the two equivalent merge clock-gate
+  mutants are decided only when the check's proofs finish within their fixed
+  CPU time. The release run decided both (90%); the landing checks at four
+  jobs decided neither in two runs in a row (83.3%, under the bar of 85%)
+  ([runs/mutant-proof-time.rst](runs/mutant-proof-time.rst)).
+- Equivalence of RTL and netlist: 1,079 of 63,919 compare points (accumulator
+  registers) rest on 20,000 random cycles, not a proof.
+- Macro timing and power rest on typical-only views and are estimates.
+- 195 registers without function, about 77 um2 (review row R-8); area
+  recovery waits for the next release.
 
 ## RTL freeze
 
@@ -139,9 +175,9 @@ same, so the layout did not change.
   86.7% ([runs/mutant-proof-time.rst](runs/mutant-proof-time.rst)). The
   whole run signoff-full5, at ten jobs, decided one of them and caught 86.7%.
   A slow host can still leave both undecided.
-- The RTL check proves 62,840 of 63,919 compare points in signoff-full5; the
+- The RTL check proves 62,840 of 63,919 compare points in release-1.0; the
   other 1,079 (accumulator registers) rest on 20,000 random cycles.
-- DRC has judged 130 of the die's 378 windows (two draws). Macro timing and
+- DRC has judged 279 of the die's 378 windows (ten draws). Macro timing and
   power rest on typical-only views and are estimates.
 - 195 registers serve no function at two lanes: 51 are constant and 144
   equal another register (lane 1's normalisation chain in the accumulators,
