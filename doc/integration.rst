@@ -12,8 +12,11 @@ and start the block. Ports, registers and their behaviour are specified in
 Every figure names the run it comes from. ``signoff-full5`` is the whole
 sign-off run of the layout with the pin order file, on a clean clone of
 commit 38c2ce9, and "the full5 layout" is the same layout measured by the
-project's own scripts. ``signoff-full4`` is the run of the layout before it,
-whose pins were placed by the port placer.
+project's own scripts. The release run of release 1.0 (commit 577e788,
+run record "Release 1.0 run") rebuilt this layout unchanged, with the same
+routed DEF and a GDS equal shape for shape, and gave the same figures.
+``signoff-full4`` is the run of the layout before it, whose pins were placed
+by the port placer.
 
 Outline
 -------
