@@ -259,7 +259,7 @@ and ``mfnr_merge.sv:29``), are equivalent. The check replaces them only when
 its proofs finish within their fixed CPU time, which they do in most runs
 but not all; when neither is decided the check catches 25 of 30 and fails.
 The run record "Mutant check: proofs against their CPU limit" gives the runs
-and why the landing checks run the check at four jobs.
+and why the landing checks run the check at two jobs.
 
 .. list-table::
    :header-rows: 1

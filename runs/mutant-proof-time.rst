@@ -87,6 +87,26 @@ with the default draw.
      - proved
      - proved
      - 90%
+   * - landing check of 2af47fc
+     - 4
+     - survived
+     - survived
+     - 83.3%
+   * - landing checks of ac0544b, run on a clean clone
+     - 4
+     - survived
+     - survived
+     - 83.3%
+   * - release run of 577e788 (whole run)
+     - 8
+     - set aside
+     - set aside
+     - 90%
+   * - landing checks of df8a953, run on a clean clone
+     - 2
+     - set aside
+     - set aside
+     - 90%
 
 "Set aside" is the command's own verdict for a mutant that changes only what
 no output uses; it is replaced as a proved one is. Over all modules the
@@ -111,3 +131,18 @@ left one of the two undecided, so the host's speed still matters. The design
 and the draw are unchanged; the two mutants are equivalent, so no test can
 catch them, and the three port-invisible survivors have their reasoning in
 the test plan.
+
+Two landing checks in a row at four jobs
+----------------------------------------
+
+The landing checks of 2af47fc and of ac0544b, both alone on the machine at
+four jobs, left both merge mutants undecided and failed at 83.3%. In the
+second, the reachability proof of ``mfnr_merge_gain.sv:66`` stopped at its
+23 s limit with 2,716 of the 2,717 clauses of the invariant found, 8.7 s into
+the proof itself; the reading and correspondence before it had taken the
+rest. The release run of 577e788, a whole run at eight jobs, decided both.
+From df8a953 the landing checks run the mutant check at two jobs. There the
+four proofs of the two mutants ended in 4.9 to 6.7 s each, and the check
+caught 90% of all mutants in 1,100 s, against about 600 s at four jobs. The
+verdict still turns on the host's speed; two jobs widen the margin, they do
+not remove the limit.

@@ -133,7 +133,8 @@ Open, with figure and reason:
 - Mutant verdict depends on the host: the two equivalent merge clock-gate
   mutants are decided only when the check's proofs finish within their fixed
   CPU time. The release run decided both (90%); the landing checks at four
-  jobs decided neither in two runs in a row (83.3%, under the bar of 85%)
+  jobs decided neither in two runs in a row (83.3%, under the bar of 85%),
+  and now run the check at two jobs, which decided both
   ([runs/mutant-proof-time.rst](runs/mutant-proof-time.rst)).
 - Equivalence of RTL and netlist: 1,079 of 63,919 compare points (accumulator
   registers) rest on 20,000 random cycles, not a proof.
@@ -168,13 +169,14 @@ same, so the layout did not change.
 - Two clock-gate mutants of the merge are equivalent, and the mutant check
   proves them, or sets them aside, only when its proofs finish within their
   fixed CPU time, which depends on the machine's load and speed. The check
-  passes when at least one of them is decided. The landing checks of commit
-  5d46a2f, at eight jobs, decided neither and caught 83.3% of all mutants,
-  under the bar of 85%. The landing checks now run the mutant check at four
-  jobs with nothing beside it: five such runs gave 90%, and one at two jobs
-  86.7% ([runs/mutant-proof-time.rst](runs/mutant-proof-time.rst)). The
-  whole run signoff-full5, at ten jobs, decided one of them and caught 86.7%.
-  A slow host can still leave both undecided.
+  passes when at least one of them is decided. The landing checks at four
+  jobs decided neither in two runs in a row (83.3%, under the bar of 85%),
+  one proof stopping one clause short of its invariant. The landing checks
+  now run the mutant check at two jobs with nothing beside it, where the
+  deciding proofs ended in 4.9 to 6.7 s and the check caught 90%; the
+  release run, at eight jobs, decided both
+  ([runs/mutant-proof-time.rst](runs/mutant-proof-time.rst)). A slow host
+  can still leave both undecided.
 - The RTL check proves 62,840 of 63,919 compare points in release-1.0; the
   other 1,079 (accumulator registers) rest on 20,000 random cycles.
 - DRC has judged 279 of the die's 378 windows (ten draws). Macro timing and
@@ -229,6 +231,6 @@ command `signoff`, which is the project's sign-off.
 | `make synth-lanes1`, `make bench-lanes1` | synthesis and the testbench runs of the one-lane build |
 
 `.ci/run` runs the landing checks: vectors, model self-check, `make bench`
-at four jobs, the flow through global placement with its checks, `make unit`
+at two jobs, the flow through global placement with its checks, `make unit`
 beside it, equivalence and the early sign-off run. After a change that moves the sign-off figures,
 `signoff run signoff/mfnr.toml --record` renews [runs/signoff.csv](runs/signoff.csv).
