@@ -107,6 +107,11 @@ with the default draw.
      - set aside
      - set aside
      - 90%
+   * - landing checks of 8c43eff, run on a clean clone
+     - 2
+     - set aside
+     - set aside
+     - 90%
 
 "Set aside" is the command's own verdict for a mutant that changes only what
 no output uses; it is replaced as a proved one is. Over all modules the
@@ -143,6 +148,9 @@ the proof itself; the reading and correspondence before it had taken the
 rest. The release run of 577e788, a whole run at eight jobs, decided both.
 From df8a953 the landing checks run the mutant check at two jobs. There the
 four proofs of the two mutants ended in 4.9 to 6.7 s each, and the check
-caught 90% of all mutants in 1,100 s, against about 600 s at four jobs. The
+caught 90% of all mutants in 1,100 s, against about 600 s at four jobs. A
+second clean-clone run, of 8c43eff with CI set, a read-only copy of the
+locked files and no standard input, gave 90% again, with the proofs at 4.9
+to 7.7 s; its landing checks passed 9 of 9 steps in 27.6 minutes. The
 verdict still turns on the host's speed; two jobs widen the margin, they do
 not remove the limit.

@@ -40,3 +40,4 @@ drc-draws-10,drc,,,,,0,,"ten DRC draws (default, seeds 1 to 9) on the pin-order 
 release-1.0,signoff,46.2,0.0,8.6,0,0,16052,"release run of 577e788 on a clean clone: make final backend-checks, make release; SIGNOFF PASS at the release bars, 29 checks; hand-off built, read-back 16 of 16"
 landing-ac0544b,ci,,,,,,,"landing checks on a clean clone: 8 of 9 steps in 18.4 min; mutants 83.3% of all at 4 jobs, both merge gate mutants undecided"
 landing-df8a953,ci,,,,,,,"landing checks on a clean clone: 9 of 9 steps in 29.4 min; mutants 90% of all at 2 jobs, both merge gate mutants set aside"
+landing-8c43eff,ci,,,,,,,"landing checks on a clean clone with CI set and read-only locked files: 9 of 9 steps in 27.6 min; mutants 90% of all at 2 jobs"

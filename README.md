@@ -173,7 +173,8 @@ same, so the layout did not change.
   jobs decided neither in two runs in a row (83.3%, under the bar of 85%),
   one proof stopping one clause short of its invariant. The landing checks
   now run the mutant check at two jobs with nothing beside it, where the
-  deciding proofs ended in 4.9 to 6.7 s and the check caught 90%; the
+  deciding proofs ended in 4.9 to 7.7 s and the check caught 90% in two
+  clean-clone runs; the
   release run, at eight jobs, decided both
   ([runs/mutant-proof-time.rst](runs/mutant-proof-time.rst)). A slow host
   can still leave both undecided.
