@@ -174,8 +174,7 @@ same, so the layout did not change.
   one proof stopping one clause short of its invariant. The landing checks
   now run the mutant check at two jobs with nothing beside it, where the
   deciding proofs ended in 4.9 to 7.7 s and the check caught 90% in two
-  clean-clone runs; the
-  release run, at eight jobs, decided both
+  clean-clone runs; the release run, at eight jobs, decided both
   ([runs/mutant-proof-time.rst](runs/mutant-proof-time.rst)). A slow host
   can still leave both undecided.
 - The RTL check proves 62,840 of 63,919 compare points in release-1.0; the
