@@ -94,8 +94,49 @@ proc stage_partner {inst} {
   return $partner
 }
 
+proc center {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+    [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+}
+
+# BANK GROUPS
+# The flops behind one bank clock gate are stitched one after another. The
+# gates' branches arrive up to some tens of ps apart, so a scan connection
+# from one bank to the next needs hold buffers, and banks whose bits are
+# placed side by side would otherwise alternate along the band.
+proc bank_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match clockgate* [[$iterm getInst] getName]]} {
+      return [$net getName]
+    }
+  }
+  return ""
+}
+
+proc snake_order {placed_units} {
+  global band die_top
+  set keyed {}
+  foreach unit $placed_units {
+    lassign $unit x y cells
+    set row [expr {int(floor(($die_top - $y) / $band))}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $cells]
+  }
+  set ordered {}
+  foreach unit [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered {*}[lindex $unit 2]
+  }
+  return $ordered
+}
+
+set band $::env(SCAN_BAND_HEIGHT)
+set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
 set units [dict create]
 set pairs 0
+set bank_groups 0
 dict for {clock members} $flops {
   set second_stages {}
   foreach inst $members {
@@ -106,27 +147,40 @@ dict for {clock members} $flops {
     }
   }
   set placed_units {}
+  set banks [dict create]
   foreach inst $members {
     if {[lsearch -exact $second_stages $inst] >= 0} {
       continue
     }
     set partner [stage_partner $inst]
-    set box [$inst getBBox]
-    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    lassign [center $inst] x y
+    set gate_net [expr {$partner eq "NULL" ? [bank_gate $inst] : ""}]
+    if {$gate_net ne ""} {
+      dict lappend banks $gate_net [list $x $y [list $inst]]
+      continue
+    }
     set cells [expr {$partner eq "NULL" ? [list $inst] : [list $inst $partner]}]
     lappend placed_units [list $x $y $cells]
   }
+  dict for {gate_net bank_units} $banks {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach unit $bank_units {
+      set sum_x [expr {$sum_x + [lindex $unit 0]}]
+      set sum_y [expr {$sum_y + [lindex $unit 1]}]
+    }
+    set count [llength $bank_units]
+    lappend placed_units [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] [snake_order $bank_units]]
+    incr bank_groups
+  }
   dict set units $clock $placed_units
 }
-puts "scan stitch: $pairs synchronizer pairs kept together"
+puts "scan stitch: $pairs synchronizer pairs kept together, $bank_groups bank groups"
 
 # CHAIN ORDER
-# The chains of one clock split its flops into columns of equal count from
-# west to east. Inside a column the order snakes through horizontal bands
+# The chains of one clock split its flops into columns of nearly equal count
+# from west to east. Inside a column the order snakes through horizontal bands
 # from north to south, so that each scan connection stays short.
-set band $::env(SCAN_BAND_HEIGHT)
-set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
 set columns [dict create]
 set clock_chains [dict create]
 foreach clock $chain_clocks {
@@ -134,23 +188,23 @@ foreach clock $chain_clocks {
 }
 dict for {clock count} $clock_chains {
   set sorted [lsort -real -index 0 [dict get $units $clock]]
-  set total [llength $sorted]
-  for {set column 0} {$column < $count} {incr column} {
-    set first [expr {$column * $total / $count}]
-    set last [expr {($column + 1) * $total / $count - 1}]
-    set keyed {}
-    foreach unit [lrange $sorted $first $last] {
-      lassign $unit x y cells
-      set row [expr {int(floor(($die_top - $y) / $band))}]
-      set key [expr {$row % 2 ? -$x : $x}]
-      lappend keyed [list $row $key $cells]
-    }
-    set ordered {}
-    foreach unit [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-      lappend ordered {*}[lindex $unit 2]
-    }
-    dict lappend columns $clock $ordered
+  set total 0
+  foreach unit $sorted {
+    incr total [llength [lindex $unit 2]]
   }
+  set column 0
+  set taken 0
+  set column_units {}
+  foreach unit $sorted {
+    lappend column_units $unit
+    incr taken [llength [lindex $unit 2]]
+    if {$column < $count - 1 && $taken >= ($column + 1) * $total / $count} {
+      dict lappend columns $clock [snake_order $column_units]
+      set column_units {}
+      incr column
+    }
+  }
+  dict lappend columns $clock [snake_order $column_units]
 }
 
 # Chains take the columns of their clock in port order.

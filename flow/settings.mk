@@ -21,8 +21,9 @@ SLOW_LIBS := $(call slow_libs,LVT) $(call slow_libs,SLVT) $(SRAM_LIBS)
 # DFFHQx4 has no scan twin, scan flops and clock gates come only from the
 # netlist and the scan swap, and the thinnest cells crowd the pins.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*
-# Synthesis maps to LVT alone; repair may reach for SLVT.
-SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+# Synthesis maps to LVT alone; repair may reach for SLVT. Synthesis may use
+# the LVT clock gate, for the banks that it gates.
+SYNTH_DONT_USE := $(filter-out ICG*,$(DONT_USE)) *_ASAP7_75t_SL
 
 # DESIGN
 DESIGN := mfnr

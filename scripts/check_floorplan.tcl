@@ -56,8 +56,11 @@ check {abs($aspect - 1.2) <= 0.02} [format "core aspect %.3f against 1.2" $aspec
 
 set start_file $::env(FLOORPLAN_DIR)/utilization.txt
 set start [lindex [split [string trim [read [open $start_file]]]] end]
-check {abs($start - $::env(UTILIZATION_TARGET)) <= $::env(UTILIZATION_TOLERANCE)} \
-  [format "start utilization %.1f%% against %s%% +- %s" $start $::env(UTILIZATION_TARGET) $::env(UTILIZATION_TOLERANCE)]
+# The outline was sized at RTL freeze of release 1.0 and is kept since, so a
+# smaller netlist starts below the sizing target. Only the upper side holds.
+check {$start <= $::env(UTILIZATION_TARGET) + $::env(UTILIZATION_TOLERANCE)} \
+  [format "start utilization %.1f%% against at most %s%% + %s, in the outline sized at %s%%" \
+    $start $::env(UTILIZATION_TARGET) $::env(UTILIZATION_TOLERANCE) $::env(UTILIZATION_TARGET)]
 
 set cell_area 0.0
 set macros {}

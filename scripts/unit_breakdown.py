@@ -52,7 +52,9 @@ PORTS = [
     ("scan_out", "scan outputs, tied low until stitching"),
 ]
 
-ANONYMOUS = re.compile(r"^_\d+_$")
+# Synthesis names the bank clock gates that it infers clockgate$_N; like the
+# anonymous logic they go with the unit of the registers they clock.
+ANONYMOUS = re.compile(r"^(_\d+_|clockgate\$_\d+)$")
 INSTANCE = re.compile(r"^  (\S+) (\\\S+ |\S+) ?\($")
 PIN = re.compile(r"^    \.(\w+)\((.*)\),?$")
 DECLARATION = re.compile(r"^  (input|output|wire)\b")
