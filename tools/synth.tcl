@@ -29,7 +29,13 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 # apart from the logic they feed, or case analysis no longer cuts the raw reset.
 set_dont_touch [get_cells -hierarchical *u_bypass*]
 
+# Register banks that share an enable of 16 bits or more are clocked through
+# an inferred gate instead of holding their value through a multiplexer. The
+# flow swaps the gates to SLVT and ties their test enable to scan_en.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 16
+
 synthesize -stages $out/stages
+write_hints $out/hints
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_estimate > $out/estimate.txt
