@@ -3,6 +3,7 @@ STITCH_DIR := build/stitch
 CTS_DIR := build/cts
 ROUTE_DIR := build/route
 ECO_DIR := build/eco
+RECOVER_DIR := build/recover
 FINAL_DIR := build/final
 VIEWS_DIR := build/views
 SIM_DIR := build/sim
@@ -11,6 +12,7 @@ STITCH_DB := $(STITCH_DIR)/$(DESIGN)_stitch.odb
 CTS_DB := $(CTS_DIR)/$(DESIGN)_cts.odb
 ROUTE_DB := $(ROUTE_DIR)/$(DESIGN)_route.odb
 ECO_DB := $(ECO_DIR)/$(DESIGN)_eco.odb
+RECOVER_DB := $(RECOVER_DIR)/$(DESIGN)_recover.odb
 FINAL_DB := $(FINAL_DIR)/$(DESIGN)_final.odb
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN)_final.def
 FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN)_final.v
@@ -61,6 +63,10 @@ FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLE
 ECO_SETUP_MARGIN := 5
 ECO_HOLD_MARGIN := 5
 
+# LEAKAGE RECOVERY
+# SLVT cells whose worst path keeps this many ps at SS go to LVT.
+RECOVER_SETUP_MARGIN := 25
+
 # FINAL VIEWS
 PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L $(FILL_CELLS)
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
@@ -73,22 +79,23 @@ CLOCK_INSERTION_LIMIT := 350
 CLOCK_SKEW_LIMIT := 80
 SLVT_LIMIT := 32
 
-export STITCH_DIR CTS_DIR ROUTE_DIR ECO_DIR FINAL_DIR VIEWS_DIR SIM_DIR
-export STITCH_DB CTS_DB ROUTE_DB ECO_DB FINAL_DB FINAL_DEF FINAL_NETLIST FINAL_SPEF FINAL_GDS
+export STITCH_DIR CTS_DIR ROUTE_DIR ECO_DIR RECOVER_DIR FINAL_DIR VIEWS_DIR SIM_DIR
+export STITCH_DB CTS_DB ROUTE_DB ECO_DB RECOVER_DB FINAL_DB FINAL_DEF FINAL_NETLIST FINAL_SPEF FINAL_GDS
 export SRAM_CELLS SRAM_LIBS FAST_CELL_LIBS TYPICAL_CELL_LIBS SLOW_CELL_LIBS SHIFT_SDC FLOW_HOME
 export SCAN_CHAIN_CLOCKS SCAN_BAND_HEIGHT SCAN_OUT_GATE PORT_BUFFER_CELL CLOCK_PIN
 export CLOCK_TRUNK_CELL CLOCK_ROOT_CELL CLOCK_BUFFERS SETUP_MARGIN HOLD_MARGIN CTS_TOOL_ARGS
 export MIN_CLOCK_LAYER MAX_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_SETUP_LIMIT ROUTE_ITERATIONS ROUTE_SEED FILL_CELLS
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN RECOVER_SETUP_MARGIN
 export PHYSICAL_CELLS CELL_GDS GDS_ALLOW_EMPTY_CELLS VIEW_CORNERS
 export CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT SLVT_LIMIT
 
-.PHONY: stitch cts route eco final views check-floorplan-final check-clock-tree check-slvt slice-slack scan-shift-sim four-state-sim four-state-sim-unknown-read bench-unknown-read backend-checks clean-backend
+.PHONY: stitch cts route eco recover final views check-floorplan-final check-clock-tree check-slvt slice-slack scan-shift-sim four-state-sim four-state-sim-unknown-read bench-unknown-read backend-checks clean-backend
 
 STITCH_SCRIPTS := flow/scan_stitch.tcl flow/common.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/scenes.tcl flow/common.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/scenes.tcl flow/common.tcl
 ECO_SCRIPTS := flow/eco.tcl flow/scenes.tcl flow/common.tcl
+RECOVER_SCRIPTS := flow/recover.tcl flow/scenes.tcl flow/common.tcl
 FINAL_SCRIPTS := flow/final.tcl flow/scenes.tcl flow/common.tcl
 
 # SCAN STITCHING
@@ -127,8 +134,17 @@ $(ECO_DB): $(ECO_DIR)/inputs.sha
 
 eco: $(ECO_DB)
 
+# LEAKAGE RECOVERY ON THE ROUTED DESIGN
+$(RECOVER_DIR)/inputs.sha: $(ECO_DB) FORCE
+	$(call stamp,$< $(RECOVER_SCRIPTS) $(SDC_FILES),'$(RECOVER_SETUP_MARGIN)' '$(SLOW_LIBS) $(FAST_CELL_LIBS) $(PNR_TOOL)')
+
+$(RECOVER_DB): $(RECOVER_DIR)/inputs.sha
+	$(PNR) flow/recover.tcl 2>&1 | tee $(RECOVER_DIR)/recover.log
+
+recover: $(RECOVER_DB)
+
 # FINAL DATABASE, NETLIST, PARASITICS AND GDS
-$(FINAL_DIR)/inputs.sha: $(ECO_DB) FORCE
+$(FINAL_DIR)/inputs.sha: $(RECOVER_DB) FORCE
 	$(call stamp,$< $(FINAL_SCRIPTS) $(SDC_FILES),'$(PHYSICAL_CELLS)' '$(CELL_GDS) $(GDS_ALLOW_EMPTY_CELLS)' '$(SLOW_LIBS) $(FAST_CELL_LIBS) $(PNR_TOOL)')
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha
@@ -182,4 +198,4 @@ check-floorplan-final: $(FINAL_DB)
 backend-checks: check-floorplan-final check-clock-tree check-slvt slice-slack scan-shift-sim four-state-sim four-state-sim-unknown-read
 
 clean-backend:
-	rm -rf $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(SIM_DIR)
+	rm -rf $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(RECOVER_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(SIM_DIR)

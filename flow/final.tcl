@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 if {![info exists ::env(VIEW_CORNER)]} {
   source flow/common.tcl
   set out [stage_dir FINAL_DIR]
-  read_db $::env(ECO_DB)
+  read_db $::env(RECOVER_DB)
   source flow/scenes.tcl
   set_wire_values
 
