@@ -423,7 +423,9 @@ module mfnr
   logic [LANES-1:0][15:0] pb_out_im;
   logic [LANES-1:0][7:0]  pb_out_tag;
 
-  mfnr_fft_pipe u_pipe_b (
+  mfnr_fft_pipe #(
+    .SPLIT (1'b0)
+  ) u_pipe_b (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),

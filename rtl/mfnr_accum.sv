@@ -296,7 +296,7 @@ module mfnr_accum
   logic [LANES-1:0]      decide_read;
   logic [LANES-1:0][1:0] decide_macro;
   logic [LANES-1:0][6:0] decide_addr;
-  logic [LANES-1:0]      decide_final;
+  logic                  decide_final;  // only lane 0 ends a bank
 
   // The macro of column k is that of its logical lane, k % 2, which is the
   // physical lane when there are two.
@@ -306,16 +306,17 @@ module mfnr_accum
       decide_read[l]  = decide[l] & !decide_tag[l][1];
       decide_macro[l] = {decide_tag[l][2], (LANES == 1) ? decide_tag[l][3] : 1'(l)};
       decide_addr[l]  = {decide_tag[l][6:4], stage_index[READ_STAGE][l]};
-      decide_final[l] = (l == 0) & decide_tag[l][0] & (decide_tag[l][6:3] == 4'd8)
-                      & (stage_index[READ_STAGE][l] == 4'd15);
     end
+    decide_final = decide_tag[0][0] & (decide_tag[0][6:3] == 4'd8) & (stage_index[READ_STAGE][0] == 4'd15);
   end
 
   // WRITE REPLAY
   // Stages 0 to 2 are the read, the read data and the sum.
   logic [LANES-1:0][2:0] replay_valid;
   logic [LANES-1:0]      replay_ref [3];
-  logic [LANES-1:0]      replay_final [3];
+  logic                  replay_final [3];
+  logic [LANES-1:0]      replay_bank [3];
+  logic [LANES-1:0]      replay_parity [3];
   logic [LANES-1:0][1:0] replay_macro [3];
   logic [LANES-1:0][6:0] replay_addr [3];
 
@@ -331,16 +332,42 @@ module mfnr_accum
 
   always_ff @(posedge gclk) begin
     for (int l = 0; l < LANES; l++) begin
-      replay_ref[0][l]   <= decide_tag[l][1];
-      replay_final[0][l] <= decide_final[l];
-      replay_macro[0][l] <= decide_macro[l];
-      replay_addr[0][l]  <= decide_addr[l];
+      replay_ref[0][l]  <= decide_tag[l][1];
+      replay_bank[0][l] <= decide_macro[l][1];
+      replay_addr[0][l] <= decide_addr[l];
     end
+    replay_final[0] <= decide_final;
     for (int s = 1; s < 3; s++) begin
       replay_ref[s]   <= replay_ref[s-1];
       replay_final[s] <= replay_final[s-1];
-      replay_macro[s] <= replay_macro[s-1];
+      replay_bank[s]  <= replay_bank[s-1];
       replay_addr[s]  <= replay_addr[s-1];
+    end
+  end
+
+  // With two lanes the lane bit of the macro is the lane index and is not stored.
+  if (LANES == 1) begin : g_one_lane_replay
+    always_ff @(posedge gclk) begin
+      replay_parity[0] <= decide_macro[0][0];
+      for (int s = 1; s < 3; s++) begin
+        replay_parity[s] <= replay_parity[s-1];
+      end
+    end
+  end else begin : g_two_lanes_replay
+    always_comb begin
+      for (int s = 0; s < 3; s++) begin
+        for (int l = 0; l < LANES; l++) begin
+          replay_parity[s][l] = 1'(l);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      for (int l = 0; l < LANES; l++) begin
+        replay_macro[s][l] = {replay_bank[s][l], replay_parity[s][l]};
+      end
     end
   end
 
@@ -382,10 +409,10 @@ module mfnr_accum
       for (int l = 0; l < LANES; l++) begin
         if (replay_valid[l][2]) begin
           acc_write_enable[replay_macro[2][l]] <= 1'b1;
-          if (replay_final[2][l]) begin
-            bank_complete[replay_macro[2][l][1]] <= 1'b1;
-          end
         end
+      end
+      if (replay_valid[0][2] && replay_final[2]) begin
+        bank_complete[replay_bank[2][0]] <= 1'b1;
       end
     end
   end
@@ -411,17 +438,39 @@ module mfnr_accum
   end
 
   // INVERSE READ
+  // Gain bits 6, 9, 11 and 12 equal bits 2, 5, 3 and 8 in every entry of the
+  // gain table, so they are not stored.
+  function automatic logic [12:0] pack_gain(input logic [16:0] value);
+    return {value[16:13], value[10], value[8:7], value[5:0]};
+  endfunction
+
+  function automatic logic [16:0] unpack_gain(input logic [12:0] packed_gain);
+    return {packed_gain[12:9], packed_gain[7], packed_gain[3], packed_gain[8], packed_gain[5],
+            packed_gain[7:6], packed_gain[2], packed_gain[5:0]};
+  endfunction
+
   logic                    inverse_active;
   logic [INVERSE_BITS-1:0] inverse_count;
   logic                    inverse_bank;
-  logic [16:0]             gain;
+  logic [12:0]             gain;
   logic                    lane1_request;
-  logic [6:0]              lane1_count;
-  logic                    lane1_bank;
-  logic [16:0]             lane1_gain;
+  logic [3:0]              lane1_count;
   logic [LANES-1:0]        inverse_request;
   logic [LANES-1:0][6:0]   inverse_addr;
   logic [LANES-1:0][1:0]   inverse_macro;
+
+  // A second inverse job may start while the last reads of the first are in
+  // flight, so the first flag, column, bank and gain travel with each read.
+  // With two lanes, lane 1 reads exactly one cycle after lane 0 with the same
+  // column group, bank and gain, so lane l takes them from stage s + l of lane
+  // 0's delay lines instead of holding copies. Stage 4 of the first flag and
+  // column is the output register.
+  localparam int COLUMN_BITS = (LANES == 1) ? 4 : 3;  // bit 0 is the lane index with two lanes
+
+  logic                   norm_first [4 + LANES];
+  logic [COLUMN_BITS-1:0] norm_column [4 + LANES];
+  logic                   norm_bank [1 + LANES];
+  logic [12:0]            norm_gain [2 + LANES];
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -440,14 +489,14 @@ module mfnr_accum
       inverse_count <= '0;
       inverse_bank  <= inv_bank;
       case (inv_frames_m1)
-        3'd0:    gain <= 17'd65536;
-        3'd1:    gain <= 17'd32768;
-        3'd2:    gain <= 17'd21845;
-        3'd3:    gain <= 17'd16384;
-        3'd4:    gain <= 17'd13107;
-        3'd5:    gain <= 17'd10923;
-        3'd6:    gain <= 17'd9362;
-        default: gain <= 17'd8192;
+        3'd0:    gain <= pack_gain(17'd65536);
+        3'd1:    gain <= pack_gain(17'd32768);
+        3'd2:    gain <= pack_gain(17'd21845);
+        3'd3:    gain <= pack_gain(17'd16384);
+        3'd4:    gain <= pack_gain(17'd13107);
+        3'd5:    gain <= pack_gain(17'd10923);
+        3'd6:    gain <= pack_gain(17'd9362);
+        default: gain <= pack_gain(17'd8192);
       endcase
     end else if (inverse_active) begin
       inverse_count <= inverse_count + INVERSE_BITS'(1);
@@ -471,18 +520,18 @@ module mfnr_accum
       end
     end
 
+    // Lane 1 takes its column group and bank from stage 0 of lane 0's
+    // normalisation delay line, which holds them one cycle later.
     always_ff @(posedge gclk) begin
-      lane1_count <= inverse_count;
-      lane1_bank  <= inverse_bank;
-      lane1_gain  <= gain;
+      lane1_count <= inverse_count[3:0];
     end
 
     assign inverse_request[0] = inverse_active;
     assign inverse_request[1] = lane1_request;
     assign inverse_addr[0]    = inverse_count;
-    assign inverse_addr[1]    = lane1_count;
+    assign inverse_addr[1]    = {norm_column[0], lane1_count};
     assign inverse_macro[0]   = {inverse_bank, 1'b0};
-    assign inverse_macro[1]   = {lane1_bank, 1'b1};
+    assign inverse_macro[1]   = {norm_bank[0], 1'b1};
   end
 
   // ACCUMULATOR READ PORTS
@@ -509,8 +558,6 @@ module mfnr_accum
 
   // NORMALISATION
   logic [LANES-1:0][3:0]  norm_valid;
-  logic [LANES-1:0][3:0]  norm_first;
-  logic [LANES-1:0][3:0]  norm_column [4];
   logic [LANES-1:0][19:0] norm_re;
   logic [LANES-1:0][19:0] norm_im;
   logic signed [25:0]     low_re [LANES];
@@ -532,22 +579,28 @@ module mfnr_accum
     end
   end
 
-  // A second inverse job may start while the last reads of the first are in
-  // flight, so the bank and gain travel with each read.
-  logic [LANES-1:0][1:0] norm_bank;
-  logic [16:0]           norm_gain [LANES][3];
+  logic [COLUMN_BITS-1:0] column_start;
+
+  if (LANES == 1) begin : g_one_lane_column
+    assign column_start = {inverse_addr[0][6:4], inverse_macro[0][0]};
+  end else begin : g_two_lanes_column
+    assign column_start = inverse_addr[0][6:4];
+  end
 
   always_ff @(posedge gclk) begin
-    for (int l = 0; l < LANES; l++) begin
-      norm_first[l]     <= {norm_first[l][2:0], inverse_addr[l][3:0] == 4'd0};
-      norm_column[0][l] <= {inverse_addr[l][6:4], inverse_macro[l][0]};
-      norm_bank[l]      <= {norm_bank[l][0], inverse_macro[l][1]};
-      norm_gain[l][0]   <= (l == 0) ? gain : lane1_gain;
-      norm_gain[l][1]   <= norm_gain[l][0];
-      norm_gain[l][2]   <= norm_gain[l][1];
-    end
-    for (int s = 1; s < 4; s++) begin
+    norm_first[0]  <= inverse_addr[0][3:0] == 4'd0;
+    norm_column[0] <= column_start;
+    norm_bank[0]   <= inverse_macro[0][1];
+    norm_gain[0]   <= gain;
+    for (int s = 1; s < 4 + LANES; s++) begin
+      norm_first[s]  <= norm_first[s-1];
       norm_column[s] <= norm_column[s-1];
+    end
+    for (int s = 1; s < 1 + LANES; s++) begin
+      norm_bank[s] <= norm_bank[s-1];
+    end
+    for (int s = 1; s < 2 + LANES; s++) begin
+      norm_gain[s] <= norm_gain[s-1];
     end
   end
 
@@ -558,28 +611,36 @@ module mfnr_accum
 
     always_ff @(posedge gclk) begin
       norm_parity <= {norm_parity[0], inverse_macro[0][0]};
-      norm_re[0]  <= acc_read_data[{norm_bank[0][1], norm_parity[1]}][19:0];
-      norm_im[0]  <= acc_read_data[{norm_bank[0][1], norm_parity[1]}][39:20];
+      norm_re[0]  <= acc_read_data[{norm_bank[1], norm_parity[1]}][19:0];
+      norm_im[0]  <= acc_read_data[{norm_bank[1], norm_parity[1]}][39:20];
     end
   end else begin : g_two_lanes_norm
     always_ff @(posedge gclk) begin
       for (int l = 0; l < 2; l++) begin
-        norm_re[l] <= acc_read_data[{norm_bank[l][1], 1'(l)}][19:0];
-        norm_im[l] <= acc_read_data[{norm_bank[l][1], 1'(l)}][39:20];
+        norm_re[l] <= acc_read_data[{norm_bank[1 + l], 1'(l)}][19:0];
+        norm_im[l] <= acc_read_data[{norm_bank[1 + l], 1'(l)}][39:20];
       end
     end
   end
 
   // The gain is split into slices of 6, 6 and 5 bits, so that no product in
   // this stage is wider than 20 x 6.
+  logic [16:0] scale_gain [LANES];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      scale_gain[l] = unpack_gain(norm_gain[2 + l]);
+    end
+  end
+
   always_ff @(posedge gclk) begin
     for (int l = 0; l < LANES; l++) begin
-      low_re[l]    <= $signed(norm_re[l]) * $signed({1'b0, norm_gain[l][2][5:0]});
-      low_im[l]    <= $signed(norm_im[l]) * $signed({1'b0, norm_gain[l][2][5:0]});
-      middle_re[l] <= $signed(norm_re[l]) * $signed({1'b0, norm_gain[l][2][11:6]});
-      middle_im[l] <= $signed(norm_im[l]) * $signed({1'b0, norm_gain[l][2][11:6]});
-      high_re[l]   <= $signed(norm_re[l]) * $signed({1'b0, norm_gain[l][2][16:12]});
-      high_im[l]   <= $signed(norm_im[l]) * $signed({1'b0, norm_gain[l][2][16:12]});
+      low_re[l]    <= $signed(norm_re[l]) * $signed({1'b0, scale_gain[l][5:0]});
+      low_im[l]    <= $signed(norm_im[l]) * $signed({1'b0, scale_gain[l][5:0]});
+      middle_re[l] <= $signed(norm_re[l]) * $signed({1'b0, scale_gain[l][11:6]});
+      middle_im[l] <= $signed(norm_im[l]) * $signed({1'b0, scale_gain[l][11:6]});
+      high_re[l]   <= $signed(norm_re[l]) * $signed({1'b0, scale_gain[l][16:12]});
+      high_im[l]   <= $signed(norm_im[l]) * $signed({1'b0, scale_gain[l][16:12]});
     end
   end
 
@@ -612,10 +673,20 @@ module mfnr_accum
 
   always_ff @(posedge gclk) begin
     for (int l = 0; l < LANES; l++) begin
-      inv_first[l]  <= norm_first[l][3];
-      inv_column[l] <= norm_column[3][l];
-      inv_re[l]     <= saturate(scaled_re[l]);
-      inv_im[l]     <= saturate(scaled_im[l]);
+      inv_re[l] <= saturate(scaled_re[l]);
+      inv_im[l] <= saturate(scaled_im[l]);
+    end
+  end
+
+  if (LANES == 1) begin : g_one_lane_output
+    assign inv_first[0]  = norm_first[4];
+    assign inv_column[0] = norm_column[4];
+  end else begin : g_two_lanes_output
+    always_comb begin
+      for (int l = 0; l < LANES; l++) begin
+        inv_first[l]  = norm_first[4 + l];
+        inv_column[l] = {norm_column[4 + l], 1'(l)};
+      end
     end
   end
 

@@ -1,5 +1,7 @@
 // One 16-point radix-2^2 single-path delay feedback FFT lane, forward or inverse.
-module mfnr_fft_lane (
+module mfnr_fft_lane #(
+  parameter bit SPLIT = 1'b1  // the split order can be requested
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
@@ -16,10 +18,20 @@ module mfnr_fft_lane (
 
   // BLOCK START
   // Flags are sampled with the first sample of a block and travel with the
-  // data (bit 0 inverse, bit 1 split order).
-  logic [3:0] count;
-  logic [1:0] block_flags;
-  logic [1:0] flags;
+  // data (bit 0 inverse, bit 1 split order). Without SPLIT only the inverse
+  // flag travels, and in_split is not used.
+  localparam int FLAGS = SPLIT ? 2 : 1;
+
+  logic [3:0]       count;
+  logic [FLAGS-1:0] block_flags;
+  logic [FLAGS-1:0] flags;
+  logic [FLAGS-1:0] start_flags;
+
+  if (SPLIT) begin : g_split
+    assign start_flags = {in_split, in_inverse};
+  end else begin : g_no_split
+    assign start_flags = in_inverse;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -31,22 +43,22 @@ module mfnr_fft_lane (
 
   always_ff @(posedge clk) begin
     if (in_valid && count == 4'd0) begin
-      block_flags <= {in_split, in_inverse};
+      block_flags <= start_flags;
     end
   end
 
-  assign flags = (count == 4'd0) ? {in_split, in_inverse} : block_flags;
+  assign flags = (count == 4'd0) ? start_flags : block_flags;
 
   // INPUT REGISTER
   // The inverse transform conjugates its input here and its output in the
   // reorder stage.
   logic               source_valid;
-  logic [1:0]         source_flags;
-  logic signed [16:0] source_re;
+  logic [FLAGS-1:0]   source_flags;
+  logic signed [15:0] source_re;
   logic signed [16:0] source_im;
 
   always_ff @(posedge clk) begin
-    source_re    <= 17'(signed'(in_re));
+    source_re    <= in_re;
     source_im    <= flags[0] ? -17'(signed'(in_im)) : 17'(signed'(in_im));
     source_flags <= flags;
   end
@@ -61,7 +73,7 @@ module mfnr_fft_lane (
 
   // STAGE 1, SPAN 8
   logic               first_valid;
-  logic [1:0]         first_flags;
+  logic [FLAGS-1:0]   first_flags;
   logic signed [16:0] first_re;
   logic signed [16:0] first_im;
   logic               first_busy;
@@ -70,13 +82,14 @@ module mfnr_fft_lane (
     .SPAN   (8),
     .WIDTH  (17),
     .ROUND  (1'b1),
-    .ROTATE (1'b0)
+    .ROTATE (1'b0),
+    .FLAGS  (FLAGS)
   ) u_stage1 (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (source_valid),
     .in_flags  (source_flags),
-    .in_re     (source_re),
+    .in_re     (17'(source_re)),
     .in_im     (source_im),
     .out_valid (first_valid),
     .out_flags (first_flags),
@@ -87,7 +100,7 @@ module mfnr_fft_lane (
 
   // STAGE 2, SPAN 4
   logic               second_valid;
-  logic [1:0]         second_flags;
+  logic [FLAGS-1:0]   second_flags;
   logic signed [17:0] second_re;
   logic signed [17:0] second_im;
   logic               second_busy;
@@ -96,7 +109,8 @@ module mfnr_fft_lane (
     .SPAN   (4),
     .WIDTH  (17),
     .ROUND  (1'b0),
-    .ROTATE (1'b1)
+    .ROTATE (1'b1),
+    .FLAGS  (FLAGS)
   ) u_stage2 (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -113,12 +127,14 @@ module mfnr_fft_lane (
 
   // TWIDDLE
   logic               twiddle_valid;
-  logic [1:0]         twiddle_flags;
+  logic [FLAGS-1:0]   twiddle_flags;
   logic signed [17:0] twiddle_re;
   logic signed [17:0] twiddle_im;
   logic               twiddle_busy;
 
-  mfnr_fft_twiddle u_twiddle (
+  mfnr_fft_twiddle #(
+    .FLAGS (FLAGS)
+  ) u_twiddle (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (second_valid),
@@ -134,7 +150,7 @@ module mfnr_fft_lane (
 
   // STAGE 3, SPAN 2
   logic               third_valid;
-  logic [1:0]         third_flags;
+  logic [FLAGS-1:0]   third_flags;
   logic signed [17:0] third_re;
   logic signed [17:0] third_im;
   logic               third_busy;
@@ -143,7 +159,8 @@ module mfnr_fft_lane (
     .SPAN   (2),
     .WIDTH  (18),
     .ROUND  (1'b1),
-    .ROTATE (1'b0)
+    .ROTATE (1'b0),
+    .FLAGS  (FLAGS)
   ) u_stage3 (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -160,7 +177,7 @@ module mfnr_fft_lane (
 
   // STAGE 4, SPAN 1
   logic               fourth_valid;
-  logic [1:0]         fourth_flags;
+  logic [FLAGS-1:0]   fourth_flags;
   logic signed [18:0] fourth_re;
   logic signed [18:0] fourth_im;
   logic               fourth_busy;
@@ -169,7 +186,8 @@ module mfnr_fft_lane (
     .SPAN   (1),
     .WIDTH  (18),
     .ROUND  (1'b0),
-    .ROTATE (1'b1)
+    .ROTATE (1'b1),
+    .FLAGS  (FLAGS)
   ) u_stage4 (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -185,13 +203,16 @@ module mfnr_fft_lane (
   );
 
   // REORDER
-  logic reorder_busy;
+  logic       reorder_busy;
+  logic [1:0] reorder_flags;
+
+  assign reorder_flags = 2'(fourth_flags);
 
   mfnr_fft_reorder u_reorder (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (fourth_valid),
-    .in_flags  (fourth_flags),
+    .in_flags  (reorder_flags),
     .in_re     (fourth_re),
     .in_im     (fourth_im),
     .out_valid (out_valid),

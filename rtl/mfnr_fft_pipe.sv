@@ -1,7 +1,9 @@
 // The FFT lanes of a pipe behind one clock gate.
 module mfnr_fft_pipe
   import mfnr_pkg::*;
-(
+#(
+  parameter bit SPLIT = 1'b1  // the split order can be requested
+) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
@@ -32,7 +34,9 @@ module mfnr_fft_pipe
 
   // LANES
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    mfnr_fft_lane u_lane (
+    mfnr_fft_lane #(
+      .SPLIT (SPLIT)
+    ) u_lane (
       .clk        (gclk),
       .rst_n      (rst_n),
       .in_valid   (in_valid[lane]),

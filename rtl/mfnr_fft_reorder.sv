@@ -54,6 +54,9 @@ module mfnr_fft_reorder (
   // A single buffer serves back-to-back blocks: each sample of a block is
   // written into the slot that the previous block frees in the same cycle.
   // The map gives the slot of each arrival and is permuted at every block end.
+  // Arrival 0 is bin 0 in both orders, so its slot is always 0 and only
+  // entries 1 to 15 are held.
+  logic [3:0] slot_map [1:15];
   logic [3:0] slot_of [16];
 
   function automatic logic [3:0] bit_reverse(input logic [3:0] index);
@@ -72,17 +75,24 @@ module mfnr_fft_reorder (
     end
   endfunction
 
+  always_comb begin
+    slot_of[0] = 4'd0;
+    for (int j = 1; j < 16; j++) begin
+      slot_of[j] = slot_map[j];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int j = 0; j < 16; j++) begin
-        slot_of[j] <= 4'(j);
+      for (int j = 1; j < 16; j++) begin
+        slot_map[j] <= 4'(j);
       end
     end else if (last) begin
-      for (int j = 0; j < 16; j++) begin
+      for (int j = 1; j < 16; j++) begin
         if (in_flags[1]) begin
-          slot_of[j] <= slot_of[bit_reverse(split_bin(4'(j)))];
+          slot_map[j] <= slot_of[bit_reverse(split_bin(4'(j)))];
         end else begin
-          slot_of[j] <= slot_of[bit_reverse(4'(j))];
+          slot_map[j] <= slot_of[bit_reverse(4'(j))];
         end
       end
     end

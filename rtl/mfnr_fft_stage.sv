@@ -4,16 +4,17 @@ module mfnr_fft_stage #(
   parameter int WIDTH     = 17,                        // input width
   parameter bit ROUND     = 1'b1,                      // halve both outputs
   parameter bit ROTATE    = 1'b0,                      // -j on the upper half of each pair of groups
+  parameter int FLAGS     = 2,                         // flag bits that travel with the data
   parameter int OUT_WIDTH = ROUND ? WIDTH : WIDTH + 1
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        in_valid,
-  input  logic [1:0]                  in_flags,
+  input  logic [FLAGS-1:0]            in_flags,
   input  logic signed [WIDTH-1:0]     in_re,
   input  logic signed [WIDTH-1:0]     in_im,
   output logic                        out_valid,
-  output logic [1:0]                  out_flags,
+  output logic [FLAGS-1:0]            out_flags,
   output logic signed [OUT_WIDTH-1:0] out_re,
   output logic signed [OUT_WIDTH-1:0] out_im,
   output logic                        busy
@@ -48,7 +49,7 @@ module mfnr_fft_stage #(
   // DELAY LINE
   logic signed [LINE_WIDTH-1:0] line_re [SPAN];
   logic signed [LINE_WIDTH-1:0] line_im [SPAN];
-  logic [1:0]                   line_flags [SPAN];
+  logic [FLAGS-1:0]             line_flags [SPAN];
   logic [SPAN-1:0]              line_valid;
   logic signed [LINE_WIDTH-1:0] line_in_re;
   logic signed [LINE_WIDTH-1:0] line_in_im;

@@ -1,13 +1,15 @@
 // Twiddle multiplier between the second and third butterfly stages.
-module mfnr_fft_twiddle (
+module mfnr_fft_twiddle #(
+  parameter int FLAGS = 2
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               in_valid,
-  input  logic [1:0]         in_flags,
+  input  logic [FLAGS-1:0]   in_flags,
   input  logic signed [17:0] in_re,
   input  logic signed [17:0] in_im,
   output logic               out_valid,
-  output logic [1:0]         out_flags,
+  output logic [FLAGS-1:0]   out_flags,
   output logic signed [17:0] out_re,
   output logic signed [17:0] out_im,
   output logic               busy
@@ -38,6 +40,8 @@ module mfnr_fft_twiddle (
   logic signed [15:0] sine;
   logic signed [15:0] cosine_next;
   logic signed [15:0] sine_next;
+  logic [9:0]         cosine_stored;
+  logic [10:0]        sine_stored;
 
   always_comb begin
     case (count_next)
@@ -54,10 +58,18 @@ module mfnr_fft_twiddle (
     endcase
   end
 
+  // A bit that equals another bit in every entry of the table is stored once.
+  // Bits 15, 13 and 12 repeat bits 7, 8 and 5 in both, cosine bits 4:2 repeat
+  // bit 1, and sine bits 4:3 repeat bit 2.
   always_ff @(posedge clk) begin
-    cosine <= cosine_next;
-    sine   <= sine_next;
+    cosine_stored <= {cosine_next[14], cosine_next[11:5], cosine_next[1:0]};
+    sine_stored   <= {sine_next[14], sine_next[11:5], sine_next[2:0]};
   end
+
+  assign cosine = {cosine_stored[4], cosine_stored[9], cosine_stored[5], cosine_stored[2],
+                   cosine_stored[8:2], {4{cosine_stored[1]}}, cosine_stored[0]};
+  assign sine   = {sine_stored[5], sine_stored[10], sine_stored[6], sine_stored[3],
+                   sine_stored[9:3], {3{sine_stored[2]}}, sine_stored[1:0]};
 
   // PARTIAL PRODUCTS
   // Each coefficient is split into a signed upper byte and an unsigned lower
@@ -69,10 +81,10 @@ module mfnr_fft_twiddle (
   logic signed [8:0]  sine_low;
   logic signed [26:0] high_re;
   logic signed [26:0] high_im;
-  logic signed [27:0] low_re;
-  logic signed [27:0] low_im;
+  logic signed [26:0] low_re;   // two 18 x 9 products and the rounding fit in 27 bits
+  logic signed [26:0] low_im;
   logic               product_valid;
-  logic [1:0]         product_flags;
+  logic [FLAGS-1:0]   product_flags;
 
   assign cosine_high = cosine[15:8];
   assign sine_high   = sine[15:8];
@@ -82,8 +94,8 @@ module mfnr_fft_twiddle (
   always_ff @(posedge clk) begin
     high_re       <= in_re * cosine_high + in_im * sine_high;
     high_im       <= in_im * cosine_high - in_re * sine_high;
-    low_re        <= in_re * cosine_low + in_im * sine_low + 28'sd8192;
-    low_im        <= in_im * cosine_low - in_re * sine_low + 28'sd8192;
+    low_re        <= 27'(in_re * cosine_low + in_im * sine_low + 28'sd8192);
+    low_im        <= 27'(in_im * cosine_low - in_re * sine_low + 28'sd8192);
     product_flags <= in_flags;
   end
 

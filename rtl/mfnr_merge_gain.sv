@@ -19,10 +19,10 @@ module mfnr_merge_gain (
   // lower product.
   logic signed [6:0]  gain_high;
   logic signed [6:0]  gain_low;
-  logic signed [23:0] high_re;
-  logic signed [23:0] high_im;
-  logic signed [23:0] low_re;
-  logic signed [23:0] low_im;
+  logic signed [22:0] high_re;  // 17 x 7 bits, and the rounding, fit in 23 bits
+  logic signed [22:0] high_im;
+  logic signed [22:0] low_re;
+  logic signed [22:0] low_im;
   logic signed [15:0] base_re;
   logic signed [15:0] base_im;
   logic               partial_valid;
@@ -33,8 +33,8 @@ module mfnr_merge_gain (
   always_ff @(posedge clk) begin
     high_re <= in_d_re * gain_high;
     high_im <= in_d_im * gain_high;
-    low_re  <= in_d_re * gain_low + 24'sd2048;
-    low_im  <= in_d_im * gain_low + 24'sd2048;
+    low_re  <= in_d_re * gain_low + 23'sd2048;
+    low_im  <= in_d_im * gain_low + 23'sd2048;
     base_re <= in_a_re;
     base_im <= in_a_im;
   end

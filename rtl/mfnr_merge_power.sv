@@ -24,7 +24,7 @@ module mfnr_merge_power #(
   logic signed [8:0]  low_re;
   logic signed [8:0]  low_im;
   logic [17:0]        outer;
-  logic signed [18:0] middle;
+  logic signed [17:0] middle;  // two products of 9 x 8 bits fit in 18 bits
   logic [16:0]        inner;
   logic               partial_valid;
   logic [SIDE-1:0]    partial_side;

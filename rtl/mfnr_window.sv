@@ -301,12 +301,22 @@ module mfnr_window
     end
   end
 
+  logic [LANES-1:0][11:0] even_sample;
+  logic [LANES-1:0][11:0] odd_sample;
+
   always_ff @(posedge gclk) begin
     for (int l = 0; l < LANES; l++) begin
-      out_first[l] <= product_first[l];
-      out_pair[l]  <= product_pair[l];
-      out_re[l]    <= {4'd0, even_sum[l][27:16]};
-      out_im[l]    <= {4'd0, odd_sum[l][27:16]};
+      out_first[l]   <= product_first[l];
+      out_pair[l]    <= product_pair[l];
+      even_sample[l] <= even_sum[l][27:16];
+      odd_sample[l]  <= odd_sum[l][27:16];
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      out_re[l] = {4'd0, even_sample[l]};
+      out_im[l] = {4'd0, odd_sample[l]};
     end
   end
 
