@@ -18,13 +18,16 @@ module mfnr_axis_out (
   input  logic        m_axis_tready
 );
 
-  localparam int DEPTH = 32;
+  // Two beats keep the stream at one beat a cycle with in_ready taken from a
+  // register. The block waits in the overlap-add's output block instead.
+  localparam int DEPTH        = 2;
+  localparam int POINTER_BITS = $clog2(DEPTH);
 
   // CLOCK GATE
-  logic       gclk;
-  logic       enable;
-  logic [5:0] count;
-  logic       tvalid_reg;
+  logic                  gclk;
+  logic                  enable;
+  logic [POINTER_BITS:0] count;
+  logic                  tvalid_reg;
 
   assign enable = !rst_n || in_valid || (count != '0) || tvalid_reg;
 
@@ -36,13 +39,13 @@ module mfnr_axis_out (
   );
 
   // STORAGE
-  logic [34:0] beats [DEPTH];
-  logic [4:0]  write_ptr;
-  logic [4:0]  read_ptr;
-  logic        push;
-  logic        pop;
+  logic [34:0]             beats [DEPTH];
+  logic [POINTER_BITS-1:0] write_ptr;
+  logic [POINTER_BITS-1:0] read_ptr;
+  logic                    push;
+  logic                    pop;
 
-  assign in_ready = !count[5];
+  assign in_ready = count != (POINTER_BITS + 1)'(DEPTH);
   assign push     = in_valid && in_ready;
   assign pop      = (count != '0) && (!tvalid_reg || m_axis_tready);
 
@@ -59,12 +62,12 @@ module mfnr_axis_out (
       count     <= '0;
     end else begin
       if (push) begin
-        write_ptr <= write_ptr + 5'd1;
+        write_ptr <= write_ptr + 1'b1;
       end
       if (pop) begin
-        read_ptr <= read_ptr + 5'd1;
+        read_ptr <= read_ptr + 1'b1;
       end
-      count <= count + 6'(push) - 6'(pop);
+      count <= count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
     end
   end
 
@@ -104,7 +107,7 @@ module mfnr_axis_out (
 
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed) begin
-      count_in_range: assert (count <= 6'(DEPTH));
+      count_in_range: assert (count <= (POINTER_BITS + 1)'(DEPTH));
     end
   end
 
