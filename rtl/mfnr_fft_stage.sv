@@ -47,22 +47,63 @@ module mfnr_fft_stage #(
   end
 
   // DELAY LINE
-  logic signed [LINE_WIDTH-1:0] line_re [SPAN];
-  logic signed [LINE_WIDTH-1:0] line_im [SPAN];
-  logic [FLAGS-1:0]             line_flags [SPAN];
-  logic [SPAN-1:0]              line_valid;
+  // From four places up the line is a ring of SPAN-1 slots and a head
+  // register. Each slot is written once in SPAN-1 cycles and read into the
+  // head just before it is written again, so the data moves as through the
+  // shift register but only two places are clocked in each cycle.
   logic signed [LINE_WIDTH-1:0] line_in_re;
   logic signed [LINE_WIDTH-1:0] line_in_im;
+  logic signed [LINE_WIDTH-1:0] head_re;
+  logic signed [LINE_WIDTH-1:0] head_im;
+  logic [FLAGS-1:0]             head_flags;
+  logic [SPAN-1:0]              line_valid;
 
-  always_ff @(posedge clk) begin
-    line_re[0]    <= line_in_re;
-    line_im[0]    <= line_in_im;
-    line_flags[0] <= in_flags;
-    for (int i = 1; i < SPAN; i++) begin
-      line_re[i]    <= line_re[i-1];
-      line_im[i]    <= line_im[i-1];
-      line_flags[i] <= line_flags[i-1];
+  if (SPAN >= 4) begin : g_ring
+    localparam int SLOTS = SPAN - 1;
+
+    logic signed [LINE_WIDTH-1:0] slot_re [SLOTS];
+    logic signed [LINE_WIDTH-1:0] slot_im [SLOTS];
+    logic [FLAGS-1:0]             slot_flags [SLOTS];
+    logic [$clog2(SLOTS)-1:0]     slot;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || slot == $clog2(SLOTS)'(SLOTS - 1)) begin
+        slot <= '0;
+      end else begin
+        slot <= slot + 1'b1;
+      end
     end
+
+    always_ff @(posedge clk) begin
+      slot_re[slot]    <= line_in_re;
+      slot_im[slot]    <= line_in_im;
+      slot_flags[slot] <= in_flags;
+    end
+
+    always_ff @(posedge clk) begin
+      head_re    <= slot_re[slot];
+      head_im    <= slot_im[slot];
+      head_flags <= slot_flags[slot];
+    end
+  end else begin : g_shift
+    logic signed [LINE_WIDTH-1:0] line_re [SPAN];
+    logic signed [LINE_WIDTH-1:0] line_im [SPAN];
+    logic [FLAGS-1:0]             line_flags [SPAN];
+
+    always_ff @(posedge clk) begin
+      line_re[0]    <= line_in_re;
+      line_im[0]    <= line_in_im;
+      line_flags[0] <= in_flags;
+      for (int i = 1; i < SPAN; i++) begin
+        line_re[i]    <= line_re[i-1];
+        line_im[i]    <= line_im[i-1];
+        line_flags[i] <= line_flags[i-1];
+      end
+    end
+
+    assign head_re    = line_re[SPAN-1];
+    assign head_im    = line_im[SPAN-1];
+    assign head_flags = line_flags[SPAN-1];
   end
 
   always_ff @(posedge clk) begin
@@ -76,17 +117,12 @@ module mfnr_fft_stage #(
   // BUTTERFLY
   // Under rotation the second operand becomes -j t = (t.im, -t.re), which only
   // swaps the operands and the sign of the imaginary path.
-  logic signed [LINE_WIDTH-1:0] head_re;
-  logic signed [LINE_WIDTH-1:0] head_im;
   logic signed [SUM_WIDTH-1:0]  operand_re;
   logic signed [SUM_WIDTH-1:0]  operand_im;
   logic signed [SUM_WIDTH-1:0]  sum_re;
   logic signed [SUM_WIDTH-1:0]  sum_im;
   logic signed [SUM_WIDTH-1:0]  difference_re;
   logic signed [SUM_WIDTH-1:0]  difference_im;
-
-  assign head_re = line_re[SPAN-1];
-  assign head_im = line_im[SPAN-1];
 
   always_comb begin
     if (rotate) begin
@@ -137,7 +173,7 @@ module mfnr_fft_stage #(
       out_re <= OUT_WIDTH'(result_re);
       out_im <= OUT_WIDTH'(result_im);
     end
-    out_flags <= line_flags[SPAN-1];
+    out_flags <= head_flags;
   end
 
   always_ff @(posedge clk) begin
