@@ -1,7 +1,7 @@
 Release 1.0 run
 ===============
 
-The release run of commit 577e788 (tag ``v1.0``), on a clean clone with
+The release run of commit 577e788, on a clean clone with
 build/ empty, rebuilt everything from synthesis to GDS and then judged it:
 
 - ``make final backend-checks`` built the layout and ran the project's own

@@ -15,7 +15,7 @@ SS, 0.63 V, 100 C.
 ## Status
 
 Release **1.0** is signed off inside the outline fixed at RTL freeze. Its
-release run, on a clean clone of commit 577e788 (tag `v1.0`) with build/
+release run, on a clean clone of commit 577e788 with build/
 empty, rebuilt the block from synthesis to GDS, passed the project's own
 post-layout scripts, ended the whole sign-off run at the release bars
 (`signoff run --release`: every check, nothing open) in `SIGNOFF PASS` with
@@ -96,7 +96,7 @@ the same figures as on signoff-full5):
 
 ## Release 1.0
 
-- Release commit: 577e788, tagged `v1.0`.
+- Release commit: 577e788.
 - Release run: `make final backend-checks`, then `make release` (the whole
   sign-off at the release bars, `make handoff`, `make handoff-readback`), on
   a clean clone of 577e788 with build/ empty
