@@ -29,7 +29,7 @@ export MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER SUPPLY_PIN_LAYER PLACE_DENSITY PLACE_SE
 export UTILIZATION_TARGET UTILIZATION_TOLERANCE UTILIZATION_LIMIT
 export SYNTH_DEFINES SYNTH_DIR FLOORPLAN_DIR SCAN_DIR PLACE_DIR SYNTH_NETLIST FLOORPLAN_DB SCAN_DB PLACE_DB PLACE_DEF
 
-.PHONY: synth synth-lanes1 unit-breakdown floorplan scan place check-floorplan picture clean-flow FORCE
+.PHONY: synth synth-lanes1 unit-breakdown unit-power floorplan scan place check-floorplan picture clean-flow FORCE
 
 # INPUT STAMPS
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten only
@@ -63,6 +63,26 @@ unit-breakdown: $(SYNTH_NETLIST)
 	python3 scripts/unit_breakdown.py --netlist $< --results $(SYNTH_DIR)/results.txt \
 	  --stamp $(SYNTH_DIR)/inputs.sha --scan-def $(SCAN_DIR)/$(DESIGN)_scan.def \
 	  --out doc/unit_breakdown.rst $(SLOW_LIBS)
+
+# Power of each unit, the clock network and the macros on the sign-off's
+# workload, from the routed database of a whole sign-off run. The table goes
+# beside the run's record, and UNIT_POWER_BASELINE names an earlier release's
+# table to compare with.
+UNIT_POWER_RUN ?= build/signoff/mfnr
+UNIT_POWER_RELEASE ?= 1.1
+UNIT_POWER_BASELINE ?=
+typical_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_TT_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_TT_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(1)_TT_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_TT_nldm_220123.lib \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_TT_nldm_211120.lib.gz
+TYPICAL_LIBS := $(foreach vt,RVT LVT SLVT,$(call typical_libs,$(vt)))
+
+unit-power:
+	python3 scripts/unit_power.py --run $(UNIT_POWER_RUN) --release $(UNIT_POWER_RELEASE) \
+	  --limits signoff/mfnr.limits.toml --work build/unit_power/$(UNIT_POWER_RELEASE) \
+	  --tsv runs/unit-power-$(UNIT_POWER_RELEASE).tsv --out doc/unit_power.rst \
+	  $(if $(UNIT_POWER_BASELINE),--baseline $(UNIT_POWER_BASELINE)) $(TYPICAL_LIBS)
 
 # FLOORPLAN, TAPS AND POWER GRID
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
@@ -116,6 +136,21 @@ picture-final: $(FINAL_DB)
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FINAL_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(FINAL_DIR)/picture.log
 	python3 scripts/shrink_png.py $(FINAL_DIR)/layout_full.png doc/layout_final.png 3
+
+# The routed signal layers. Drawn at twice the width and shrunk twice as far,
+# so that the density of the wires shows as shading.
+.PHONY: picture-route path-excerpt
+picture-route: $(FINAL_DB)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FINAL_DIR)/layout_route_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture_route.tcl 2>&1 | tee $(FINAL_DIR)/picture_route.log
+	python3 scripts/shrink_png.py $(FINAL_DIR)/layout_route_full.png doc/layout_route.png 6
+
+# Worst paths of a sign-off run, for its run record
+PATH_EXCERPT_RUN ?= build/signoff/mfnr
+PATH_EXCERPT_OUT ?= build/path_excerpt.txt
+path-excerpt:
+	python3 scripts/path_excerpt.py $(PATH_EXCERPT_RUN) -o $(PATH_EXCERPT_OUT)
+	cat $(PATH_EXCERPT_OUT)
 
 # MODEL AND VECTORS
 .PHONY: model-check vectors unit bench bench-lanes1 early signoff release
