@@ -89,7 +89,7 @@ export ECO_SETUP_MARGIN ECO_HOLD_MARGIN RECOVER_SETUP_MARGIN
 export PHYSICAL_CELLS CELL_GDS GDS_ALLOW_EMPTY_CELLS VIEW_CORNERS
 export CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT SLVT_LIMIT
 
-.PHONY: stitch cts route eco recover final views check-floorplan-final check-clock-tree check-slvt slice-slack scan-shift-sim four-state-sim four-state-sim-unknown-read bench-unknown-read backend-checks clean-backend
+.PHONY: stitch cts route eco recover swap-leakage final views check-floorplan-final check-clock-tree check-slvt slice-slack scan-shift-sim four-state-sim four-state-sim-unknown-read bench-unknown-read backend-checks clean-backend
 
 STITCH_SCRIPTS := flow/scan_stitch.tcl flow/common.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/scenes.tcl flow/common.tcl
@@ -142,6 +142,10 @@ $(RECOVER_DB): $(RECOVER_DIR)/inputs.sha
 	$(PNR) flow/recover.tcl 2>&1 | tee $(RECOVER_DIR)/recover.log
 
 recover: $(RECOVER_DB)
+
+# Typical leakage of the cells that the recovery moved, before and after
+swap-leakage: $(RECOVER_DB)
+	python3 scripts/swap_leakage.py $(RECOVER_DIR)/swapped.txt $(LIB_DIR)
 
 # FINAL DATABASE, NETLIST, PARASITICS AND GDS
 $(FINAL_DIR)/inputs.sha: $(RECOVER_DB) FORCE

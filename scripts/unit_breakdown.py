@@ -347,6 +347,11 @@ def scan_added_area(def_path, instances, library):
             added += library[master]["area"]
             continue
         if master != original["master"]:
+            # The flow moves every clock gate to SLVT, on the same footprint.
+            flavor = re.compile(r"_ASAP7_75t_(L|SL|R)$")
+            if library[original["master"]]["gate"] and \
+                    flavor.sub("", master) == flavor.sub("", original["master"]):
+                continue
             if not library[original["master"]]["register"]:
                 fail(f"{name} changed from {original['master']} to {master}")
             swapped += 1

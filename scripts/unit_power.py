@@ -257,6 +257,25 @@ def clock_network(cells, drivers):
     return tree, sorted(sources)
 
 
+# A bank clock gate from synthesis has no unit in its name. It belongs to the
+# unit of the first register that its clock reaches through the tree.
+def bank_gate_prefix(name, cells, loads):
+    pending = [net for _, direction, net in cells[name]["pins"] if direction == "OUTPUT"]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for load in loads.get(net, []):
+            cell = cells[load]
+            if cell["kind"] in ("flop", "macro"):
+                return breakdown.prefix(load)
+            if cell["kind"] in ("buffer", "inverter", "gate"):
+                pending.extend(out for _, direction, out in cell["pins"] if direction == "OUTPUT")
+    fail(f"bank clock gate {name} reaches no register")
+
+
 # UNITS
 PREFIX_UNITS, GATE_UNITS = breakdown.unit_of_prefix()
 
@@ -317,6 +336,8 @@ def attribute(cells, drivers, loads, port_nets, excluded, library):
     instances = {}
     for name in list(named) + list(reach):
         cell = cells[name]
+        if cell["kind"] == "gate" and breakdown.ANONYMOUS.match(name):
+            alias[name] = f"{bank_gate_prefix(name, cells, loads)}.{name}"
         pins = defaultdict(list)
         for pin, _, net in cell["pins"]:
             if pin not in library[cell["master"]]["pins"]:
