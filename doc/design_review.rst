@@ -7,7 +7,8 @@ fix that the specification carries, and the test or run that covers it. A
 second reading of the plan added the cases R-1 to R-3, and the first whole
 sign-off run added R-4. R-5 came from making ``LANES`` a working parameter
 after RTL freeze, closure inside the frozen outline added R-6 to R-8, and
-the hand-off read-back R-9. Bench runs are named as in the test plan
+the hand-off read-back R-9. The power and area recovery of release 1.1
+added R-10 to R-13 and revised R-8. Bench runs are named as in the test plan
 (:doc:`verification`).
 
 .. list-table::
@@ -148,17 +149,30 @@ the hand-off read-back R-9. Bench runs are named as in the test plan
      - ``make check-floorplan-final`` on the layout of ``signoff-full5``.
    * - R-8
      - low
-     - 195 registers serve no function at two lanes: 51 are constant (zero
-       padding, the first reorder slot and lane-index bits) and 144 equal
-       another register (lane 1's normalisation chain in the accumulators,
-       equal bits of the twiddle and gain tables). With the 98 cells that feed
-       only them they take about 77 um2, 0.6% of the standard-cell area. Found
-       by a one-off structural comparison of the synthesized netlist's
-       registers (constant inputs, equal next-state logic), which is not part
-       of the flow.
-     - Not changed, since the RTL is frozen. Listed as a known weakness; area
-       recovery waits for the next release.
-     - None.
+     - 271 register bits served no function at two lanes. Synthesis without
+       register keeping removed or merged them against the kept netlist (247
+       fewer registers, 395 um2 less area). 123 are constant: pipe B's
+       split-order flag, which the top ties to zero, along its lanes and in the
+       reorder slots it fixes (72), the zero padding of the window's output
+       words (16), the first slot of each reorder map (16) and the lane index
+       in the accumulator's replay and output registers (19). 148 equal another
+       register: lane 1's normalisation chain, which is lane 0's one cycle
+       later (66), equal bits of the twiddle and gain tables (44 and 20), and
+       sign copies above the range of a product or input (18). An earlier
+       structural comparison for release 1.0 had counted 195 and missed pipe
+       B's split flag.
+     - Release 1.1 removes 245 of them (commit d589c1c). Pipe B's lanes are
+       built without the split-order flag. With two lanes, lane 1 takes its
+       column group, first flag, bank and gain from the next stage of lane 0's
+       delay lines, and the lane index is not stored. The twiddle and gain
+       tables store each distinct bit once, products and the input register
+       are as wide as their range, the window stores 12-bit samples and the
+       first reorder slot is a constant. The 26 constant bits of pipe B's
+       reorder map stay, since the reorder has no split-order parameter.
+     - ``bench`` and ``coverage`` checks of the sign-off (lines and branches
+       100%), ``make unit``, ``make bench-lanes1``. A synthesis without
+       register keeping removes nothing more in the changed units but the
+       reorder bits named.
 
    * - R-9
      - low
@@ -170,3 +184,47 @@ the hand-off read-back R-9. Bench runs are named as in the test plan
        stream output rows 0.3 ps over the 5 ps bound.
      - The flat side reads the hand-off SDC, as the wrapper does.
      - ``make handoff-readback`` at 1d929c1: 16 of 16 rows pass.
+   * - R-10
+     - medium
+     - The worst setup path of release 1.0 at SS ran from ``m_axis_tready``
+       (400 ps input budget) through a ripple of six full adders into the
+       output FIFO's count (``u_axis_out.count[5]``, +46.2 ps), so the port
+       budget and the FIFO's depth of 32 beats set the clock's margin.
+     - The output FIFO is two beats deep (:doc:`specification`, buffer
+       depths) and takes its input ready from its count register, so
+       ``m_axis_tready`` feeds a 2-bit count and the output register only.
+     - Path excerpt of the whole sign-off run of release 1.1
+       (``make path-excerpt``), in which no path from ``m_axis_tready`` is
+       among the five worst.
+   * - R-11
+     - low
+     - The run records of release 1.0 quote the sign-off's verdict lines but
+       no path, so a reader cannot see what limits the clock, and the layout
+       picture shows placement only.
+     - ``make path-excerpt`` writes the five worst setup paths at SS in func,
+       the five worst hold paths at FF and the worst shift path, each with
+       its largest stage delays, and fails on a report that it cannot read in
+       full. ``make picture-route`` draws the routed signal layers.
+     - runs/excerpts/release-1.0-paths.txt and the excerpt of each whole
+       sign-off record from release 1.1 on; doc/layout_route.png.
+   * - R-12
+     - medium
+     - With the bank clock gates of release 1.1, the scan chains, stitched
+       by location, alternated between banks whose bits lie side by side. The
+       gates' branches arrive tens of ps apart, so hold repair after the tree
+       added 7,748 buffers at 6,073 endpoints, most of them scan inputs,
+       against 2,438 at 1,997 endpoints in release 1.0.
+     - Stitching keeps the flops behind one bank gate together in the chain
+       order. Repair then added 2,809 buffers at 1,709 endpoints on the same
+       netlist.
+     - Clock tree stage of the flow (hold repair counts in its log), scan
+       shift simulation on the routed netlist.
+   * - R-13
+     - low
+     - The floorplan check held the start utilization to 53% +- 2. Release
+       1.1 keeps the outline of release 1.0, sized at 53% for its netlist, so
+       the smaller netlist starts at about 46% and the check failed on a
+       correct floorplan.
+     - The check holds the start utilization to at most 55% in the kept
+       outline, and the README lists the lower figure.
+     - ``make check-floorplan`` on the placed database of release 1.1.

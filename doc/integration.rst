@@ -408,7 +408,7 @@ AND with its domain's reset. The table gives the registers behind each port.
        core reset synchronizer
    * - ``m_axis_tready``
      - ``tvalid_reg``, the output registers' load and the read pointer and count
-       of the 32-beat FIFO in ``mfnr_axis_out``
+       of the 2-beat FIFO in ``mfnr_axis_out``
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
      - ``pready_reg``, ``pslverr_reg``, ``prdata_reg``, the shadow set and the
        commit registers of ``mfnr_apb_regs``

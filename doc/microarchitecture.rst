@@ -70,7 +70,9 @@ Unit interfaces
   ``tile_start`` gives the tile's context.
 
 ``mfnr_axis_out``
-  A 32-beat FIFO and the registered ``m_axis`` outputs.
+  A 2-beat FIFO and the registered ``m_axis`` outputs. The input ready comes
+  from the FIFO's count register, and a finished block waits in the
+  overlap-add's output block while ``m_axis_tready`` is low.
 
 ``mfnr_sequencer``
   Holds the tile position, the job queue of pipe A and pipe B, the state of the

@@ -42,19 +42,24 @@ The plan estimated 50,000 cells. The first synthesis of the complete RTL at
 about 103,000 after scan, the clock tree and repair, so the planned size is
 corrected to about 95,000 cells.
 
-The table below gives the share of each unit in the current two-lane netlist,
-synthesized flat. It is generated from the netlist and the slow Liberty files by
+The table below gives the share of each unit in the two-lane netlist of
+release 1.1, synthesized flat. It is generated from the netlist and the slow Liberty files by
 ``scripts/unit_breakdown.py`` (``make unit-breakdown``), which fails if a cell
 falls in no unit or the rows do not add up to the netlist's totals. Logic that
 a unit computes without a register before its outputs is counted with the unit
 that takes them, so the figures follow the registers more closely than the RTL
 files. Every flop becomes a scan flop after the floorplan, which adds
-0.073 um2 to each single-drive flop. The clock gates are one ICG cell in each
-gated unit.
+0.073 um2 to each single-drive flop. The clock gates row holds the unit clock
+gates, one ICG cell in each gated unit. The bank clock gates that synthesis
+infers (release 1.1) are counted with the unit whose registers they clock.
+Release 1.0's figures and the power of each unit are given under release 1.1
+below.
 
 .. include:: unit_breakdown.rst
 
-Most registers are data storage in a few groups:
+Most registers are data storage in a few groups (register counts of release
+1.0; release 1.1 cuts the output FIFO and the first reorder slot, see buffer
+depths below):
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +93,9 @@ Most registers are data storage in a few groups:
    * - each FFT pipe
      - ``u_stage1`` to ``u_stage3`` delay lines
      - 1,016
-     - SDF feedback delay lines of 8, 4 and 2 complex values a lane
+     - SDF feedback delay lines of 8, 4 and 2 complex values a lane (in
+       release 1.1 the lines of 8 and 4 are rings of slots with a head
+       register)
    * - merge
      - ``u_divider`` and ``u_power`` side words
      - 1,056
@@ -382,6 +389,9 @@ Clocks, resets and modes
   forced low by the synchronized reset.
 - Every unit has its own clock gate (``mfnr_clock_gate``). Its enable is forced on
   while the domain's reset is asserted, and its test enable is ``scan_en``.
+- Behind the unit gates, every register bank of 16 bits or more that shares an
+  enable has a bank clock gate, which synthesis infers from the enable. The
+  layout ties its test enable to ``scan_en`` too.
 - Full scan with eight chains, chains 0 to 6 on ``clk`` and chain 7 on ``pclk``.
   No chain ends on a synchronizer's first stage. ``scan_mode`` bypasses the reset
   synchronizers. The ``shift`` mode sets ``scan_en`` and ``scan_mode`` to 1 and runs
@@ -399,3 +409,258 @@ reason from a report, a review or a failing test, and each is listed here.
 - ``LANES`` is a working parameter, so that the one-lane build can be
   synthesized and simulated. The synthesized two-lane netlist is byte for byte
   the same as before, so the layout is unchanged.
+
+For release 1.1 the freeze was reopened for power and area recovery, for
+changes whose reason is a row of the unit power or area reports, and closed
+again at commit 46abc6b:
+
+- registers without function removed (review row R-8, commit d589c1c);
+- output FIFO cut from 32 beats to 2 (buffer depths below, commit e4a7ff2);
+- FFT delay lines of four places and more as rings (commit 46abc6b).
+
+Release 1.1
+-----------
+
+Release 1.1 recovers power and area inside the outline, ports and pin order of
+release 1.0, with the same function, testbench and limits. The RTL freeze was
+reopened for changes whose reason is a row of the unit power or area reports,
+and closed again at commit 46abc6b. The release's own targets are at most
+14,447 um2 of standard cells (``cell_area_um2``, 10% below release 1.0's
+16,052) and at most 39.9 mW of standard-cell power on the workload
+(``power_mw`` less ``macro_power_mw``, 20% below release 1.0's 49.9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - registers at synthesis
+     - 20,964
+     - 19,671
+   * - cells at synthesis
+     - 92,921
+     - 72,369
+   * - synthesis area (um2)
+     - 17,226
+     - 15,157
+   * - ``cell_area_um2`` of the sign-off
+     - 16,052
+     - 13,978
+   * - standard-cell power (mW)
+     - 49.9
+     - 39.4
+   * - macro power (mW)
+     - 53.3
+     - 53.3
+   * - total power (mW)
+     - 103.2
+     - 92.7
+
+Bank clock gates
+~~~~~~~~~~~~~~~~
+
+In release 1.0 every register behind a unit's clock gate was clocked while
+the unit ran, and a register that holds its value did so through a feedback
+multiplexer. Flop clock pins drew 19.9 mW of the 49.9 mW of the standard cells
+on the workload, more than any unit. Synthesis now turns every enable that 16
+bits or more share into an inferred clock gate (``ICGx2`` at synthesis, SLVT
+in the layout, like the unit gates), and the multiplexer goes. The layout
+moves each gate's test enable onto ``scan_en``, so shift clocks every register
+and the eight chains stay. Stitching keeps the flops behind one bank gate
+together, since the gates' branches arrive up to some tens of ps apart and a
+scan connection from one bank to the next needs hold buffers (review row
+R-12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - release 1.0
+     - release 1.1
+   * - behind a bank gate
+     - 0
+     - 11,605 (59.0%), 774 gates
+   * - behind a unit gate only
+     - 20,609
+     - 7,862 (40.0%)
+   * - on a free clock (APB registers, synchronizers)
+     - 355
+     - 204 (1.0%)
+
+Every register except the 204 on a free clock is behind a gate that can close.
+The clock tree stays within its caps in both modes at every corner (insertion
+delay 318.8 ps, skew 29.3 ps at worst). The flop clock pins draw
+10.2 mW on the workload, against 19.9 mW in release 1.0, and the clock
+tree and gates 8.0 mW against 8.9.
+
+The FFT delay lines of four places and more (stage 1 and stage 2) were shift
+registers that moved every place in every cycle. Each is now a ring of
+``SPAN - 1`` slots, written round robin, and a head register that reads each
+slot just before it is written again. The data moves exactly as through the
+shift register, but only a slot and the head are clocked in a cycle, and each
+slot is a bank of its own. Stage 3 (two places) and stage 4 (one) stay shift
+registers.
+
+Registers without function
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A synthesis run without register keeping finds 271 register bits that are
+constant or equal another (review row R-8). 245 of them are gone from the RTL.
+The 26 constant bits of pipe B's reorder map stay.
+
+Buffer depths
+~~~~~~~~~~~~~
+
+We measured each storage group of the register table against the twelve
+bench runs and against the worst case that the interface allows, and cut
+each group to what the schedule needs. The deepest occupancy comes from
+monitors that ``tests/occupancy/run.sh`` binds into the RTL units for a
+measurement build of the bench. The monitors are not part of the RTL, so
+they add no logic and no mutant sites. The script runs the bench's twelve
+runs and prints the largest value of each group over them, and it fails
+when a run fails or prints no occupancy.
+
+The worst cases are held output (``m_axis_tready`` low), N = 1 and N = 8
+tiles back to back, strip ends and a commit during a strip. The twelve runs
+reach all of them: ``seam`` holds the output for 15,000 cycles, ``workload``
+runs N = 8 back to back, ``nsweep`` ends eight strips of N = 1 to 8 with the
+next commit made while each strip runs, and ``apb_traffic`` commits and
+rewrites the shadow set during a strip. N = 1 back to back gives the highest
+block rate but is in no run longer than four tiles, so two stress cases were
+added to the occupancy runs, written by ``tests/occupancy/stress_cases.py``
+from the model: a strip of 48 tiles at N = 1 (``n1_long``) and six short strips
+that alternate N = 1 and N = 8 (``strip_ends``). They run on the same bench
+through its ``+case=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 18 26 24
+
+   * - group
+     - registers before
+     - registers after
+     - deepest in the twelve runs
+     - worst case needed, and the case that sets it
+     - decision
+   * - overlap-add input slots ``slot_data``, ``slot_word``
+     - 2,240
+     - 2,240
+     - 16 words (``seam``), 5 in the other eleven runs. Reservations reach 16
+       in all twelve.
+     - 16 words. A row-pair block reserves its four words when pipe B issues
+       it, so the reservations cover the words still in pipe B. With the
+       output held every reserved word arrives and waits.
+     - Stays. The reservation limit paces pipe B's inverse job, which is on the
+       critical pipe: 8 words gave 903.9 cycles a tile on ``workload`` and 32
+       gave 758.0, against 796.7 at 16.
+   * - overlap-add output block ``block_word``
+     - 1,024
+     - 1,024
+     - 16 words in every run
+     - 16 words, one whole block. The top-left sums arrive in input-word
+       order, the two lanes interleaved, and leave in raster order.
+     - Stays, and is now the only block buffer of the output path.
+   * - output FIFO ``beats``
+     - 1,120
+     - 70
+     - 32 beats (``seam``), 16 (``noise``), 1 in the other ten runs
+     - 2 beats, so that one beat a cycle passes with ``in_ready`` taken from
+       the count register and not from ``m_axis_tready``. A block needs 32
+       cycles, and tiles come 230.4 cycles apart at N = 1 (``n1_long``).
+       With the output held the block waits in ``block_word``.
+     - Cut to 2 beats. ``tile_cycles`` stays at 796.7 on ``workload`` and
+       230.4 on ``n1_long``.
+   * - window ``slot_data``
+     - 1,536
+     - 1,536
+     - 4 slots in every run
+     - 4 slots. A slot is held from its first beat to the end of its stream,
+       8 beats, two cycles to the issue and 16 cycles of stream, about 26
+       cycles, while a row pair arrives every 8 cycles.
+     - Stays. Three slots would stall the input about two cycles a row pair
+       and bring pipe A's forward jobs near pipe B's.
+   * - each FFT pipe's output reorder ``slot_re``, ``slot_im``, ``slot_of``
+     - 1,152
+     - 1,144
+     - 16 samples a lane in every run and every lane
+     - 16 samples a lane. The read of a block starts after its last sample
+       and the next block is written into the slots that the read frees.
+     - Stays. A read that starts earlier would shorten ``FFT_LATENCY`` and
+       move every schedule constant derived from it. Entry 0 of the slot map
+       is always 0 and is no longer a register (8 bits a pipe).
+   * - transpose ``word_queue``, ``mirror``
+     - 1,024
+     - 1,024
+     - 3 words a lane, 7 mirrored bins a lane, in every run
+     - 4 words a lane, the bound that the sequencer's spacing of 8 cycles
+       between blocks and 16 between jobs gives. 7 bins a lane, since bins 9
+       to 15 are rebuilt from bins 7 to 1.
+     - Stays. A queue of 3 words would need pointers modulo 3 and a proof of
+       the bound at every spacing, for 144 registers.
+   * - APB ``shadow``, ``committed``, ``cfg_next``
+     - 453
+     - 453
+     - Queued and active sets held together in six runs. A commit in flight
+       with the shadow set rewritten in ``nsweep`` and ``apb_traffic``.
+     - Three copies. The shadow set is read back and written during a
+       transfer, the committed set stays unchanged across the crossing and is
+       fetched again after a core reset, and the queue takes a commit made
+       during a strip.
+     - Stays. Any merge changes what software sees at the registers.
+   * - input stream ``active_q``
+     - 151
+     - 151
+     - As above, beside a queued set
+     - One copy, the set of the strip in progress while the queue holds the
+       next strip's.
+     - Stays.
+
+The window's output registers now hold the 12-bit windowed samples, and
+the four zero bits above them are added at the port, which removes 16
+registers that were always 0.
+
+The cut of the output FIFO removes 1,050 registers. The sign-off's bench and coverage checks and the unit benches
+pass, and the twelve occupancy runs and six stress runs pass against the
+model's cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - occupancy run
+     - case
+     - ``tile_cycles`` before
+     - ``tile_cycles`` after
+   * - ``+test=workload``
+     - ``workload``, N = 8
+     - 796.7
+     - 796.7
+   * - ``+test=workload +case=n1_long``
+     - ``n1_long``, N = 1
+     - 230.4
+     - 230.4
+
+
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+After routing, every SLVT logic cell whose worst path keeps 25 ps of setup
+slack at SS goes to its LVT twin, which has the same footprint and pins, so no
+wire moves (flow stage ``recover``). The clock tree, clock gates and protected
+cells stay SLVT. In release 1.1 this moved 1,654 of 7,703 SLVT cells, and
+the SLVT share of cells fell from 9.6% to 7.6%. By the typical
+Liberty leakage of the moved cells (average over their states, ``make
+swap-leakage``), their leakage fell from 10.8 to 1.1 uW. Leakage of the standard cells is small
+on this kit at the typical corner (0.24 mW of 1.40 mW, the rest in the
+macros), so the step counts for little in the power target.
+
+Power by unit
+~~~~~~~~~~~~~
+
+The table is generated by ``scripts/unit_power.py`` (``make unit-power``) from
+the routed database and the workload activity of a whole sign-off run. Cells
+go with units as in the area breakdown above. The clock network is the tree,
+the clock gates and the flip-flops' clock pins, and the macros include the
+power that the sign-off adds to each instance.
+
+.. include:: unit_power.rst

@@ -335,6 +335,21 @@ sign-off command's design check refuses a bench that reaches inside the
 design, bind included, so the bench keeps to the ports and these six stay as
 survivors within the bars.
 
+Buffer occupancy
+----------------
+
+The testbench is locked as released in 1.0, so the occupancy of each storage
+group is measured beside it. ``tests/occupancy/run.sh`` builds the bench with
+monitors bound into the RTL units (``tests/occupancy/occupancy.sv``), runs the
+twelve runs and prints the deepest occupancy of every group, and
+``tests/occupancy/stress.sh`` adds six runs on two cases that
+``tests/occupancy/stress_cases.py`` writes from the model (48 tiles at N = 1,
+and strips that alternate N = 1 and N = 8). The scripts fail when a run fails
+or prints no occupancy, as a run with an unknown test name showed. The
+monitors are no part of the RTL, so they give the mutant draw no site. The
+figures and the depths derived from them are in the specification (release
+1.1, buffer depths).
+
 Unit benches
 ------------
 

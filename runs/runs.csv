@@ -41,3 +41,4 @@ release-1.0,signoff,46.2,0.0,8.6,0,0,16052,"release run of 577e788 on a clean cl
 landing-ac0544b,ci,,,,,,,"landing checks on a clean clone: 8 of 9 steps in 18.4 min; mutants 83.3% of all at 4 jobs, both merge gate mutants undecided"
 landing-df8a953,ci,,,,,,,"landing checks on a clean clone: 9 of 9 steps in 29.4 min; mutants 90% of all at 2 jobs, both merge gate mutants set aside"
 landing-8c43eff,ci,,,,,,,"landing checks on a clean clone with CI set and read-only locked files: 9 of 9 steps in 27.6 min; mutants 90% of all at 2 jobs"
+signoff-full6,signoff,32.1,0.0,7.1,0,0,13978,"release 1.1 RTL (46abc6b) from synthesis with build/ empty, --record -j 8: SIGNOFF PASS, 28 checks; 92.66 mW (39.38 mW standard cells), mutants 86.7%"

@@ -14,52 +14,84 @@ SS, 0.63 V, 100 C.
 
 ## Status
 
-Release **1.0** is signed off inside the outline fixed at RTL freeze. Its
-release run, on a clean clone of commit 577e788 with build/
-empty, rebuilt the block from synthesis to GDS, passed the project's own
-post-layout scripts, ended the whole sign-off run at the release bars
-(`signoff run --release`: every check, nothing open) in `SIGNOFF PASS` with
-29 checks passed, in both modes at SS, TT and FF, including the goals
-`die_area_um2`, `bench_tile_cycles` and `burst_ms` and the record of
-[runs/signoff.csv](runs/signoff.csv), and built and read back the hand-off
-views. The record is in [runs/release-1.0.rst](runs/release-1.0.rst), and
-the verdict lines in
-[runs/excerpts/release-1.0.txt](runs/excerpts/release-1.0.txt). Its layout
-is the one of `signoff-full5` (same routed DEF, GDS equal shape for shape).
-Later commits changed documents, run records and the landing checks.
+Release **1.1** recovers power and area at the targets of release 1.0,
+inside its outline and pin order, with the testbench of 1.0 unchanged. Its
+RTL is frozen at commit 46abc6b. The whole sign-off run `signoff-full6`, on
+that RTL rebuilt from synthesis with build/ empty, ended in `SIGNOFF PASS`
+with 28 checks in both modes at SS, TT and FF, including the goals, and
+renewed the record [runs/signoff.csv](runs/signoff.csv)
+([runs/signoff-full6.rst](runs/signoff-full6.rst)). Both targets of the
+release are met: standard-cell area 13,978 um2 (at most 14,447, 12.9% below
+1.0) and standard-cell power 39.4 mW on the workload (at most 39.9, 21.1%
+below 1.0). The release run on a clean clone is recorded in the release
+section below. Release 1.0 stays buildable at commit 577e788.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 888.8 ps | setup slack +46.2 ps | release-1.0 |
-| hold at every corner | met, 8 ps uncertainty | +8.6 ps at FF | release-1.0 |
-| scan shift mode, both clocks | 10 ns | setup slack +4,262.6 ps | release-1.0 |
-| cycles per eight-frame tile | at most 1,152 | 796.7 | release-1.0 (bench, workload run) |
-| 12.5-megapixel eight-frame burst | at most 200 ms | 149.0 ms | release-1.0 (goal `burst_ms`) |
-| die outline | at most 34,795 um2 (goal) | 34,794 um2, 203.904 x 170.64 um | release-1.0 (goal `die_area_um2`) |
-| clock insertion delay, worst of SS, TT, FF and both modes | at most 350 ps | 283.1 ps (SS, func and shift) | own script in release-1.0 |
-| clock skew, worst of SS, TT, FF and both modes | at most 80 ps | 37.9 ps (SS, func and shift) | own script in release-1.0 |
-| clock-pin slew at TT | at most 60 ps | 38.3 ps | release-1.0 |
-| SLVT share of cells | at most 32% | 9.09% | own script in release-1.0 |
-| static IR drop | at most 3% a rail | 1.83% | release-1.0 |
-| signal layers | M1 to M7, power M8 and M9 | held | release-1.0 (routing) |
-| pin order | every port at its place in `flow/pin_order.txt` | 209 of 209 | own floorplan check on the placed and routed DEF, release-1.0 |
-| sliced registers on the routed database | in window and bit order, targets met | 26 of 26 windows, worst setup +37.2 ps, worst hold +9.6 ps | own scripts in release-1.0 |
-| scan chains | eight, shift through every chain | 8 chains pass | own shift simulation in release-1.0 |
-| control outputs after reset | none unknown | none unknown, with held and with unknown macro read data | own four-state simulation in release-1.0 |
-| macro read data unknown after a cycle without a read | no run fails | 12 of 12 runs pass | [runs/unknown-read-data.rst](runs/unknown-read-data.rst) |
-| starting utilization, aspect | 53%, 1.2:1 | 52.1%, 1.20:1 | p08 |
-| coverage | 90% of lines and branches | 100%, 100% | release-1.0 |
-| mutants caught | 85% of all, 70% of control | 90%, 85% | release-1.0 |
-| LVS | clean | every item passes | release-1.0 |
-| DRC | clean | 0 markers judged in 279 of 378 windows | release-1.0 and nine more draws on the same layout ([runs/drc-draws.rst](runs/drc-draws.rst)) |
-| cells at synthesis | ceiling 100,000; about 50,000 estimated by the requirements, about 95,000 planned by the specification | 92,912 | release-1.0 (size) |
+| target | limit | release 1.0 | release 1.1 | run (1.1) |
+|---|---|---|---|---|
+| standard-cell area `cell_area_um2` (release target) | at most 14,447 um2 | 16,052 | 13,978 | signoff-full6 |
+| standard-cell power, `power_mw` less `macro_power_mw` (release target) | at most 39.9 mW | 49.9 | 39.4 | signoff-full6 |
+| total power on the workload, macros | none | 103.2, 53.3 mW | 92.7, 53.3 mW | signoff-full6 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 888.8 ps | setup slack +46.2 ps | +32.1 ps | signoff-full6 |
+| hold at every corner | met, 8 ps uncertainty | +8.6 ps at FF | +7.1 ps at FF | signoff-full6 |
+| scan shift mode, both clocks | 10 ns | setup slack +4,262.6 ps | +4,444.0 ps | signoff-full6 |
+| cycles per eight-frame tile | at most 1,152 | 796.7 | 796.7 | signoff-full6 (bench, workload run) |
+| 12.5-megapixel eight-frame burst | at most 200 ms | 149.0 ms | 149.0 ms | signoff-full6 (goal `burst_ms`) |
+| die outline | at most 34,795 um2 (goal) | 34,794 um2 | 34,794 um2, 203.904 x 170.64 um | signoff-full6 (goal `die_area_um2`) |
+| clock insertion delay, worst of SS, TT, FF and both modes | at most 350 ps | 283.1 ps | 318.8 ps (SS) | own script on signoff-full6's layout |
+| clock skew, worst of SS, TT, FF and both modes | at most 80 ps | 37.9 ps | 29.3 ps (SS) | own script on signoff-full6's layout |
+| clock-pin slew at TT | at most 60 ps | 38.3 ps | 36.2 ps | signoff-full6 |
+| SLVT share of cells | at most 32% | 9.09% | 7.53% | own script on signoff-full6's layout |
+| static IR drop | at most 3% a rail | 1.83% | 1.84% | signoff-full6 |
+| signal layers | M1 to M7, power M8 and M9 | held | held | signoff-full6 (routing) |
+| pin order | every port at its place in `flow/pin_order.txt` | 209 of 209 | 209 of 209 | own floorplan check on the routed DEF of signoff-full6 |
+| sliced registers on the routed database | in window and bit order, targets met | 26 of 26 windows | 26 of 26, worst setup +25.2 ps, worst hold +9.4 ps | own scripts on signoff-full6's layout |
+| scan chains | eight, shift through every chain | 8 chains pass | 8 chains pass | own shift simulation on signoff-full6's layout |
+| control outputs after reset | none unknown | none unknown | none unknown, with held and with unknown macro read data | own four-state simulation on signoff-full6's layout |
+| starting utilization, aspect | 53%, 1.2:1 | 52.1%, 1.20:1 | 46.0%, 1.20:1 (outline of 1.0 kept) | flow of signoff-full6 |
+| coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | signoff-full6 |
+| mutants caught | 85% of all, 70% of control | 90%, 85% | 86.7%, 85% | signoff-full6 |
+| LVS | clean | every item passes | every item passes | signoff-full6 |
+| DRC | clean | 0 markers judged | 0 markers judged in the default 76 windows | signoff-full6 |
+| cells at synthesis | ceiling 100,000 | 92,912 | 72,360 | signoff-full6 (size) |
 
 Figures come from the run named in the last column (see
-[runs/runs.csv](runs/runs.csv)). The layout picture is the routed layout of
-signoff-full5, which release-1.0 rebuilt unchanged. Paths that touch the SRAM macros, and macro power and drop,
-rest on typical-only views and are estimates. The design has one level, so
-flat timing across a hierarchy does not apply. The specification gives the
-cells, registers and area of every unit.
+[runs/runs.csv](runs/runs.csv)); the 1.0 column is the release-1.0 run of
+commit 577e788 ([runs/release-1.0.rst](runs/release-1.0.rst)). Paths that
+touch the SRAM macros, and macro power and drop, rest on typical-only views
+and are estimates. The five worst setup and hold paths of signoff-full6 are
+in [runs/excerpts/signoff-full6-paths.txt](runs/excerpts/signoff-full6-paths.txt).
+
+![routed signal layers](doc/layout_route.png)
+
+Area at synthesis and power on the workload by unit. Area is the synthesized
+netlist before the scan swap (`make unit-breakdown`). Power is `make
+unit-power` on the routed database of each release's sign-off run
+(release-1.0 and signoff-full6). A unit's power leaves out its flops' clock
+pins, which the last two columns give and the row of flip-flop clock pins
+sums into the clock network.
+
+| unit | registers 1.0 | registers 1.1 | area 1.0 (um2) | area 1.1 (um2) | power 1.0 (mW) | power 1.1 (mW) | clock pins 1.0 (mW) | clock pins 1.1 (mW) |
+|---|---|---|---|---|---|---|---|---|
+| input stream | 352 | 352 | 183.0 | 147.4 | 0.164 | 0.120 | 0.467 | 0.087 |
+| window | 1,974 | 1,958 | 1,316.2 | 1,101.5 | 1.647 | 1.745 | 2.485 | 0.582 |
+| FFT pipe A | 3,182 | 3,156 | 2,348.8 | 2,159.5 | 4.501 | 4.493 | 3.920 | 1.941 |
+| pipe A block tags | 68 | 68 | 37.0 | 36.6 | 0.015 | 0.007 | 0.077 | 0.077 |
+| split (pipe A forward output) | 210 | 210 | 169.3 | 139.9 | 0.423 | 0.288 | 0.182 | 0.097 |
+| transpose control | 1,709 | 1,709 | 913.7 | 725.9 | 1.096 | 1.103 | 2.174 | 0.596 |
+| FFT pipe B | 3,182 | 3,110 | 2,362.3 | 2,135.2 | 5.639 | 5.546 | 4.031 | 1.954 |
+| pipe B block tags | 83 | 83 | 44.5 | 44.6 | 0.008 | 0.009 | 0.100 | 0.102 |
+| merge | 2,772 | 2,766 | 2,028.2 | 1,992.8 | 5.331 | 5.272 | 3.003 | 2.833 |
+| accumulators | 1,671 | 1,560 | 1,124.2 | 1,037.4 | 2.014 | 2.219 | 2.055 | 1.715 |
+| sequencer | 198 | 198 | 100.5 | 88.0 | 0.030 | 0.027 | 0.265 | 0.109 |
+| row pack (pipe B inverse output) | 268 | 268 | 122.1 | 92.3 | 0.063 | 0.068 | 0.315 | 0.029 |
+| overlap-add | 3,612 | 3,612 | 2,099.5 | 1,690.4 | 0.159 | 0.248 | 0.697 | 0.062 |
+| output stream | 1,172 | 110 | 620.1 | 45.9 | 0.017 | 0.005 | 0.043 | 0.002 |
+| APB registers and crossing | 507 | 507 | 241.2 | 204.7 | 0.003 | 0.002 | 0.047 | 0.028 |
+| clock tree buffers and inverters | | | | | 8.834 | 7.242 | | |
+| clock gates | | | 4.4 | 4.4 (unit gates; bank gates in their units) | 0.064 | 0.765 | | |
+| flip-flop clock pins, all units | | | | | 19.863 | 10.217 | | |
+| macros | | | 3,508.6 | 3,508.6 | 53.290 | 53.284 | | |
+| design total | 20,964 | 19,671 | 17,226 | 15,157 | 103.163 | 92.659 | | |
 
 Worst slack of the paths that start or end at the registers of each slice
 window, on the routed database of release-1.0 (func mode; `make slice-slack`,
@@ -94,7 +126,43 @@ the same figures as on signoff-full5):
 | merge_lane0 | 1,322 | 50.4 | 9.8 |
 | merge_lane1 | 1,322 | 46.2 | 10.0 |
 
-## Release 1.0
+## Releases
+
+### Release 1.1
+
+- RTL freeze: commit 46abc6b. Whole sign-off run with `--record`:
+  signoff-full6 ([runs/signoff-full6.rst](runs/signoff-full6.rst)).
+- Release commit and release run: see the release record once made
+  (`make final backend-checks`, then `make release`, on a clean clone with
+  build/ empty).
+
+Closed in this release:
+
+- Standard-cell area 13,978 um2 against the release target of at most 14,447
+  (release 1.0: 16,052). Standard-cell power on the workload 39.4 mW against
+  at most 39.9 (release 1.0: 49.9); total 92.7 mW, macros 53.3 mW.
+- Bank clock gates: synthesis turns every enable shared by 16 bits or more
+  into a clock gate, 774 gates for 11,605 registers (59%), with the test
+  enable on `scan_en`; the flop clock pins and the clock network are the
+  largest saving (specification, release 1.1).
+- Registers without function removed (review row R-8), output FIFO cut from
+  32 beats to 2 with the occupancy of every storage group measured (review
+  row R-10), FFT delay lines of four places and more as rings of slots, and
+  SLVT cells with slack moved to LVT after routing.
+- Every target of release 1.0 still met on signoff-full6 and the project's
+  own checks (table above); path excerpts and the routed-layer picture come
+  with each whole run (review row R-11).
+
+Open in this release:
+
+- Starting utilization is 46.0%, not 53%: the outline of release 1.0 is kept,
+  as the release requires, and the netlist is smaller (review row R-13).
+- The 26 constant bits of pipe B's reorder map stay (review row R-8).
+- Setup margin at SS is +32.1 ps against +46.2 in release 1.0, hold at FF
+  +7.1 ps against +8.6; the leakage recovery leaves 25 ps on every path that
+  it touches.
+
+### Release 1.0
 
 - Release commit: 577e788.
 - Release run: `make final backend-checks`, then `make release` (the whole
@@ -144,25 +212,26 @@ Open, with figure and reason:
 
 ## RTL freeze
 
-The RTL is frozen at commit 05a0399. The die outline is 203.904 x 170.64 um
-(34,794 um2), with a core of 199.584 x 166.32 um (33,195 um2), which 53%
-starting utilization gives at 1.2:1 for the 93,314 cells of the first
-synthesis and the nine macros. From here on an RTL change needs a reason from
-a report, a review or a failing test. One has been made since: `LANES` became
-a working parameter (commit a04def4), so that a one-lane build could be
-synthesized and simulated. The two-lane netlist stayed byte for byte the
-same, so the layout did not change.
+The RTL of release 1.0 was frozen at commit 05a0399, with the outline of
+203.904 x 170.64 um (34,794 um2) around a core of 199.584 x 166.32 um, which
+53% starting utilization gives at 1.2:1 for the 93,314 cells of the first
+synthesis and the nine macros. For release 1.1 the freeze was reopened for
+power and area recovery, for changes whose reason is a row of the unit power
+or area reports, and closed again at commit 46abc6b (registers without
+function d589c1c, output FIFO e4a7ff2, delay line rings 46abc6b). The outline,
+ports and pin order are those of release 1.0. The specification lists every
+change after a freeze.
 
 ## Known weaknesses
 
-- The design is about 93,000 cells at synthesis, not the 50,000 of the plan.
-  The specification corrects the planned size to about 95,000 and gives the
-  cells, registers and area of every unit. One lane would give
+- The design is about 72,000 cells at synthesis in release 1.1 (93,000 in
+  1.0), not the 50,000 of the plan. The specification gives the cells,
+  registers, area and power of every unit. One lane would give
   62,483 cells but misses the throughput bound ([runs/lanes-one.rst](runs/lanes-one.rst)).
 - Rounding half up at every step gathers a positive bias into sample (0, 0)
   and row and column 0 of each tile (about +13.7 LSB at N = 1 on a smooth
   plane). This follows from the specified rounding.
-- Six mutants survive the sign-off draw, within its bars. Four keep a unit's
+- In release 1.0, six mutants survived the sign-off draw, within its bars. Four keep a unit's
   clock gate open, one reloads flags with the value they hold, and one writes
   dead words of the strip buffer; none changes a port, and the sign-off bench
   may not reach inside the design. The test plan gives the reasoning for each.
@@ -177,15 +246,17 @@ same, so the layout did not change.
   clean-clone runs; the release run, at eight jobs, decided both
   ([runs/mutant-proof-time.rst](runs/mutant-proof-time.rst)). A slow host
   can still leave both undecided.
-- The RTL check proves 62,840 of 63,919 compare points in release-1.0; the
-  other 1,079 (accumulator registers) rest on 20,000 random cycles.
-- DRC has judged 279 of the die's 378 windows (ten draws). Macro timing and
-  power rest on typical-only views and are estimates.
-- 195 registers serve no function at two lanes: 51 are constant and 144
-  equal another register (lane 1's normalisation chain in the accumulators,
-  equal bits of the twiddle and gain tables). With the cells that feed only
-  them they take about 77 um2, 0.6% of the standard-cell area (review row
-  R-8). Area recovery waits for the next release.
+- The RTL check proves 58,978 of 60,040 compare points in signoff-full6; the
+  other 1,062 (accumulator registers) rest on 20,000 random cycles.
+- DRC of release 1.1 has judged the default 76 of the die's 378 windows. The
+  ten draws over release 1.0's layout (279 windows) were not repeated on the
+  new layout. Macro timing and power rest on typical-only views and are
+  estimates.
+- Of the 271 register bits without function found for release 1.1, the 26
+  constant bits of pipe B's reorder map stay (review row R-8).
+- The mutant check of signoff-full6, at eight jobs, caught 86.7%: it left
+  one of the two equivalent merge clock-gate mutants undecided within its CPU
+  limit.
 - The last fifteen bits of `apb_prdata` lie on the south edge below the south
   transpose macro. They route and meet timing on the 10 ns APB clock.
 - The one-lane build keeps both split stages (about 420 cells) and was not
