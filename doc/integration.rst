@@ -18,6 +18,18 @@ routed DEF and a GDS equal shape for shape, and gave the same figures.
 ``signoff-full4`` is the run of the layout before it, whose pins were placed
 by the port placer.
 
+Release 1.1 (commit 3d59345, run record "Release 1.1 run") keeps the outline,
+the pins and their order, the supplies, the power grid and the constraints of
+release 1.0, so every place and connection below stands. Its layout is that
+of ``signoff-full6``. The timing and power figures of release 1.1 are given
+beside those of release 1.0 in the table of timing and power results. The
+clock arrival, reference arrival and IR tables below are of release 1.0's
+layout. For release 1.1 the sign-off gives a clock latency of 282.9 ps and a
+skew of 25.7 ps at SS, the project's script an insertion delay of 318.8 ps
+and a skew of 29.3 ps at worst, and the drop is 1.84%. The hand-off views of
+release 1.1 come from ``make handoff`` in its release run, whose read-back
+passed all 16 port-group rows.
+
 Outline
 -------
 
@@ -432,29 +444,29 @@ Timing and power results
    :header-rows: 1
 
    * - figure
-     - value
+     - release 1.0 (``signoff-full5``)
+     - release 1.1 (``signoff-full6``)
      - limit
-     - run
    * - setup slack at SS, ``func``
      - +46.2 ps
+     - +32.1 ps
      - 0 at 888.8 ps
-     - ``signoff-full5``
    * - setup slack at SS, ``shift``
      - +4,262.6 ps
+     - +4,444.0 ps
      - 0 at 10 ns
-     - ``signoff-full5``
    * - hold slack at FF
      - +8.6 ps
+     - +7.1 ps
      - 0 with 8 ps uncertainty
-     - ``signoff-full5``
    * - clock pin slew at TT
      - 38.3 ps
+     - 36.2 ps
      - 60 ps
-     - ``signoff-full5``
    * - power on the workload run (estimate)
      - 103.2 mW
+     - 92.7 mW (53.3 mW in the macros)
      -
-     - ``signoff-full5``
 
 Static IR drop
 --------------

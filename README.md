@@ -14,17 +14,22 @@ SS, 0.63 V, 100 C.
 
 ## Status
 
-Release **1.1** recovers power and area at the targets of release 1.0,
-inside its outline and pin order, with the testbench of 1.0 unchanged. Its
-RTL is frozen at commit 46abc6b. The whole sign-off run `signoff-full6`, on
-that RTL rebuilt from synthesis with build/ empty, ended in `SIGNOFF PASS`
-with 28 checks in both modes at SS, TT and FF, including the goals, and
-renewed the record [runs/signoff.csv](runs/signoff.csv)
-([runs/signoff-full6.rst](runs/signoff-full6.rst)). Both targets of the
-release are met: standard-cell area 13,978 um2 (at most 14,447, 12.9% below
-1.0) and standard-cell power 39.4 mW on the workload (at most 39.9, 21.1%
-below 1.0). The release run on a clean clone is recorded in the release
-section below. Release 1.0 stays buildable at commit 577e788.
+Release **1.1** is signed off. It recovers power and area at the targets
+of release 1.0, inside its outline and pin order, with the testbench of 1.0
+unchanged. Its RTL is frozen at commit 46abc6b and the release commit is
+3d59345. The release run, on a clean clone of 3d59345 with build/ empty,
+rebuilt the block from synthesis to GDS, passed the project's own
+post-layout scripts, ended the whole sign-off run at the release bars
+(`signoff run --release`: every check, nothing open) in `SIGNOFF PASS` with
+29 checks in both modes at SS, TT and FF, including the goals and the record
+of [runs/signoff.csv](runs/signoff.csv), and built and read back the hand-off
+views ([runs/release-1.1.rst](runs/release-1.1.rst), verdict lines in
+[runs/excerpts/release-1.1.txt](runs/excerpts/release-1.1.txt)). Its layout
+is the one of `signoff-full6` (same routed DEF), whose figures the table
+gives. Both targets of the release are met: standard-cell area 13,978 um2
+(at most 14,447, 12.9% below 1.0) and standard-cell power 39.4 mW on the
+workload (at most 39.9, 21.1% below 1.0). Later commits changed documents
+and run records only. Release 1.0 stays buildable at commit 577e788.
 
 | target | limit | release 1.0 | release 1.1 | run (1.1) |
 |---|---|---|---|---|
@@ -49,7 +54,7 @@ section below. Release 1.0 stays buildable at commit 577e788.
 | control outputs after reset | none unknown | none unknown | none unknown, with held and with unknown macro read data | own four-state simulation on signoff-full6's layout |
 | starting utilization, aspect | 53%, 1.2:1 | 52.1%, 1.20:1 | 46.0%, 1.20:1 (outline of 1.0 kept) | flow of signoff-full6 |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | signoff-full6 |
-| mutants caught | 85% of all, 70% of control | 90%, 85% | 86.7%, 85% | signoff-full6 |
+| mutants caught | 85% of all, 70% of control | 90%, 85% | 86.7%, 85% | signoff-full6, release-1.1 |
 | LVS | clean | every item passes | every item passes | signoff-full6 |
 | DRC | clean | 0 markers judged | 0 markers judged in the default 76 windows | signoff-full6 |
 | cells at synthesis | ceiling 100,000 | 92,912 | 72,360 | signoff-full6 (size) |
@@ -130,11 +135,12 @@ the same figures as on signoff-full5):
 
 ### Release 1.1
 
-- RTL freeze: commit 46abc6b. Whole sign-off run with `--record`:
-  signoff-full6 ([runs/signoff-full6.rst](runs/signoff-full6.rst)).
-- Release commit and release run: see the release record once made
-  (`make final backend-checks`, then `make release`, on a clean clone with
-  build/ empty).
+- RTL freeze: commit 46abc6b. Release commit: 3d59345.
+- Whole sign-off run with `--record`: signoff-full6
+  ([runs/signoff-full6.rst](runs/signoff-full6.rst)). Release run: `make
+  final backend-checks`, then `make release`, on a clean clone of 3d59345
+  with build/ empty ([runs/release-1.1.rst](runs/release-1.1.rst)), with the
+  same layout and figures.
 
 Closed in this release:
 
@@ -168,9 +174,8 @@ Open in this release:
 - Release run: `make final backend-checks`, then `make release` (the whole
   sign-off at the release bars, `make handoff`, `make handoff-readback`), on
   a clean clone of 577e788 with build/ empty
-  ([runs/release-1.0.rst](runs/release-1.0.rst)). Every figure in the table
-  above names the run it comes from; those named release-1.0 come from this
-  run.
+  ([runs/release-1.0.rst](runs/release-1.0.rst)). The release 1.0 column of
+  the table above comes from this run.
 
 Closed in this release:
 
