@@ -457,6 +457,11 @@ and closed again at commit 46abc6b. The release's own targets are at most
      - 103.2
      - 92.7
 
+Synthesis figures are those of ``make synth`` on each RTL. The sign-off
+figures of release 1.0 come from its release run, and those of release 1.1
+from ``signoff-full6``, which the release run of release 1.1 repeated with
+the same layout.
+
 Bank clock gates
 ~~~~~~~~~~~~~~~~
 
