@@ -112,6 +112,21 @@ with the default draw.
      - set aside
      - set aside
      - 90%
+   * - ``signoff-full6``, release 1.1 RTL (whole run)
+     - 8
+     - survived
+     - set aside
+     - 86.7%
+   * - release run of 3d59345, release 1.1 (whole run)
+     - 8
+     - survived
+     - set aside
+     - 86.7%
+   * - landing checks of 27ed2d3, release 1.1, on a clean clone, idle machine
+     - 2
+     - survived
+     - survived
+     - 83.3%
 
 "Set aside" is the command's own verdict for a mutant that changes only what
 no output uses; it is replaced as a proved one is. Over all modules the
@@ -154,3 +169,17 @@ locked files and no standard input, gave 90% again, with the proofs at 4.9
 to 7.7 s; its landing checks passed 9 of 9 steps in 27.6 minutes. The
 verdict still turns on the host's speed; two jobs widen the margin, they do
 not remove the limit.
+
+Release 1.1
+-----------
+
+On the RTL of release 1.1 the reachability proof of ``mfnr_merge_gain.sv:66``
+no longer ends within its limit even on an idle machine at two jobs. In the
+landing check of 27ed2d3 its log stops at 7.7 s of proof time and 2,335
+clauses (release 1.0 needed 2,717 clauses and 8.5 s), so about 14 s of the
+22 s limit went to reading and reducing the netlist before the proof. The
+proof's netlist is smaller than release 1.0's (19,671 against 20,944
+registers in the check's model), so the reduction step, not the size, takes
+the time; which RTL change makes it slower was not found. The item
+``mfnr:mutants:all`` now stands in signoff/pending with a 'tool:' reason, and
+no own check stands in for it yet.

@@ -164,6 +164,10 @@ Open in this release:
 - Starting utilization is 46.0%, not 53%: the outline of release 1.0 is kept,
   as the release requires, and the netlist is smaller (review row R-13).
 - The 26 constant bits of pipe B's reorder map stay (review row R-8).
+- Mutant check: the release run passed it (86.7%), but the landing check of
+  the same RTL at two jobs left both equivalent merge clock-gate mutants
+  undecided within the check's fixed CPU time (83.3%). The item stands in
+  signoff/pending with a 'tool:' reason (known weaknesses below).
 - Setup margin at SS is +32.1 ps against +46.2 in release 1.0, hold at FF
   +7.1 ps against +8.6; the leakage recovery leaves 25 ps on every path that
   it touches.
@@ -259,9 +263,15 @@ change after a freeze.
   estimates.
 - Of the 271 register bits without function found for release 1.1, the 26
   constant bits of pipe B's reorder map stay (review row R-8).
-- The mutant check of signoff-full6, at eight jobs, caught 86.7%: it left
-  one of the two equivalent merge clock-gate mutants undecided within its CPU
-  limit.
+- The mutant check decides the two equivalent merge clock-gate mutants only
+  when its reachability proof ends within a fixed 22 s of CPU time. On the
+  release 1.1 RTL, signoff-full6 and the release run (eight jobs) decided one
+  of them (86.7%, bar 85%), and the landing check at two jobs on an idle
+  machine decided neither (83.3%): about 14 s of the 22 s went to preparing
+  the proof. The check's item is listed in signoff/pending with a 'tool:'
+  reason, so the landing checks report it as open instead of failing; no own
+  check stands in for it yet
+  ([runs/mutant-proof-time.rst](runs/mutant-proof-time.rst)).
 - The last fifteen bits of `apb_prdata` lie on the south edge below the south
   transpose macro. They route and meet timing on the 10 ns APB clock.
 - The one-lane build keeps both split stages (about 420 cells) and was not
