@@ -127,6 +127,11 @@ with the default draw.
      - survived
      - survived
      - 83.3%
+   * - landing checks of 41fd308, release 1.1, on a clean clone, idle machine
+     - 2
+     - survived
+     - set aside
+     - 86.7%
 
 "Set aside" is the command's own verdict for a mutant that changes only what
 no output uses; it is replaced as a proved one is. Over all modules the
@@ -182,4 +187,6 @@ proof's netlist is smaller than release 1.0's (19,671 against 20,944
 registers in the check's model), so the reduction step, not the size, takes
 the time; which RTL change makes it slower was not found. The item
 ``mfnr:mutants:all`` now stands in signoff/pending with a 'tool:' reason, and
-no own check stands in for it yet.
+no own check stands in for it yet. The next landing check, of 41fd308 on
+the same idle machine, decided one of the two (86.7%) and passed, so the
+verdict on the same RTL still turns on the proof's speed.

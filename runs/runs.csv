@@ -43,3 +43,5 @@ landing-df8a953,ci,,,,,,,"landing checks on a clean clone: 9 of 9 steps in 29.4 
 landing-8c43eff,ci,,,,,,,"landing checks on a clean clone with CI set and read-only locked files: 9 of 9 steps in 27.6 min; mutants 90% of all at 2 jobs"
 signoff-full6,signoff,32.1,0.0,7.1,0,0,13978,"release 1.1 RTL (46abc6b) from synthesis with build/ empty, --record -j 8: SIGNOFF PASS, 28 checks; 92.66 mW (39.38 mW standard cells), mutants 86.7%"
 release-1.1,signoff,32.1,0.0,7.1,0,0,13978,"release run of 3d59345 on a clean clone: make final backend-checks, make release; SIGNOFF PASS at the release bars, 29 checks, record 17 of 17; hand-off built, read-back 16 of 16; routed DEF equal to signoff-full6"
+landing-27ed2d3,ci,,,,,,,"landing checks on a clean clone with CI set: 8 of 9 steps in 25.7 min; mutants 83.3% of all at 2 jobs on an idle machine, both merge gate mutants undecided"
+landing-41fd308,ci,,,,,,,"landing checks on a clean clone with CI set: 9 of 9 steps in 24.6 min; mutants 86.7% of all at 2 jobs, one merge gate mutant set aside; the pending row for the mutant check went unused"

@@ -266,9 +266,9 @@ change after a freeze.
 - The mutant check decides the two equivalent merge clock-gate mutants only
   when its reachability proof ends within a fixed 22 s of CPU time. On the
   release 1.1 RTL, signoff-full6 and the release run (eight jobs) decided one
-  of them (86.7%, bar 85%), and the landing check at two jobs on an idle
-  machine decided neither (83.3%): about 14 s of the 22 s went to preparing
-  the proof. The check's item is listed in signoff/pending with a 'tool:'
+  of them (86.7%, bar 85%). Of two landing checks at two jobs on an idle
+  machine one decided neither (83.3%), about 14 s of the 22 s going to
+  preparing the proof, and the next decided one (86.7%). The check's item is listed in signoff/pending with a 'tool:'
   reason, so the landing checks report it as open instead of failing; no own
   check stands in for it yet
   ([runs/mutant-proof-time.rst](runs/mutant-proof-time.rst)).
