@@ -230,7 +230,15 @@ module mfnr_axis_in
   assign {out_last_frame, out_ref, out_beat, out_sample} = entry_q[head_q];
 
   // ACTIVITY
-  assign active = s_axis_tvalid | out_valid | context_due | (tready_q != tready_next);
+  // A beat at the port wakes the unit by itself, so the ready term is taken
+  // with no beat accepted. The port then reaches the clock gate through one
+  // gate, not through the framing compares.
+  logic [1:0] count_idle;
+  logic       tready_idle;
+
+  assign count_idle  = count_q - {1'b0, pop};
+  assign tready_idle = (count_idle != 2'd2) & (!need_cfg_q | cfg_next_valid);
+  assign active      = s_axis_tvalid | out_valid | context_due | (tready_q != tready_idle);
 
   // ASSERTIONS
   // Checks start once a reset has been seen, because a random power-up state
