@@ -74,7 +74,9 @@ figure = "burst_ms"
 value = "bench_tile_cycles * 210432 * period_ns * 1e-6"
 max = 200
 
-# The outline fixed at RTL freeze: 203.904 x 170.64 um at 1.2:1, from 53% starting utilization.
+# The outline at 1.2:1 and 53% starting utilization for the netlist of RTL 46abc6b and its
+# spare cells (about 15,270 um2 of netlist and macros and 282 um2 of spares, so a core of
+# about 187.6 x 156.3 um and a die of about 30,830 um2), rounded up.
 [[goal]]
 figure = "die_area_um2"
-max = 34795
+max = 31000
