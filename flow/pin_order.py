@@ -15,12 +15,12 @@ def bus(name, width):
 # south and north run west to east.
 GROUPS = [
     ("south", "M5", 21, ["clk"]),
-    ("south", "M5", 799, ["rst_n", "presetn", "pclk", "apb_psel", "apb_penable", "apb_pwrite"]
+    ("south", "M5", 500, ["rst_n", "presetn", "pclk", "apb_psel", "apb_penable", "apb_pwrite"]
         + bus("apb_paddr", 8) + bus("apb_pwdata", 32)
         + ["apb_pready", "apb_pslverr"] + bus("apb_prdata", 32)),
-    ("west", "M4", 835, ["s_axis_tvalid", "s_axis_tready", "s_axis_tlast"]
+    ("west", "M4", 1519, ["s_axis_tvalid", "s_axis_tready", "s_axis_tlast"]
         + bus("s_axis_tuser", 6) + bus("s_axis_tdata", 64)),
-    ("east", "M4", 1251, ["m_axis_tvalid", "m_axis_tready", "m_axis_tlast"]
+    ("east", "M4", 1591, ["m_axis_tvalid", "m_axis_tready", "m_axis_tlast"]
         + bus("m_axis_tuser", 2) + bus("m_axis_tdata", 32)),
     ("north", "M5", 85, bus("scan_in", 8)),
     ("north", "M5", 815, ["scan_en", "scan_mode"] + bus("scan_out", 8)),

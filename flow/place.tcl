@@ -7,6 +7,7 @@ set_wire_values
 set_dont_use $::env(DONT_USE)
 
 source flow/slices.tcl
+source flow/regions.tcl
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)

@@ -33,10 +33,13 @@ SDC_FILES := $(FUNC_SDC) constraints/mfnr_shift.sdc constraints/mfnr_clocks.sdc 
 THREADS := 6
 
 # FLOORPLAN
-# The core is sized from trial synthesis at 53% utilization and 1.2:1, as the
-# floorplan document derives.
-CORE_WIDTH := 199.584
-CORE_HEIGHT := 166.32
+# The floorplan stage derives the core from the netlist's area, the macros and
+# the spare clusters at 53% starting utilization and 1.2:1, and stops if that
+# is not the outline below, for which macros, pins and slice windows are
+# planned (the floorplan document gives the derivation).
+CORE_WIDTH := 186.624
+CORE_HEIGHT := 155.52
+CORE_ASPECT := 1.2
 CORE_MARGIN := 2.16
 UTILIZATION_TARGET := 53
 UTILIZATION_TOLERANCE := 2
@@ -49,16 +52,18 @@ MACRO_PIN_ROOM := 8.0
 CLOCK_CORNER_KEEPOUT := 20.0
 
 # Instance, core edge, offset from the west core edge in um, orientation.
+# Offsets keep the alignment of release 1.2 to the site and M5 grids, so each
+# moved by whole steps of 0.432 um.
 MACRO_PLACEMENT := \
-  u_tr0.u_macro:north:48.600:MY \
-  u_tr1.u_macro:south:48.600:MY \
-  u_ref.u_macro:north:102.600:MY \
-  u_acc0.u_macro:north:135.000:MY \
-  u_acc2.u_macro:south:135.000:MY \
-  u_acc1.u_macro:north:157.704:R0 \
-  u_acc3.u_macro:south:157.704:R0 \
-  u_ola0.u_macro:north:182.844:R0 \
-  u_ola1.u_macro:south:182.844:R0
+  u_tr0.u_macro:north:52.056:MY \
+  u_tr1.u_macro:south:52.056:MY \
+  u_ref.u_macro:north:96.984:MY \
+  u_acc0.u_macro:north:122.040:MY \
+  u_acc2.u_macro:south:122.040:MY \
+  u_acc1.u_macro:north:144.744:R0 \
+  u_acc3.u_macro:south:144.744:R0 \
+  u_ola0.u_macro:north:169.884:R0 \
+  u_ola1.u_macro:south:169.884:R0
 
 # Each port's edge, order and layer are in the pin order file, which
 # flow/pin_order.py writes.
@@ -75,11 +80,16 @@ SUPPLY_PIN_LAYER := M9
 # PLACEMENT
 PLACE_DENSITY := 0.62
 PLACE_SEED := 1
+# Unit, box in um of the die. The input unit and its clock gate stand between
+# the west pins and pipe A, and the APB registers between the south pins and
+# pipe A's lane 1.
+UNIT_REGIONS := u_axis_in:2.16:62.16:12.16:98.16 u_apb_regs:14.16:2.16:48.16:16.16
 
 # SPARE CELLS
-# Clusters on a 21.6 um grid, 80 rows and 400 sites, put every register within
-# 25 um of one. Kind, cell and count of a cluster, tie cells first.
-SPARE_PITCH := 21.6
+# Clusters on a 20.52 um grid, 76 rows and 380 sites, nine by seven over the
+# core, put every register within 25 um of one. Kind, cell and count of a
+# cluster, tie cells first.
+SPARE_PITCH := 20.52
 SPARE_SHARE := 2.0
 SPARE_REACH := 25
 SPARE_CELLS := tielo:TIELOx1_ASAP7_75t_L:4 tiehi:TIEHIx1_ASAP7_75t_L:1 \

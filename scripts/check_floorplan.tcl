@@ -55,12 +55,24 @@ set aspect [expr {$core_width / $core_height}]
 check {abs($aspect - 1.2) <= 0.02} [format "core aspect %.3f against 1.2" $aspect]
 
 set start_file $::env(FLOORPLAN_DIR)/utilization.txt
-set start [lindex [split [string trim [read [open $start_file]]]] end]
-# The outline was sized at RTL freeze of release 1.0 and is kept since, so a
-# smaller netlist starts below the sizing target. Only the upper side holds.
-check {$start <= $::env(UTILIZATION_TARGET) + $::env(UTILIZATION_TOLERANCE)} \
-  [format "start utilization %.1f%% against at most %s%% + %s, in the outline sized at %s%%" \
-    $start $::env(UTILIZATION_TARGET) $::env(UTILIZATION_TOLERANCE) $::env(UTILIZATION_TARGET)]
+set utilization [dict create]
+set start_handle [open $start_file]
+foreach line [split [string trim [read $start_handle]] "\n"] {
+  dict set utilization [lindex $line 0] [lrange $line 1 end]
+}
+close $start_handle
+foreach key {start_utilization_pct spare_area_um2 derived_core_um} {
+  if {![dict exists $utilization $key]} {
+    error "$start_file has no $key"
+  }
+}
+set start [dict get $utilization start_utilization_pct]
+check {abs($start - $::env(UTILIZATION_TARGET)) <= $::env(UTILIZATION_TOLERANCE)} \
+  [format "start utilization %.2f%% (netlist, macros and spare cells) against %s%% +- %s" \
+    $start $::env(UTILIZATION_TARGET) $::env(UTILIZATION_TOLERANCE)]
+lassign [dict get $utilization derived_core_um] derived_width derived_height
+check {abs($derived_width - $core_width) < 0.001 && abs($derived_height - $core_height) < 0.001} \
+  [format "core %.3f x %.3f um as derived from the netlist's area (%.3f x %.3f)" $core_width $core_height $derived_width $derived_height]
 
 set cell_area 0.0
 set macros {}
@@ -466,6 +478,9 @@ check {[llength $untied] == 0} "every spare input tied low in its own cluster ([
 check {[llength $driven] == 0} "every spare output open ([llength $driven] not: [lrange $driven 0 4])"
 check {abs($share - $::env(SPARE_SHARE)) <= 0.5} \
   [format "spare cells %.1f um2, %.2f%% of standard-cell area against %s%% +- 0.5" $spare_area $share $::env(SPARE_SHARE)]
+set counted_spares [dict get $utilization spare_area_um2]
+check {abs($counted_spares - $spare_area) < 0.1} \
+  [format "spare cells %.1f um2 placed, %.1f um2 counted in the start utilization" $spare_area $counted_spares]
 
 set centres {}
 dict for {cluster points} $clusters {
