@@ -131,6 +131,7 @@ FORCE:
 include flow/backend.mk
 include flow/eco_metal.mk
 include flow/handoff.mk
+include flow/congestion.mk
 
 # The routed layout's picture for the README, drawn as the placed one.
 picture-final: $(FINAL_DB)
