@@ -9,7 +9,8 @@ sign-off run added R-4. R-5 came from making ``LANES`` a working parameter
 after RTL freeze, closure inside the frozen outline added R-6 to R-8, and
 the hand-off read-back R-9. The power and area recovery of release 1.1
 added R-10 to R-13 and revised R-8, and the spare cells and metal-only ECO
-stage of release 1.2 added R-14 to R-17. Bench runs are named as in the test plan
+stage of release 1.2 added R-14 to R-17, and the outline of release 1.3
+revised R-13 and added R-18 and R-19. Bench runs are named as in the test plan
 (:doc:`verification`).
 
 .. list-table::
@@ -222,13 +223,20 @@ stage of release 1.2 added R-14 to R-17. Bench runs are named as in the test pla
        shift simulation on the routed netlist.
    * - R-13
      - low
-     - The floorplan check held the start utilization to 53% +- 2. Release
-       1.1 keeps the outline of release 1.0, sized at 53% for its netlist, so
-       the smaller netlist starts at about 46% and the check failed on a
-       correct floorplan.
-     - The check holds the start utilization to at most 55% in the kept
-       outline, and the README lists the lower figure.
-     - ``make check-floorplan`` on the placed database of release 1.1.
+     - The floorplan check held the start utilization to 53% +- 2. Releases
+       1.1 and 1.2 kept the outline of release 1.0, sized at 53% for its
+       netlist, so the smaller netlist started at about 46% and the check
+       failed on the floorplan of release 1.1. It was then held to its upper
+       side only, and about 12% of the die held only fill. The spare cells
+       of release 1.2 were not counted in the start at all.
+     - Release 1.3 derives the outline in the floorplan stage from the
+       netlist's own area, macros and spare clusters included, at 53% and
+       1.2:1, and stops when the plan is drawn for another outline. The
+       check holds both sides again, the core to the derived outline, and
+       the placed spare area to the counted one. On the placement of release
+       1.2 it fails with a start of 46.8%, the core and seven macro offsets.
+     - ``make check-floorplan`` on the placed database of release 1.3
+       (53.54%, 128 checks) and on that of release 1.2 (failing).
    * - R-14
      - low
      - With spare flops in the base layers, the place stage stopped on its
@@ -270,3 +278,17 @@ stage of release 1.2 added R-14 to R-17. Bench runs are named as in the test pla
        reach at most 0.64 um past its edge. The DRC draws of release 1.2 are
        mapped so.
      - The DRC draws of release 1.2 (runs/drc-draws-1.2.rst).
+   * - R-18
+     - medium
+     - The worst setup path of ``signoff-full7`` (+23.6 ps at SS) ran from
+       ``s_axis_tvalid`` through 12 stages into the enable of the input
+       unit's clock gate. The port reached the enable through the accept,
+       framing and ready terms. The gate's clock arrives about 160 ps before
+       that of the registers that the port's budget is measured to, so each
+       stage behind the port counted against a shorter window.
+     - A valid beat sets the enable by itself, so the ready term is taken
+       with no beat accepted. The enable is the same in every state, and the
+       port reaches it through one OR gate.
+     - Bench and coverage with the new RTL (16 of 16, 3 of 3), the
+       sign-off's equivalence and RTL checks in ``signoff-full8``, and its
+       worst paths (runs/signoff-full8.rst).

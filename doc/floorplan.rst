@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The block is one flat core of 199.584 x 166.32 um inside a die of 203.904 x
-170.64 um. The nine SRAMs stand flush with the north and south core edges, and
+The block is one flat core of 186.624 x 155.52 um inside a die of 190.944 x
+159.84 um (30,521 um2). The nine SRAMs stand flush with the north and south core edges, and
 the datapath runs west to east through the open band between them: input and
 window, pipe A, the transposes, pipe B, the Wiener merge, the accumulators and
 the overlap-add. The input stream enters on the west edge, the output stream
@@ -15,42 +15,50 @@ clock enters at the southwest corner, which is kept free of macros.
 Core size
 ---------
 
-The core is sized from the first trial synthesis of the full RTL at
-``LANES`` = 2 (run ``p02``), at 53% starting utilization and 1.2:1, wider than
-tall. Starting utilization counts the synthesized cells and the macros, before
-taps, scan flops and repair.
+The floorplan stage derives the core from the synthesized netlist. Starting
+utilization counts the synthesized cells, the macros and the spare cells,
+which are placed cells of the base layers from the floorplan on, before
+taps, scan flops and repair. The core is sized for 53% of it at 1.2:1, wider
+than tall. The height is rounded to a whole number of 2.16 um steps, which is
+both eight rows and 45 tracks of M4, so a macro flush with the north edge has
+its M4 pins on track just like one on the south edge. The width is 1.2 times
+the height rounded to 0.432 um, a whole number of sites and of M5 tracks. The
+die adds a 2.16 um margin on every side for the pins.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - value
-   * - cells from synthesis
-     - 95,593 (21,320 registers)
-   * - standard cell area
-     - 13,901 um2
-   * - macro area (LEF outlines)
-     - 3,612 um2
+     - release 1.0 to 1.2
+     - release 1.3
+   * - sized from
+     - trial synthesis of the first RTL (run ``p02``)
+     - the netlist of the flow, each run
+   * - synthesized cells and macros
+     - 17,513 um2
+     - 15,256 um2
+   * - spare cells
+     - not counted
+     - 282.0 um2 (63 clusters)
    * - core area at 53%
      - 33,043 um2
-   * - core at 1.2:1
-     - 199.1 x 165.9 um
+     - 29,314 um2
    * - core as built
-     - 199.584 x 166.32 um, 33,195 um2
+     - 199.584 x 166.32 um
+     - 186.624 x 155.52 um
+   * - die
+     - 203.904 x 170.64 um, 34,794 um2
+     - 190.944 x 159.84 um, 30,521 um2
    * - starting utilization as built
-     - 52.8%
+     - 52.8% (release 1.0), 46.0% (release 1.2)
+     - 53.5%
 
-The height is a multiple of 2.16 um, which is both eight rows and 45 tracks of
-M4, so a macro flush with the north edge has its M4 pins on track just like
-one on the south edge. The width is a multiple of 0.432 um, a whole number of
-sites and of M5 tracks. The die adds a 2.16 um margin on every side for the
-pins. The plan's first estimate of 147 x 123 um assumed 6,000 um2 of cells,
-so the core grew with the synthesized design.
-
-Trial synthesis gives more than 95,000 cells against the 50,000 of the plan.
-The design holds 21,000 registers, most of them in the FFT delay lines and
-reorder buffers, the merge divider pipeline and the overlap-add. After the
-scan swap, taps and placement repair, the placed utilization is 58%.
+The flow's settings name the outline that macros, pins and slice windows are
+planned for. The floorplan stage stops when the netlist derives another one,
+since the plan then has to be drawn again. Release 1.0 sized its core from a
+trial synthesis of 95,593 cells. Releases 1.1 and 1.2 removed registers
+without function and moved clock gating into synthesis, and kept that
+outline, so their start fell to 46%.
 
 Macros
 ------
@@ -72,75 +80,86 @@ the hold buffers of its inputs. Offsets are measured from the west core edge.
    * - ``u_tr0``
      - fakeram7_128x64
      - north
-     - 48.600
+     - 52.056
      - MY
      - east, transpose and pipe B
    * - ``u_tr1``
      - fakeram7_128x64
      - south
-     - 48.600
+     - 52.056
      - MY
      - east, transpose and pipe B
    * - ``u_ref``
      - fakeram7_128x64
      - north
-     - 102.600
+     - 96.984
      - MY
      - east, merge
    * - ``u_acc0``
      - fakeregfile_128x64
      - north
-     - 135.000
+     - 122.040
      - MY
      - east, accumulator lane 0
    * - ``u_acc1``
      - fakeregfile_128x64
      - north
-     - 157.704
+     - 144.744
      - R0
      - west, accumulator lane 0
    * - ``u_acc2``
      - fakeregfile_128x64
      - south
-     - 135.000
+     - 122.040
      - MY
      - east, accumulator lane 1
    * - ``u_acc3``
      - fakeregfile_128x64
      - south
-     - 157.704
+     - 144.744
      - R0
      - west, accumulator lane 1
    * - ``u_ola0``
      - fakeram_256x64
      - north
-     - 182.844
+     - 169.884
      - R0
      - west, overlap-add
    * - ``u_ola1``
      - fakeram_256x64
      - south
-     - 182.844
+     - 169.884
      - R0
      - west, overlap-add
 
-The positions follow the data flow:
+The positions follow the data flow, and the band between the macro rows holds
+the slice windows, which are laid out first (see Slices):
 
-- Both transposes share one column, 48.6 um in from the west edge. Pipe A
-  writes both and pipe B reads both, so one column keeps the transpose unit's
-  buses equal, and it leaves both west corners free. The plan's sketch had
-  ``u_tr0`` in the northwest corner, but the design review (DR-9) asked for
-  the transposes' pins to face their logic with room in front.
-- The reference macro is written by pipe B with the reference frame and read
-  by the merge, so it sits at the end of pipe B with its pins towards the
-  merge.
+- Both transposes share one column between pipe A and pipe B. Pipe A's reorder
+  stage writes both and pipe B's first stage reads both, so the column stands
+  over the 16 um gap between the two pipes, with its pins on the east edge at
+  pipe B's first window. One column keeps the transpose unit's buses equal,
+  and it leaves both west corners free. Since the pipe windows lie between
+  the macro rows, the column may overlap them in x.
+- The reference macro is written at the end of pipe B and read by the merge,
+  so it stands north over pipe B's reorder windows with its pins on the merge
+  windows' west edge.
 - Each accumulator lane pairs bank 0 and bank 1 face to face, so the read,
   add and write pipeline of that lane sits in the 14.3 um channel between
-  them and reaches both banks equally.
+  them and reaches both banks equally. The merge windows lie between the two
+  pairs in y.
 - The strip buffers stand against the east edge with their pins facing the
-  overlap-add logic. The output stream pins sit between them on the east edge.
+  overlap-add logic, which has the 16.8 um between them and the second
+  accumulator bank. The output stream pins sit between the two strip buffers.
 - No macro lies within 20 um of the southwest corner, where the clock enters
   and the APB and reset logic sit (DR-8).
+
+The core of release 1.3 is 12.96 um narrower and 10.8 um lower than that of
+release 1.2. The east group (strip buffers and accumulators) keeps its place
+against the east edge and moved west with it. The transposes and the
+reference macro moved with the pipe windows. Every offset changed by a whole
+number of 0.432 um steps, so each macro keeps its alignment to the sites and
+the M5 tracks.
 
 The register files in R0 sit 0.024 um, half an M5 pitch, east of the site
 grid. On the grid their pin centres fell exactly on M5 tracks, and the router
@@ -166,17 +185,17 @@ offset upwards.
      - offsets (um)
    * - west
      - ``s_axis_tvalid``, ``tready``, ``tlast``, ``tuser[5:0]``, ``tdata[63:0]``
-     - 40.092 to 53.916
+     - 72.924 to 86.748
    * - east
      - ``m_axis_tvalid``, ``tready``, ``tlast``, ``tuser[1:0]``, ``tdata[31:0]``
-     - 60.060 to 66.972
+     - 76.380 to 83.292
    * - south, corner
      - ``clk``
      - 1.020
    * - south
      - ``rst_n``, ``presetn``, ``pclk``, ``apb_psel``, ``penable``, ``pwrite``,
        ``paddr[7:0]``, ``pwdata[31:0]``, ``pready``, ``pslverr``, ``prdata[31:0]``
-     - 38.364 to 53.532
+     - 24.012 to 39.180
    * - north
      - ``scan_in[7:0]``
      - 4.092 to 5.436
@@ -184,12 +203,40 @@ offset upwards.
      - ``scan_en``, ``scan_mode``, ``scan_out[7:0]``
      - 39.132 to 40.860
 
-The input stream pins face the input unit and pipe A. The output pins lie
-between the two strip buffers. The groups start where the placer put them in
-the earlier layouts, which kept the ports next to the registers they meet.
-The last fifteen bits of ``apb_prdata`` lie below the south transpose macro
-(from x = 50.76 um). They are on the 10 ns APB clock, and the routed layout
-has no router violation and meets timing with them there.
+Edges and order are those of release 1.0, and only the offsets moved in
+release 1.3. The input stream pins stand at the middle of the west edge,
+between the two lanes of pipe A, which the window unit feeds alike. The output
+pins stand at the middle of the east edge, between the two strip buffers. The
+APB group starts 24 um from the southwest corner and ends 15 um short of the
+south transpose macro, so no APB pin lies under a macro any more. The scan
+pins keep their places on the north edge.
+
+Unit regions
+------------
+
+Two small units are held next to their pins by soft regions: their own cells
+must stay inside the box, and other cells may share it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - box (llx lly urx ury, um of the die)
+     - reason
+   * - ``u_axis_in``
+     - 2.16 62.16 12.16 98.16
+     - input stream pins and the unit's clock gate, between the west edge and
+       pipe A's first windows
+   * - ``u_apb_regs``
+     - 14.16 2.16 48.16 16.16
+     - APB pins, below pipe A's lane 1 and west of the south transpose
+
+Without a region the timing-driven placer pulled the input unit about 40 um
+southeast of its pins, towards the configuration registers, and its clock gate
+sat 41 um from ``s_axis_tvalid``. With the input unit held, the placer moved
+the APB registers from their pins into the southwest corner's free rows
+(centroid 21 um from the pins), so they got a region too. The output unit
+needs none, since the placer puts it against the east pins.
 
 Clock entry
 -----------
@@ -272,6 +319,14 @@ Lane 0 of each pipe runs above lane 1, and each lane runs west to east through
 its stages. The input register of a lane goes with stage 1. Boxes are in um of
 the die. Register counts are from the current placement.
 
+In release 1.3 the band between the transpose macros' rows (with their 2 um
+halo) is 108.3 um tall, against 119.1 um before, so the pipe windows are 50 um
+tall instead of 56 and 12% wider, and each holds its registers at the density
+of release 1.2. The two lanes stand 6 um apart, clear of the transposes' and
+the reference macro's halos. The merge windows lie between the accumulator
+pairs, whose band is 84.3 um tall, so they are 40 um tall and 32.2 um wide,
+the area of release 1.2's 46 x 28 um.
+
 .. list-table::
    :header-rows: 1
 
@@ -279,55 +334,55 @@ the die. Register counts are from the current placement.
      - box (llx lly urx ury)
      - registers
    * - ``pipe_a_lane0_stage1``
-     - 12.16 88.16 20.16 144.16
-     - 390
+     - 12.16 83.16 21.12 133.16
+     - 392
    * - ``pipe_a_lane0_stage2``
-     - 20.16 88.16 24.66 144.16
-     - 199
+     - 21.12 83.16 26.16 133.16
+     - 201
    * - ``pipe_a_lane0_twiddle``
-     - 24.66 88.16 29.16 144.16
-     - 166
+     - 26.16 83.16 31.20 133.16
+     - 153
    * - ``pipe_a_lane0_stage3``
-     - 29.16 88.16 33.66 144.16
+     - 31.20 83.16 36.24 133.16
      - 123
    * - ``pipe_a_lane0_stage4``
-     - 33.66 88.16 37.16 144.16
+     - 36.24 83.16 40.16 133.16
      - 84
    * - ``pipe_a_lane0_reorder``
-     - 37.16 88.16 50.16 144.16
-     - 623
+     - 40.16 83.16 54.72 133.16
+     - 619
    * - ``pipe_a_lane1_*``
-     - as lane 0, y 26.16 to 82.16
+     - as lane 0, y 27.16 to 77.16
      - as lane 0
    * - ``pipe_b_lane0_stage1``
-     - 70.16 88.16 78.16 144.16
-     - 390
+     - 70.72 83.16 79.68 133.16
+     - 382
    * - ``pipe_b_lane0_stage2``
-     - 78.16 88.16 82.66 144.16
-     - 199
+     - 79.68 83.16 84.72 133.16
+     - 196
    * - ``pipe_b_lane0_twiddle``
-     - 82.66 88.16 87.16 144.16
-     - 166
+     - 84.72 83.16 89.76 133.16
+     - 151
    * - ``pipe_b_lane0_stage3``
-     - 87.16 88.16 91.66 144.16
-     - 123
+     - 89.76 83.16 94.80 133.16
+     - 120
    * - ``pipe_b_lane0_stage4``
-     - 91.66 88.16 95.16 144.16
-     - 84
+     - 94.80 83.16 98.72 133.16
+     - 82
    * - ``pipe_b_lane0_reorder``
-     - 95.16 88.16 105.16 144.16
-     - 623
+     - 98.72 83.16 109.92 133.16
+     - 619
    * - ``pipe_b_lane1_*``
-     - as lane 0, y 26.16 to 82.16
+     - as lane 0, y 27.16 to 77.16
      - as lane 0
    * - ``merge_lane0``
-     - 122.16 86.16 150.16 132.16
-     - 1,322
+     - 115.16 80.92 147.36 120.92
+     - 1,319
    * - ``merge_lane1``
-     - 122.16 38.16 150.16 84.16
-     - 1,322
+     - 115.16 38.92 147.36 78.92
+     - 1,319
 
-Together the windows hold 8,984 registers, 42% of all flops. Each window is
+Together the windows hold 8,882 registers. Each window is
 sized so that its registers fill a third to two fifths of it.
 
 On the routed database
@@ -563,10 +618,13 @@ much (the cells moved by the leakage recovery of release 1.1 went from
 little slack can still be driven fast. A metal change cannot change a cell's
 Vt, so this split is fixed for the life of the base layers.
 
-The clusters stand on a 21.6 um grid, which is 80 rows and 400 sites, centred
+The clusters stand on a 20.52 um grid, which is 76 rows and 380 sites, centred
 on the core: nine columns and seven rows, 63 clusters. The grid is fine
-enough that every register lies within 25 um of a cluster, at about 2% of the
-standard-cell area. Each cluster fills free sites in the three rows nearest
+enough that every register lies within 25 um of a cluster (21.7 um at worst
+on the placed database), at about 2% of the standard-cell area. Release 1.2
+used 21.6 um on its larger core, which gives the same nine by seven. On the
+core of release 1.3, 21.6 um would give only eight columns, 56 clusters and
+1.8% of the area. Each cluster fills free sites in the three rows nearest
 its grid point, outwards from the point, so it is about 5 um wide and 0.8 um
 tall. It avoids the sliced registers, taps and macros, the 8 um in front of
 each macro's pins, and 2 um around the core centre, where the clock trunk
@@ -596,8 +654,10 @@ Checks
 ``make check-floorplan`` reads the placed DEF, and ``make check-floorplan-final``
 the routed one, and holds it to the settings of the flow. It fails on any of these:
 
-- core size, 1.2:1 aspect, starting utilization within 2 points of 53%, and
-  placed utilization above 70%
+- core size against the settings and against the outline that the floorplan
+  stage derived from the netlist, 1.2:1 aspect, starting utilization (netlist,
+  macros and spare cells) within 2 points of 53% on either side, and placed
+  utilization above 70%
 - a macro off its planned edge, offset or orientation, not fixed, with less
   than 8 um in front of its pins, or within 20 um of the southwest corner
 - any cell within 2 um of a macro
@@ -609,4 +669,5 @@ the routed one, and holds it to the settings of the flow. It fails on any of the
 - a sliced register outside its window, not fixed, or out of bit order
 - a spare cell not fixed, a spare input not tied low by its own cluster, a
   spare output that drives a net, spares more than half a point off 2% of the
-  standard-cell area, or a register more than 25 um from a cluster's centre
+  standard-cell area, placed spare area other than the area counted in the
+  starting utilization, or a register more than 25 um from a cluster's centre

@@ -39,9 +39,9 @@ Outline
    * - item
      - value
    * - die
-     - 203.904 x 170.64 um (34,794 um2), origin (0, 0) at the lower left corner
+     - 190.944 x 159.84 um (30,521 um2), origin (0, 0) at the lower left corner
    * - core
-     - 199.584 x 166.32 um, from (2.16, 2.16) to (201.744, 168.48)
+     - 186.624 x 155.52 um, from (2.16, 2.16) to (188.784, 157.68)
    * - abstract
      - ``CLASS BLOCK``, obstructed from M1 to M9 over the whole die
    * - macros
@@ -70,15 +70,15 @@ West edge, M4:
      - bit order
    * - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``
      - 1 to 3
-     - 40.092 to 40.476
+     - 72.924 to 73.308
      - as listed, south to north
    * - ``s_axis_tuser[5:0]``
      - 4 to 9
-     - 40.668 to 41.628
+     - 73.500 to 74.460
      - bit 0 south
    * - ``s_axis_tdata[63:0]``
      - 10 to 73
-     - 41.820 to 53.916
+     - 74.652 to 86.748
      - bit 0 south
 
 East edge, M4:
@@ -92,15 +92,15 @@ East edge, M4:
      - bit order
    * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
      - 1 to 3
-     - 60.060 to 60.444
+     - 76.380 to 76.764
      - as listed, south to north
    * - ``m_axis_tuser[1:0]``
      - 4 to 5
-     - 60.636 to 60.828
+     - 76.956 to 77.148
      - bit 0 south
    * - ``m_axis_tdata[31:0]``
      - 6 to 37
-     - 61.020 to 66.972
+     - 77.340 to 83.292
      - bit 0 south
 
 South edge, M5:
@@ -118,27 +118,27 @@ South edge, M5:
      -
    * - ``rst_n``, ``presetn``, ``pclk``
      - 2 to 4
-     - 38.364 to 38.748
+     - 24.012 to 24.396
      - as listed, west to east
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - 5 to 7
-     - 38.940 to 39.324
+     - 24.588 to 24.972
      - as listed, west to east
    * - ``apb_paddr[7:0]``
      - 8 to 15
-     - 39.516 to 40.860
+     - 25.164 to 26.508
      - bit 0 west
    * - ``apb_pwdata[31:0]``
      - 16 to 47
-     - 41.052 to 47.004
+     - 26.700 to 32.652
      - bit 0 west
    * - ``apb_pready``, ``apb_pslverr``
      - 48 to 49
-     - 47.196 to 47.388
+     - 32.844 to 33.036
      - as listed, west to east
    * - ``apb_prdata[31:0]``
      - 50 to 81
-     - 47.580 to 53.532
+     - 33.228 to 39.180
      - bit 0 west
 
 North edge, M5:
@@ -170,11 +170,10 @@ Supply and routing over the block
 ---------------------------------
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps. They run north
-to south, 1.6 um wide, from y = 2.151 to 168.489 um, one strap of each net
-every 10.8 um. In the full4 layout the ``VSS`` straps are centred at
-x = 4.86 + 10.8 k um (19 straps, to 199.26) and the ``VDD`` straps at
-x = 7.46 + 10.8 k um (18 straps, to 191.06). The grid script has not changed
-since, so the new layout has the same straps. The block has no other supply
+to south, 1.6 um wide, from y = 2.151 to 157.689 um, one strap of each net
+every 10.8 um. In the layout of release 1.3 the ``VSS`` straps are centred at
+x = 4.86 + 10.8 k um (18 straps, to 188.46) and the ``VDD`` straps at
+x = 7.46 + 10.8 k um (17 straps, to 180.26). The block has no other supply
 connection.
 
 .. list-table::

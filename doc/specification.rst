@@ -388,7 +388,10 @@ Clocks, resets and modes
   Every other register has a synchronous reset or none. The handshake outputs are
   forced low by the synchronized reset.
 - Every unit has its own clock gate (``mfnr_clock_gate``). Its enable is forced on
-  while the domain's reset is asserted, and its test enable is ``scan_en``.
+  while the domain's reset is asserted, and its test enable is ``scan_en``. An
+  input port reaches a unit's enable through at most one gate: the input unit's
+  enable takes ``s_axis_tvalid`` directly, and its other terms are computed as
+  if no beat were accepted (review row R-18).
 - Behind the unit gates, every register bank of 16 bits or more that shares an
   enable has a bank clock gate, which synthesis infers from the enable. The
   layout ties its test enable to ``scan_en`` too.
