@@ -53,3 +53,4 @@ release-1.2,signoff,23.6,0.0,8.7,0,0,14233,"release run of 27afe37 on a clean cl
 drc-draws-1.2,drc,,,,,0,,"signoff run --only drc on signoff-full7's layout: default draw and seeds 43 14 3 31 11 19, aimed by previews; 259 of 378 windows judged, no marker; 119 never drawn"
 eco-rehearsal-1,signoff,25.5,0.0,8.7,0,0,14233,"signoff run signoff/mfnr_eco.toml -j 8 on the metal-only rehearsal: 29 checks passed (frozen 5 of 5, 0 cells changed, 58 nets rerouted), record failed: no mfnr_eco row in runs/signoff.csv"
 eco-rehearsal-2,signoff,25.5,0.0,8.7,0,0,14233,"signoff run signoff/mfnr_eco.toml -j 8 --record on the metal-only rehearsal: SIGNOFF PASS, 29 checks, frozen 5 of 5 (0 cells changed, 58 nets rerouted), mutants 90%; mfnr_eco rows written to runs/signoff.csv"
+signoff-full8,signoff,30.7,0.0,6.5,0,0,14213,"signoff run --record -j 8 on the release 1.3 outline (commit cca71bf, RTL ec093cc), built from synthesis: 27 checks passed, open only on mutants (83.3%, tool: row), die 30,520 um2, IR 1.25%"
