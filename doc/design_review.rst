@@ -292,3 +292,18 @@ revised R-13 and added R-18 and R-19. Bench runs are named as in the test plan
      - Bench and coverage with the new RTL (16 of 16, 3 of 3), the
        sign-off's equivalence and RTL checks in ``signoff-full8``, and its
        worst paths (runs/signoff-full8.rst).
+   * - R-19
+     - medium
+     - The ECO patch names the gates of the routed netlist by the names that
+       synthesis generates. The RTL change of R-18 renumbered every one of
+       them, and the 15 names of release 1.2's rehearsal named other gates
+       (``_084854_``, an OR2 of pipe B's reorder count, became an AND3 of
+       another unit), so the old patch would have rewired the wrong logic.
+     - ``scripts/eco_gate_map.py`` finds each gate again by its structure:
+       cell type, input cones back to registers and ports, and the registers
+       and ports it reaches. It fails on a gate with no match or more than
+       one and names the near misses. 13 of the 15 gates mapped, and the two
+       near misses were taken by hand with the reason in the commit. A patch
+       is generated on the routed database that it applies to.
+     - The rehearsal of release 1.3 (runs/eco-rehearsal.rst) and the script's
+       failing cases (a missing name, an ambiguous gate, a tie cell).

@@ -42,7 +42,7 @@ die adds a 2.16 um margin on every side for the pins.
      - 282.0 um2 (63 clusters)
    * - core area at 53%
      - 33,043 um2
-     - 29,314 um2
+     - 29,318 um2
    * - core as built
      - 199.584 x 166.32 um
      - 186.624 x 155.52 um
@@ -238,6 +238,58 @@ the APB registers from their pins into the southwest corner's free rows
 (centroid 21 um from the pins), so they got a region too. The output unit
 needs none, since the placer puts it against the east pins.
 
+Against release 1.2
+-------------------
+
+Each change was judged at placement and global route against the same
+stages of release 1.2, in the flow's own timing (setup at SS, ideal clocks
+at placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release 1.2
+     - release 1.3
+   * - placement: setup, placed utilization
+     - +24.7 ps, 52.5%
+     - +30.6 ps, 59.9%
+   * - clock tree: setup, hold at FF
+     - +33.6 ps, +10.0 ps
+     - +20.6 ps, +10.0 ps
+   * - global route: setup, overflow, gcell edges over the adjusted capacity
+     - +16.7 ps, 0, 18
+     - +18.8 ps, 0, 40
+   * - detailed route: setup, violations, wire length
+     - +37.7 ps, 0, 676,798 um
+     - +30.3 ps, 0, 691,729 um
+
+Three placements were tried in the new outline. The first, without unit
+regions, left the input unit 40 um from its pins. Holding it at the west
+pins cost 10 ps of setup at global route and moved the APB registers off
+their pins, and the third, with both regions and the input unit's new
+enable (review row R-18), gave the figures above. The gcell edges over the
+adjusted capacity lie in the merge windows near the first accumulator bank's
+pin edge and at the input unit's region, and all of them have free tracks.
+
+.. image:: layout_place_1.2.png
+   :alt: Placement of release 1.2
+
+.. image:: layout.png
+   :alt: Placement of release 1.3
+
+.. image:: congestion_1.2.png
+   :alt: Global route usage of release 1.2
+
+.. image:: congestion_1.3.png
+   :alt: Global route usage of release 1.3
+
+The maps (``make congestion-map``) show the usage of each gcell against its
+capacity on the clock tree stage's DEF, with blocked tracks counted as used
+and the macros outlined. Mean usage outside the macros is 58.3% in release
+1.2 and 62.4% in release 1.3, with 1,426 and 1,703 gcells over 90%, and no
+gcell over its capacity.
+
 Clock entry
 -----------
 
@@ -392,9 +444,8 @@ On the routed database
 bit order, and ``make slice-slack`` (``scripts/slice_slack.py``) reports, for
 each window, the worst slack of every path that starts or ends at one of its
 registers: setup at SS and hold at FF, each corner in a run of its own. The
-figures below are from run ``signoff-full5`` (clean clone of commit 38c2ce9).
-Every register stayed in its window and order. The worst hold paths are scan
-paths from one register's output to the next one's scan input.
+figures below are from the layout of ``signoff-full8`` (release 1.3), in the
+flow's extraction. Every register stayed in its window and order.
 
 .. list-table::
    :header-rows: 1
@@ -405,135 +456,135 @@ paths from one register's output to the next one's scan input.
      - hold at FF, func (ps)
      - setup at SS, shift (ps)
    * - ``pipe_a_lane0_stage1``
-     - 390
-     - 46.9
-     - 10.9
-     - 9,158.1
+     - 392
+     - 29.0
+     - 11.6
+     - 9,140.2
    * - ``pipe_a_lane0_stage2``
-     - 199
-     - 64.0
-     - 10.8
-     - 9,175.2
+     - 201
+     - 26.1
+     - 11.6
+     - 9,137.3
    * - ``pipe_a_lane0_twiddle``
-     - 166
-     - 46.7
-     - 12.6
-     - 9,157.9
+     - 153
+     - 29.6
+     - 13.5
+     - 9,140.8
    * - ``pipe_a_lane0_stage3``
      - 123
-     - 52.1
-     - 11.9
-     - 9,163.3
+     - 27.7
+     - 11.2
+     - 9,138.9
    * - ``pipe_a_lane0_stage4``
      - 84
-     - 43.2
-     - 10.0
-     - 9,154.4
+     - 25.1
+     - 11.4
+     - 9,136.3
    * - ``pipe_a_lane0_reorder``
-     - 623
-     - 58.8
-     - 10.0
-     - 9,170.0
+     - 619
+     - 29.4
+     - 11.1
+     - 9,140.6
    * - ``pipe_a_lane1_stage1``
-     - 390
-     - 58.3
-     - 9.8
-     - 9,169.5
+     - 392
+     - 27.1
+     - 11.7
+     - 9,138.3
    * - ``pipe_a_lane1_stage2``
-     - 199
-     - 37.2
-     - 10.9
-     - 9,148.4
+     - 201
+     - 28.6
+     - 13.4
+     - 9,139.8
    * - ``pipe_a_lane1_twiddle``
-     - 166
-     - 44.9
-     - 11.9
-     - 9,159.8
+     - 153
+     - 26.8
+     - 13.4
+     - 9,138.0
    * - ``pipe_a_lane1_stage3``
      - 123
-     - 47.3
-     - 11.2
-     - 9,158.5
+     - 26.1
+     - 10.8
+     - 9,137.3
    * - ``pipe_a_lane1_stage4``
      - 84
-     - 47.3
-     - 11.0
-     - 9,158.5
+     - 26.1
+     - 10.8
+     - 9,137.3
    * - ``pipe_a_lane1_reorder``
-     - 623
-     - 61.7
-     - 11.0
-     - 9,172.9
-   * - ``pipe_b_lane0_stage1``
-     - 390
-     - 58.9
-     - 11.1
-     - 9,170.1
-   * - ``pipe_b_lane0_stage2``
-     - 199
-     - 49.4
-     - 10.9
-     - 9,160.6
-   * - ``pipe_b_lane0_twiddle``
-     - 166
-     - 41.2
-     - 13.2
-     - 9,162.2
-   * - ``pipe_b_lane0_stage3``
-     - 123
-     - 43.2
-     - 11.0
-     - 9,154.4
-   * - ``pipe_b_lane0_stage4``
-     - 84
-     - 45.0
-     - 10.7
-     - 9,156.2
-   * - ``pipe_b_lane0_reorder``
-     - 623
-     - 94.0
-     - 10.7
-     - 9,205.2
-   * - ``pipe_b_lane1_stage1``
-     - 390
-     - 48.2
-     - 11.2
-     - 9,159.4
-   * - ``pipe_b_lane1_stage2``
-     - 199
-     - 56.6
-     - 11.1
-     - 9,167.8
-   * - ``pipe_b_lane1_twiddle``
-     - 166
-     - 45.5
-     - 12.9
-     - 9,156.7
-   * - ``pipe_b_lane1_stage3``
-     - 123
-     - 39.9
-     - 10.9
-     - 9,151.1
-   * - ``pipe_b_lane1_stage4``
-     - 84
-     - 44.5
+     - 619
+     - 27.1
      - 11.8
-     - 9,155.7
+     - 9,138.3
+   * - ``pipe_b_lane0_stage1``
+     - 382
+     - 25.2
+     - 10.3
+     - 9,136.4
+   * - ``pipe_b_lane0_stage2``
+     - 196
+     - 25.6
+     - 12.6
+     - 9,136.8
+   * - ``pipe_b_lane0_twiddle``
+     - 151
+     - 26.3
+     - 10.1
+     - 9,137.5
+   * - ``pipe_b_lane0_stage3``
+     - 120
+     - 25.6
+     - 10.1
+     - 9,136.8
+   * - ``pipe_b_lane0_stage4``
+     - 82
+     - 27.8
+     - 10.9
+     - 9,139.0
+   * - ``pipe_b_lane0_reorder``
+     - 619
+     - 29.0
+     - 11.6
+     - 9,140.2
+   * - ``pipe_b_lane1_stage1``
+     - 382
+     - 26.3
+     - 10.7
+     - 9,137.5
+   * - ``pipe_b_lane1_stage2``
+     - 196
+     - 26.3
+     - 13.4
+     - 9,137.5
+   * - ``pipe_b_lane1_twiddle``
+     - 151
+     - 25.7
+     - 11.1
+     - 9,136.9
+   * - ``pipe_b_lane1_stage3``
+     - 120
+     - 26.3
+     - 11.9
+     - 9,137.5
+   * - ``pipe_b_lane1_stage4``
+     - 82
+     - 28.8
+     - 12.2
+     - 9,140.0
    * - ``pipe_b_lane1_reorder``
-     - 623
-     - 107.7
-     - 9.6
-     - 9,218.9
+     - 619
+     - 51.1
+     - 11.2
+     - 9,162.3
    * - ``merge_lane0``
-     - 1,322
-     - 50.4
-     - 9.8
-     - 9,161.6
+     - 1,319
+     - 25.3
+     - 10.6
+     - 9,136.5
    * - ``merge_lane1``
-     - 1,322
-     - 46.2
-     - 10.0
-     - 9,157.4
+     - 1,319
+     - 25.2
+     - 10.5
+     - 9,136.4
 
 Scan flops and clock gates
 --------------------------

@@ -30,6 +30,27 @@ and a skew of 29.3 ps at worst, and the drop is 1.84%. The hand-off views of
 release 1.1 come from ``make handoff`` in its release run, whose read-back
 passed all 16 port-group rows.
 
+Release 1.3 (commit 1c32650, run record "Release 1.3 run") changes the
+outline. For the integrator:
+
+- The die is 190.944 x 159.84 um (30,521 um2), 12.96 um narrower and 10.8 um
+  lower than before, and the LEF outline follows it.
+- Every port stays on its edge, in its order, on its layer and with its
+  size. The offsets moved: the input stream group now starts at 72.924 um on
+  the west edge, the output stream group at 76.380 um on the east edge, and
+  the APB and reset group at 24.012 um on the south edge. ``clk`` stays
+  1.02 um from the southwest corner and the scan pins keep their offsets on
+  the north edge. The pin order file gives every position.
+- The M9 supply straps keep their pitch and their offsets from the
+  southwest corner, and there are 18 ``VSS`` and 17 ``VDD`` straps.
+- Constraints, port budgets, resets, scan and the power budget are
+  unchanged. The timing and power results of release 1.3 are in the table of
+  timing and power results and in its run records. The clock arrival,
+  reference arrival and IR tables below are of release 1.0's layout. For
+  release 1.3 the sign-off gives a clock latency of 273.0 ps and a skew of
+  34.4 ps at SS, the project's script an insertion delay of 318.5 ps and a
+  skew of 47.3 ps at worst, and the drop is 1.25%.
+
 Outline
 -------
 
@@ -445,27 +466,45 @@ Timing and power results
    * - figure
      - release 1.0 (``signoff-full5``)
      - release 1.1 (``signoff-full6``)
+     - release 1.2 (``signoff-full7``)
+     - release 1.3 (``signoff-full8``)
      - limit
    * - setup slack at SS, ``func``
      - +46.2 ps
      - +32.1 ps
+     - +23.6 ps
+     - +30.7 ps
      - 0 at 888.8 ps
    * - setup slack at SS, ``shift``
      - +4,262.6 ps
      - +4,444.0 ps
+     - +4,435.5 ps
+     - +4,456.6 ps
      - 0 at 10 ns
    * - hold slack at FF
      - +8.6 ps
      - +7.1 ps
+     - +8.7 ps
+     - +6.5 ps
      - 0 with 8 ps uncertainty
    * - clock pin slew at TT
      - 38.3 ps
      - 36.2 ps
+     - 35.7 ps
+     - 39.4 ps
      - 60 ps
    * - power on the workload run (estimate)
      - 103.2 mW
      - 92.7 mW (53.3 mW in the macros)
+     - 92.4 mW (53.3 mW in the macros)
+     - 92.2 mW (53.2 mW in the macros)
      -
+   * - static IR drop
+     - 1.83%
+     - 1.84%
+     - 1.84%
+     - 1.25%
+     - 3%
 
 Static IR drop
 --------------
