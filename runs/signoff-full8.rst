@@ -94,7 +94,7 @@ Own checks
    pass start utilization 53.54% (netlist, macros and spare cells) against 53% +- 2
    pass core 186.624 x 155.520 um as derived from the netlist's area (186.624 x 155.520)
    pass 209 signal pins at their places in flow/pin_order.txt (0 off: ; 0 missing: )
-   pass spare cells 282.0 um2, 2.06% of standard-cell area against 2.0% +- 0.5
+   pass spare cells 282.0 um2, 1.98% of standard-cell area against 2.0% +- 0.5
    pass spare cells 282.0 um2 placed, 282.0 um2 counted in the start utilization
    pass every register within 25 um of a spare cluster (worst 21.7 um, u_ola.slot_data[5][114]$_DFFE_PP_)
    worst insertion delay 318.5 ps in func_ss, worst skew 47.3 ps in func_ss

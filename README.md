@@ -36,8 +36,10 @@ later commits changed documents, run records and the project's own checks
 only.
 
 The present lock carries the outline goal of release 1.3 (`die_area_um2` at
-most 31,000). Releases 1.0, 1.1 and 1.2 stay buildable at their commits, each
-with the outline goal of its own commit (34,795 um2).
+most 31,000). Releases 1.0, 1.1 and 1.2 are built from their own commits,
+each of which carries the lock of its release with the outline goal of
+34,795 um2; nothing of release 1.3 changed those commits, and they were not
+rebuilt for it.
 
 | target | limit | release 1.2 | release 1.3 | run (1.3) |
 |---|---|---|---|---|
@@ -46,7 +48,7 @@ with the outline goal of its own commit (34,795 um2).
 | standard-cell area `cell_area_um2`, spares in it | at most 14,447 um2 | 14,233, of it 282 spare | 14,213, of it 282 spare | signoff-full8 |
 | standard-cell power, `power_mw` less `macro_power_mw` | at most 39.9 mW | 39.1 | 38.9 | signoff-full8 |
 | total power on the workload, macros | none | 92.4, 53.3 mW | 92.2, 53.2 mW | signoff-full8 |
-| spare cells: count, area | about 2% of standard-cell area | 2,205 cells in 63 clusters, 282.0 um2 (1.98%) | 2,205 cells in 63 clusters on a 20.52 um grid, 282.0 um2 (2.06%) | own floorplan check |
+| spare cells: count, area | about 2% of standard-cell area | 2,205 cells in 63 clusters, 282.0 um2 (1.98%) | 2,205 cells in 63 clusters on a 20.52 um grid, 282.0 um2 (2.06% placed, 1.98% routed) | own floorplan check |
 | register distance to a spare cluster | at most 25 um | 20.3 um at worst | 21.7 um at worst | own floorplan check on the routed DEF |
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 888.8 ps | setup slack +23.6 ps | +30.7 ps | signoff-full8 |
 | hold at every corner | met, 8 ps uncertainty | +8.7 ps at FF | +6.5 ps at FF | signoff-full8 |
@@ -65,7 +67,7 @@ with the outline goal of its own commit (34,795 um2).
 | scan chains | eight, shift through every chain | 8 chains pass | 8 chains pass | own shift simulation on signoff-full8's layout |
 | control outputs after reset | none unknown | none unknown | none unknown, with held and with unknown macro read data | own four-state simulation on signoff-full8's layout |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | signoff-full8 |
-| mutants caught | 85% of all, 70% of control | 90%, 85% (release run) | RELEASE_MUTANTS (release run; 83.3% in signoff-full8, see known weaknesses) | release-1.3 |
+| mutants caught | 85% of all, 70% of control | 90%, 85% (release run) | 86.7%, 85% (release run; 83.3% in signoff-full8, see known weaknesses) | release-1.3 |
 | structure, equivalence, RTL check, gate-level simulation | pass | pass | pass | signoff-full8 |
 | LVS | clean | every item passes | every item passes | signoff-full8 |
 | DRC | clean | 0 markers in 259 of 378 windows | DRC_13 | release-1.3, drc-draws-1.3 |
@@ -218,7 +220,8 @@ Closed in this release:
   edges in the same order with new offsets (no APB pin under a macro any
   more), soft regions for the input unit and its clock gate at the west pins
   and for the APB registers at the south pins, spare grid 20.52 um (63
-  clusters, 2.06%, every register within 21.7 um).
+  clusters, 1.98% of the routed standard-cell area, every register within
+  21.7 um).
 - The worst path of release 1.2, `s_axis_tvalid` into the input unit's clock
   gate, fixed at its cause in the RTL (review row R-18); setup at SS is
   +30.7 ps against +23.6.
@@ -410,7 +413,7 @@ netlist; its ports are those of release 1.0, and only the pin offsets moved.
   proof ends within a fixed 22 s of CPU time, so its verdict on the same RTL
   changes with the machine's load: signoff-full7 and signoff-full8, beside
   other jobs, left both undecided (83.3%, bar 85%), while the release runs of
-  1.2 and 1.3 decided them (RELEASE_MUTANTS_SHORT). The item stands in [signoff/pending](signoff/pending) with a
+  1.2 and 1.3 decided them (90% and 86.7%). The item stands in [signoff/pending](signoff/pending) with a
   'tool:' reason. `make mutant-proof` stands in for it: it proves with no CPU
   limit that neither mutant changes the merge's outputs from reset, and
   refutes a mutant of the same line that does; it runs in the landing checks
