@@ -1,6 +1,191 @@
 Metal-only ECO rehearsal
 ========================
 
+The metal-only ECO stage is qualified on each release's layout with a patch
+that leaves the function unchanged. It is a rehearsal, not a release, and
+nothing of it is handed off. The stage itself is described in the
+specification (metal-only ECO).
+
+Release 1.3
+-----------
+
+The clusters of release 1.3 are new, so the stage was qualified again on the
+layout of ``signoff-full8`` (the same routed DEF as the release run of
+1c32650):
+
+- ``make eco-metal PATCH=eco/rehearsal.patch`` on the build of
+  signoff-full8 (2.5 minutes beside other jobs: the patch, the incremental
+  routes and the final stage's views).
+- ``signoff run signoff/mfnr_eco.toml -j 8 --record --out
+  build/signoff/eco-rehearsal``, every check, with ``[frozen]`` holding
+  ``base_layers``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree`` to
+  the release's routed DEF (46.0 minutes, beside DRC draws on six other cores, which were stopped during its mutant check). ``--record`` was given
+  from the start, since ``runs/signoff.csv`` held the ``mfnr_eco`` rows of
+  release 1.2's layout.
+
+Patch of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+The same 15 gates of real control logic, in the same two places: pipe B's
+lane 1 reorder control (cluster ``spare14``) and the output stream control
+(cluster ``spare35``), each cluster the nearest to its group. Synthesis
+renumbered every generated gate after the RTL change of release 1.3, so the
+gates were found again in the new netlist by their structure
+(``scripts/eco_gate_map.py``, review row R-19). 13 mapped uniquely. The
+other two were taken by hand from the near misses that the script names:
+
+- ``_084854_`` (OR2 of the reorder count) is ``_084570_``, an OR2 of the same
+  inputs whose loads lost ``u_reorder.count[1]``'s next state;
+- ``_085772_`` (AND2 of the output beat count) and its inverter were merged by
+  synthesis into the NAND2 ``_088093_``, which a spare NAND2 now takes alone.
+
+``scripts/eco_patch.py`` wrote 122 edits on 36 cells and 56 nets with 21
+spare cells (126, 37, 57 and 22 in release 1.2). The pipe B group is more
+spread in release 1.3: the count decode sits 7 to 9 um from ``spare14`` and
+the slot map gates about 39 um from it, since both groups are kept to one
+cluster each as in release 1.2.
+
+.. code-block:: text
+
+   eco_metal: 122 edits on 36 cells and 56 nets
+   eco_metal: 50 wired nets lose their wires
+   router_violations 0
+
+Worst setup slack at SS through the output net of each replaced gate, in the
+flow's extraction, before and after the patch (ps). The full table of the
+touched nets, with hold, is in ``runs/excerpts/eco-rehearsal-1.3-nets.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - gate, spares
+     - before
+     - after
+   * - pipe B
+     - ``_084570_`` OR2, ``spare14_nor2_0`` + ``spare14_inv2_0``
+     - 267.8
+     - 209.2
+   * - pipe B
+     - ``_084575_`` OR2, ``spare14_nor2_1`` + ``spare14_inv2_1``
+     - 323.5
+     - 272.8
+   * - pipe B
+     - ``_084612_`` NOR2, ``spare14_nor2_2``
+     - 270.1
+     - 199.5
+   * - pipe B
+     - ``_084613_`` AND2, ``spare14_nand2_0`` + ``spare14_inv1_0``
+     - 275.4
+     - 199.5
+   * - pipe B
+     - ``_084617_`` AND2, ``spare14_nand2_1`` + ``spare14_inv1_1``
+     - 252.1
+     - 179.8
+   * - pipe B
+     - ``_107490_`` NAND2, ``spare14_nand2_2``
+     - 415.1
+     - 318.7
+   * - pipe B
+     - ``_107491_`` NAND2, ``spare14_nand2_3``
+     - 415.6
+     - 338.8
+   * - pipe B
+     - ``_107489_`` NOR2, ``spare14_nor2_3``
+     - 506.2
+     - 421.0
+   * - output stream
+     - ``_088093_`` NAND2, ``spare35_nand2_0``
+     - 598.7
+     - 572.3
+   * - output stream
+     - ``_100050_`` NOR2, ``spare35_nor2_0``
+     - 572.0
+     - 517.0
+   * - output stream
+     - ``_110411_`` AND2, ``spare35_nand2_1`` + ``spare35_inv1_1``
+     - 185.1
+     - 122.0
+   * - output stream
+     - ``_110412_`` AND2, ``spare35_nand2_2`` + ``spare35_inv2_0``
+     - 159.4
+     - 85.0
+   * - output stream
+     - ``_100713_`` OAI22, ``spare35_oai22_0``
+     - 512.2
+     - 493.1
+   * - output stream
+     - ``_100058_`` OAI22, ``spare35_oai22_1``
+     - 551.3
+     - 539.9
+   * - output stream
+     - ``_100051_`` NOR2, ``spare35_nor2_1``
+     - 353.4
+     - 294.8
+
+The losses are 11 to 96 ps. The largest, 70 to 96 ps, are on the slot map
+gates, 39 um from their cluster, and on the count decode and beat count
+gates that became a gate and an inverter. Every touched
+path keeps at least 85 ps of setup and 24.6 ps of hold. The design's worst
+slack is unchanged in the flow's extraction (+25.1 ps setup at SS, +6.3 ps
+hold at FF).
+
+Sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole run ended in ``SIGNOFF PASS`` with 29 checks (verdict lines in
+``runs/excerpts/eco-rehearsal-3.txt``):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 604 s
+   PASS  equiv        6 of 6 items passed, 706 s
+   PASS  slack        36 of 36 items passed, 848 s
+   PASS  rtl          7 of 7 items passed, 1858 s
+   PASS  drc          3 of 3 items passed, 2600 s
+   PASS  gatesim      24 of 24 items passed, 2700 s
+   PASS  mutants      2 of 2 items passed, 2733 s
+   SIGNOFF PASS mfnr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check found no change to the base layers, pins, pin order,
+outline or clock tree against the release's routed DEF: 0 cells added,
+removed, resized or moved, and 56 nets rerouted by its count (the stage
+destroyed the wires of 50, and the router touched six neighbours).
+Equivalence with the synthesized netlist and the RTL check passed on the
+patched netlist, so the patch leaves the function unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release (signoff-full8)
+     - rehearsal
+   * - setup slack at SS, hold slack at FF
+     - +30.7 ps, +6.5 ps
+     - +30.7 ps, +6.5 ps
+   * - power on the workload
+     - 92.185 mW
+     - 92.189 mW
+   * - wire length, vias
+     - 691,729 um, 944,427
+     - 692,348 um, 944,686
+   * - IR drop, clock skew at SS
+     - 1.25%, 34.4 ps
+     - 1.25%, 34.4 ps
+   * - DRC, default draw
+     - no marker
+     - no marker
+   * - mutants, all and control
+     - 83.3%, 85% (86.7% in the release run)
+     - 90%, 85%
+
+The worst paths of the design are not among the touched ones, so setup and
+hold equal the release's. ``--record`` wrote the ``mfnr_eco`` rows of
+``runs/signoff.csv`` for this layout.
+
+Release 1.2
+-----------
+
 The metal-only ECO stage was qualified once on the layout of release 1.2
 (signoff-full7, the same routed DEF as the release run), with a patch that
 leaves the function unchanged. It is a rehearsal, not a release, and nothing
@@ -15,10 +200,11 @@ of it is handed off.
   (40.5 minutes), and once more with ``--record``.
 
 Patch
------
+~~~~~
 
-``eco/rehearsal.patch`` is generated by ``scripts/eco_patch.py`` from
-``eco/rehearsal.gates``. It re-implements 15 gates of real control logic
+The patch of release 1.2 (``eco/rehearsal.patch`` at commit 27afe37) was
+generated by ``scripts/eco_patch.py`` from ``eco/rehearsal.gates``. It
+re-implements 15 gates of real control logic
 with 22 spare cells of two clusters, in two places of the die:
 
 - cluster ``spare22``, among pipe B's slices (lane 1 reorder buffer): the
@@ -45,7 +231,7 @@ functions of both cells. The patch holds 126 edits on 37 cells and 57 nets.
    antenna_violations 0
 
 Touched paths
--------------
+~~~~~~~~~~~~~
 
 Worst setup slack at SS through the output net of each replaced gate, in the
 flow's extraction, before and after the patch (ps). The full table of the
@@ -126,7 +312,7 @@ inverter, and on the nets that feed them. Every touched path keeps more than
 flow's extraction (+25.1 ps setup at SS, +9.3 ps hold at FF).
 
 Sign-off
---------
+~~~~~~~~
 
 The first whole run passed 29 checks, every one that judges the design, and
 failed the record check alone, because ``runs/signoff.csv`` held no row for
@@ -171,7 +357,7 @@ Its figures equal those of the first run (frozen: 0 cells added, removed,
 resized or moved, 58 nets rerouted; mutants 90%).
 
 Checks of the stage itself
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The stage refuses a patch before it changes anything, and each of these was
 seen to stop it once on a bad patch: an unknown edit, a wrong number of

@@ -71,7 +71,7 @@ rebuilt for it.
 | structure, equivalence, RTL check, gate-level simulation | pass | pass | pass | signoff-full8 |
 | LVS | clean | every item passes | every item passes | signoff-full8 |
 | DRC | clean | 0 markers in 259 of 378 windows | DRC_13 | release-1.3, drc-draws-1.3 |
-| metal-only ECO rehearsal | SIGNOFF PASS with base layers, pins, pin order, outline and clock tree frozen | `SIGNOFF PASS`, frozen 5 of 5 | ECO_13 | eco-rehearsal-3 |
+| metal-only ECO rehearsal | SIGNOFF PASS with base layers, pins, pin order, outline and clock tree frozen | `SIGNOFF PASS`, frozen 5 of 5 | `SIGNOFF PASS`, 29 checks; frozen 5 of 5, no cell changed, 56 nets rerouted; 15 gates on 21 spares of clusters spare14 and spare35 | eco-rehearsal-3 |
 | cells at synthesis | ceiling 100,000 | 72,360 | 72,415 | signoff-full8 (size) |
 
 Figures come from the run named in the last column (see
@@ -231,6 +231,12 @@ Closed in this release:
   integrator).
 - Congestion maps of the clock tree stage (`make congestion-map`) for
   releases 1.2 and 1.3.
+- Metal-only ECO stage qualified again on the new spare clusters: the
+  rehearsal patch, regenerated for the renumbered netlist (review row R-19),
+  re-implements the same 15 gates with 21 spares of clusters spare14 and
+  spare35, and its whole sign-off ended in `SIGNOFF PASS` with the base
+  layers, pins, pin order, outline and clock tree frozen
+  ([runs/eco-rehearsal.rst](runs/eco-rehearsal.rst)).
 
 Open in this release:
 
@@ -445,7 +451,7 @@ netlist; its ports are those of release 1.0, and only the pin offsets moved.
 | [doc/specification.rst](doc/specification.rst) | the plan: arithmetic, tiling, memories, schedule, clocks and resets |
 | [doc/interface.rst](doc/interface.rst) | ports, streams, registers, resets and ordering |
 | [doc/microarchitecture.rst](doc/microarchitecture.rst) | units and their interfaces |
-| [doc/floorplan.rst](doc/floorplan.rst) | die size, macro and pin placement, power grid, slice windows |
+| [doc/floorplan.rst](doc/floorplan.rst) | outline derived from the netlist, macro and pin placement, unit regions, power grid, slice windows, spare cells |
 | [doc/verification.rst](doc/verification.rst) | testbench runs and checks |
 | [doc/model.rst](doc/model.rst) | reference model and test cases |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the runs that cover them |
@@ -478,6 +484,7 @@ command `signoff`, which is the project's sign-off.
 | `make synth-lanes1`, `make bench-lanes1` | synthesis and the testbench runs of the one-lane build |
 | `make eco-metal PATCH=FILE` | the metal-only ECO stage on the release's routed database, into build/eco_metal; `signoff run signoff/mfnr_eco.toml` judges it with the base layers frozen |
 | `make picture-spares` | the routed placement with the spare clusters in their own colour |
+| `make congestion-map` | the global routes' usage per gcell of a clock tree stage's DEF (`CONGESTION_DEF`), as a picture and a few figures |
 | `make mutant-proof` | proves the two equivalent clock-gate mutants of the merge and refutes a mutant of the same line that changes an output (under a minute) |
 | `make product-proof` | proves the product registers of the final netlist equal to the RTL, register by register (about 15 minutes at two jobs) |
 
