@@ -254,9 +254,9 @@ at placement).
    * - placement: setup, placed utilization
      - +24.7 ps, 52.5%
      - +30.6 ps, 59.9%
-   * - clock tree: setup, hold at FF
-     - +33.6 ps, +10.0 ps
-     - +20.6 ps, +10.0 ps
+   * - clock tree: setup, hold at FF, latest register clock arrival at SS
+     - +33.6 ps, +10.0 ps, 340.6 ps
+     - +20.6 ps, +10.0 ps, 328.2 ps
    * - global route: setup, overflow, gcell edges over the adjusted capacity
      - +16.7 ps, 0, 18
      - +18.8 ps, 0, 40

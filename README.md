@@ -89,6 +89,7 @@ own timing, setup at SS and hold at FF; wire length from the sign-off):
 | die, core | 203.904 x 170.64 um, 199.584 x 166.32 um | 190.944 x 159.84 um, 186.624 x 155.52 um |
 | starting utilization, placed utilization (routed, fill excluded) | 46.0%, 54.2% | 53.5%, 61.8% |
 | setup after placement, clock tree, global route, detailed route | +24.7, +33.6, +16.7, +37.7 ps | +30.6, +20.6, +18.8, +30.3 ps |
+| latest register clock arrival at SS after the clock tree (placed) | 340.6 ps | 328.2 ps |
 | global routes: overflow, gcell edges over the adjusted capacity | 0, 18 (all with free tracks) | 0, 40 (all with free tracks) |
 | congestion map: mean usage outside macros, gcells over 90% | 58.3%, 1,426 | 62.4%, 1,703 |
 | wire length, routed | 676,798 um | 691,729 um |
