@@ -873,3 +873,9 @@ port reaches the clock gate through one OR gate. This was the worst setup
 path of release 1.2 (review row R-18). The sign-off's bench, coverage,
 equivalence and RTL checks passed on the new RTL, and the mutant draw is
 unchanged.
+
+On the netlist of release 1.3 the RTL check leaves 1,057 of its 60,040
+compare points to random cycles, and ``make product-proof`` proves 645 of
+them in the same nine groups (784 flip-flops), 9 minutes at four jobs. The
+other 412 are the twiddle products and the merge's partial squares, as in
+release 1.2.

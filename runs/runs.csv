@@ -57,3 +57,4 @@ signoff-full8,signoff,30.7,0.0,6.5,0,0,14213,"signoff run --record -j 8 on the r
 release-1.3,signoff,30.7,0.0,6.5,0,0,14213,"release run of 1c32650 on a clean clone: make final backend-checks, make release; SIGNOFF PASS at the release bars, 29 checks, record 17 of 17, mutants 86.7%; hand-off built, read-back 16 of 16; routed DEF equal to signoff-full8"
 eco-metal-1.3,eco,,,,,0,,"make eco-metal PATCH=eco/rehearsal.patch on signoff-full8's layout: 122 edits on 36 cells and 56 nets, 50 nets rerouted, 0 router violations, 2.5 min"
 eco-rehearsal-3,signoff,30.7,0.0,6.5,0,0,14213,"signoff run signoff/mfnr_eco.toml -j 8 --record on the metal-only rehearsal over signoff-full8's layout (release 1.3): SIGNOFF PASS, 29 checks, frozen 5 of 5 (0 cells changed, 56 nets rerouted), mutants 90%; mfnr_eco rows written to runs/signoff.csv"
+product-proof-1.3,proof,,,,,,,"make product-proof on signoff-full8's final netlist: 784 flip-flops in 9 groups proved, 645 of the RTL check's 1,057 open points, 9 min at 4 jobs beside DRC draws"

@@ -243,8 +243,10 @@ Open in this release:
 
 - Mutant check: its verdict still depends on the machine's load (known
   weaknesses); the item stays in signoff/pending with a 'tool:' reason.
-- 1,057 compare points of the RTL check rest on random cycles; `make
-  product-proof` was run on the release 1.2 netlist, not on this one.
+- 1,057 compare points of the RTL check rest on random cycles. `make
+  product-proof` on the release 1.3 netlist proved 645 of them (784
+  flip-flops in 9 groups); the other 412 rest on the random runs and the
+  sequential proof of `make equiv`.
 - Hold at FF is +6.5 ps, against +8.7 in release 1.2.
 - Wire length is 2.2% longer than in release 1.2 on a 12% smaller die, and
   40 gcell edges of the global routes exceed the adjusted capacity (18 in
@@ -431,10 +433,10 @@ netlist; its ports are those of release 1.0, and only the pin offsets moved.
 - The RTL check leaves 1,057 of 60,040 compare points (1,062 in release
   1.2), the product registers of the accumulators, merge, twiddles and
   window, to 20,000 random cycles, because synthesis builds the products
-  differently from the RTL. `make product-proof` proved 650 of them register
-  by register on the release 1.2 netlist; it was not run on the release 1.3
-  netlist. The other 412 of release 1.2, the twiddle products and the merge
-  power stage's partial squares, are sums of two products that no proof we
+  differently from the RTL. `make product-proof` proves 645 of them register
+  by register on the release 1.3 netlist (650 of 1,062 on release 1.2's).
+  The other 412, the twiddle products and the merge power stage's partial
+  squares, are sums of two products that no proof we
   ran closed in 20 minutes, and rest on the random runs and on the
   sequential equivalence proof of `make equiv` (specification, register
   proof of the product stages).
