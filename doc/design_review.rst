@@ -275,9 +275,13 @@ revised R-13 and added R-18 and R-19. Bench runs are named as in the test plan
        edge were put into a neighbour, and the record gave 279 windows judged
        where the draws judged 283.
      - ``scripts/drc_windows.py`` places each window by its vias, which
-       reach at most 0.64 um past its edge. The DRC draws of release 1.2 are
-       mapped so.
-     - The DRC draws of release 1.2 (runs/drc-draws-1.2.rst).
+       reach at most 0.64 um past its edge on release 1.2. The DRC draws of
+       release 1.2 are mapped so. On release 1.3 the power grid's V5 cuts
+       under an M6 strap reach 0.87 um, and the first two previews failed to
+       place, so the margin is 1.0 um. Release 1.2's table and map are the
+       same with it.
+     - The DRC draws of releases 1.2 and 1.3 (runs/drc-draws-1.2.rst,
+       runs/drc-draws-1.3.rst).
    * - R-18
      - medium
      - The worst setup path of ``signoff-full7`` (+23.6 ps at SS) ran from

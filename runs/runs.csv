@@ -58,3 +58,4 @@ release-1.3,signoff,30.7,0.0,6.5,0,0,14213,"release run of 1c32650 on a clean cl
 eco-metal-1.3,eco,,,,,0,,"make eco-metal PATCH=eco/rehearsal.patch on signoff-full8's layout: 122 edits on 36 cells and 56 nets, 50 nets rerouted, 0 router violations, 2.5 min"
 eco-rehearsal-3,signoff,30.7,0.0,6.5,0,0,14213,"signoff run signoff/mfnr_eco.toml -j 8 --record on the metal-only rehearsal over signoff-full8's layout (release 1.3): SIGNOFF PASS, 29 checks, frozen 5 of 5 (0 cells changed, 56 nets rerouted), mutants 90%; mfnr_eco rows written to runs/signoff.csv"
 product-proof-1.3,proof,,,,,,,"make product-proof on signoff-full8's final netlist: 784 flip-flops in 9 groups proved, 645 of the RTL check's 1,057 open points, 9 min at 4 jobs beside DRC draws"
+drc-draws-1.3,drc,,,,,0,,"signoff run --only drc on release 1.3's layout: default draw and seeds 4 40 29 33 30 2 19 14 21, aimed by previews; 254 of 320 windows judged, no marker; 66 unjudged"

@@ -20,8 +20,18 @@ def parse_arguments():
     parser.add_argument("--table", type=Path, help="write the windows of every draw to this TSV")
     parser.add_argument("--judged", type=Path,
                         help="map of windows already judged ('#') and never judged ('.'), north on top")
+    parser.add_argument("--aim-rows", type=indices, default=[],
+                        help="rows whose windows count twice, 0 at the south edge, e.g. 0,1,14,15")
+    parser.add_argument("--aim-columns", type=indices, default=[],
+                        help="columns whose windows count twice, 0 at the west edge, e.g. 18,19")
+    parser.add_argument("--done", type=lambda text: [draw_name(name) for name in text.split(",")], default=[],
+                        help="seeded draws already run, taken first in this order, e.g. s12,s7")
     parser.add_argument("--target", type=int, default=0, help="windows the plan must cover")
     return parser.parse_intermixed_args()
+
+
+def indices(text):
+    return [int(value) for value in text.split(",")]
 
 
 def draw_name(name):
@@ -75,10 +85,11 @@ def read_judged(path, columns, rows):
     return {(x, rows - 1 - row) for row, line in enumerate(lines) for x, mark in enumerate(line) if mark == "."}
 
 
-# A window that no earlier release judged counts twice, so the order leans to
-# those without passing over a seed that adds many others. Ties go to the lower seed.
-def gain(new, never_judged, name):
-    return (len(new) + len(new & never_judged), len(new), -int(name[1:]))
+# An aimed window (never judged on an earlier release, or in an aimed row or
+# column) counts twice, so the order leans to those without passing over a
+# seed that adds many others. Ties go to the lower seed.
+def gain(new, aimed, name):
+    return (len(new) + len(new & aimed), len(new), -int(name[1:]))
 
 
 def print_map(title, rows, columns, mark):
@@ -114,6 +125,17 @@ def main():
     if not seeds:
         raise SystemExit("FAIL no seeded draw")
     never_judged = read_judged(arguments.judged, columns, rows) if arguments.judged else set()
+    for index in arguments.aim_rows:
+        if not 0 <= index < rows:
+            raise SystemExit(f"FAIL aimed row {index} is off the die's {rows} rows")
+    for index in arguments.aim_columns:
+        if not 0 <= index < columns:
+            raise SystemExit(f"FAIL aimed column {index} is off the die's {columns} columns")
+    lines = {(x, y) for x, y in every_window if y in arguments.aim_rows or x in arguments.aim_columns}
+    aimed = never_judged | lines
+    for name in arguments.done:
+        if name not in seeds:
+            raise SystemExit(f"FAIL draw {name} given as run is not among the previewed draws")
 
     # COVERAGE OF ALL DRAWS
     drawn = set().union(*draws.values())
@@ -123,6 +145,9 @@ def main():
     print(f"drawn by at least one: {len(drawn)} of {len(every_window)}")
     if never_judged:
         print(f"never judged before: {len(never_judged)}, of which drawn now: {len(never_judged & drawn)}")
+    if lines:
+        print(f"in aimed rows {arguments.aim_rows} and columns {arguments.aim_columns}: {len(lines)}, "
+              f"of which drawn now: {len(lines & drawn)}")
     print_map("seeded draws that judge each window ('.' none, '0' under 10%, '9' 90% or more)", rows, columns,
               lambda window: "." if not counts[window] else str(min(9, 10 * counts[window] // len(seeds))))
 
@@ -131,18 +156,23 @@ def main():
     order = []
     remaining = dict(seeds)
     print(f"{'step':>4} {'draw':>6} {'new':>4} {'aimed':>5} {'covered':>7} {'aimed covered':>13}")
-    print(f"{0:>4} {'default':>6} {len(base):>4} {len(base & never_judged):>5} {len(covered):>7} "
-          f"{len(covered & never_judged):>13}")
+    print(f"{0:>4} {'default':>6} {len(base):>4} {len(base & aimed):>5} {len(covered):>7} "
+          f"{len(covered & aimed):>13}")
+    done = list(arguments.done)
     while remaining:
-        name = max(remaining, key=lambda name: gain(remaining[name] - covered, never_judged, name))
+        if done:
+            name = done.pop(0)
+        else:
+            name = max(remaining, key=lambda name: gain(remaining[name] - covered, aimed, name))
         new = remaining.pop(name) - covered
-        if not new:
+        if not new and name not in arguments.done:
             break
         covered |= new
         order.append((name, new))
         reached = " target" if arguments.target and len(covered) >= arguments.target > len(covered - new) else ""
-        print(f"{len(order):>4} {name:>6} {len(new):>4} {len(new & never_judged):>5} {len(covered):>7} "
-              f"{len(covered & never_judged):>13}{reached}")
+        status = " run" if name in arguments.done else ""
+        print(f"{len(order):>4} {name:>6} {len(new):>4} {len(new & aimed):>5} {len(covered):>7} "
+              f"{len(covered & aimed):>13}{reached}{status}")
     marks = {window: "o" for window in base}
     for step, (name, new) in enumerate(order):
         for window in new:

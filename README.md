@@ -70,7 +70,7 @@ rebuilt for it.
 | mutants caught | 85% of all, 70% of control | 90%, 85% (release run) | 86.7%, 85% (release run; 83.3% in signoff-full8, see known weaknesses) | release-1.3 |
 | structure, equivalence, RTL check, gate-level simulation | pass | pass | pass | signoff-full8 |
 | LVS | clean | every item passes | every item passes | signoff-full8 |
-| DRC | clean | 0 markers in 259 of 378 windows | DRC_13 | release-1.3, drc-draws-1.3 |
+| DRC | clean | 0 markers in 259 of 378 windows | 0 markers in 254 of 320 windows over ten draws (default and nine aimed seeds); the release run's default 64 windows also clean | release-1.3, drc-draws-1.3 |
 | metal-only ECO rehearsal | SIGNOFF PASS with base layers, pins, pin order, outline and clock tree frozen | `SIGNOFF PASS`, frozen 5 of 5 | `SIGNOFF PASS`, 29 checks; frozen 5 of 5, no cell changed, 56 nets rerouted; 15 gates on 21 spares of clusters spare14 and spare35 | eco-rehearsal-3 |
 | cells at synthesis | ceiling 100,000 | 72,360 | 72,415 | signoff-full8 (size) |
 
@@ -248,6 +248,8 @@ Open in this release:
   flip-flops in 9 groups); the other 412 rest on the random runs and the
   sequential proof of `make equiv`.
 - Hold at FF is +6.5 ps, against +8.7 in release 1.2.
+- DRC: 66 of the 320 windows unjudged, mostly over the macro rows and the
+  eastern columns ([runs/drc-draws-1.3.rst](runs/drc-draws-1.3.rst)).
 - Wire length is 2.2% longer than in release 1.2 on a 12% smaller die, and
   40 gcell edges of the global routes exceed the adjusted capacity (18 in
   1.2), all with free tracks and no router violation.
@@ -440,7 +442,12 @@ netlist; its ports are those of release 1.0, and only the pin offsets moved.
   ran closed in 20 minutes, and rest on the random runs and on the
   sequential equivalence proof of `make equiv` (specification, register
   proof of the product stages).
-- DRC judges 76 windows a run. DRC_WEAKNESS
+- DRC judges a fifth of the die's windows a run (64 of 320 on release 1.3).
+  On release 1.3 ten draws judged 254 windows with no marker, above the
+  three quarters asked for; 66 windows, 43 of them over a macro and most in
+  the two northern and two southern rows of macros and the two eastern
+  columns, were never drawn and stay unjudged. Seeds 1 to 40 never draw 41
+  of them ([runs/drc-draws-1.3.rst](runs/drc-draws-1.3.rst)).
 - Macro timing and power rest on typical-only views and are estimates.
 - Of the 271 register bits without function found for release 1.1, the 26
   constant bits of pipe B's reorder map stay (review row R-8).
