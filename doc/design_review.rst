@@ -10,7 +10,9 @@ after RTL freeze, closure inside the frozen outline added R-6 to R-8, and
 the hand-off read-back R-9. The power and area recovery of release 1.1
 added R-10 to R-13 and revised R-8, and the spare cells and metal-only ECO
 stage of release 1.2 added R-14 to R-17, and the outline of release 1.3
-revised R-13 and added R-18 and R-19. Bench runs are named as in the test plan
+revised R-13 and added R-18 and R-19. A reading of the release 1.3.1 change
+(``STATUS.TAG_ERR`` write-1-to-clear) at its limits and mode changes, made
+from the specification before the RTL, added R-20 to R-30. Bench runs are named as in the test plan
 (:doc:`verification`).
 
 .. list-table::
@@ -311,3 +313,106 @@ revised R-13 and added R-18 and R-19. Bench runs are named as in the test plan
        is generated on the routed database that it applies to.
      - The rehearsal of release 1.3 (runs/eco-rehearsal.rst) and the script's
        failing cases (a missing name, an ambiguous gate, a tie cell).
+   * - R-20
+     - medium
+     - The read bound "5 ``clk`` and 3 ``pclk`` cycles" could be read as two
+       separate bounds. At ``pclk`` = 2 ``clk`` a read 3 ``pclk`` cycles after
+       the write can still return 1.
+     - The bound is 5 ``clk`` periods plus 3 ``pclk`` periods, and 4 ``pclk``
+       edges at the specified clocks (the structure gives 2).
+     - ``malformed`` run: reads at 2 to 5 ``pclk`` cycles after a clear at
+       ``pclk`` = 2 ``clk``, with the phase swept.
+   * - R-21
+     - high
+     - The first text said that a write cut off by ``presetn`` clears nothing.
+       An access that the master holds across ``presetn`` completes in the
+       first cycle after the release, and one that ends within the two edges
+       of the reset synchronizer completes before it, so both clear.
+     - The specification and the Resets table say that every write that
+       completes (``apb_pready`` high) clears once, and name the held access.
+     - ``apb_reset`` run: a clear held across ``presetn`` reads 0 after the
+       bound; a clear completed before ``presetn`` takes effect once.
+   * - R-22
+     - medium
+     - The input unit's flag gate is an OA331 that takes the register's own
+       value on two inputs. A clear that reaches only one of them fails when a
+       good beat is accepted in the clearing cycle, or when the idle input
+       carries wrong tags. The plan did not say how both polarities of
+       ``tag_clear`` reach ``spare27``.
+     - The NOR2 drives both inputs, and ``spare27`` inverts the low-active
+       ``tag_clear`` that ``spare00`` sends.
+     - Sign-off ``equiv`` of the patched netlist against the new RTL;
+       ``malformed`` run: a clear while idle with wrong tags on the port and
+       with a good beat accepted in the clearing cycle.
+   * - R-23
+     - high
+     - The crossing was not declared, and a declaration by the RTL's names
+       matches nothing in a metal-only netlist, whose flops keep their spare
+       names. ``clock_tree`` stays frozen while four spare flops get clocks.
+     - ``signoff/mfnr_eco.toml`` lists the crossing by the spare flops' names
+       and names the four new sinks under ``except`` with the reason.
+     - Sign-off ``crossings`` and ``frozen`` of the ECO configuration, which
+       failed without the entries.
+   * - R-24
+     - medium
+     - The new sinks load a ``clk`` leaf that also clocks the core reset
+       synchronizer, the request must be on an ungated ``pclk`` leaf, the
+       62 um ``tag_clear`` route feeds the input unit's gate enable, whose
+       clock arrives early (R-18), and hold at FF had 6.5 ps.
+     - The request is on the ungated ``pclk`` leaf of the status
+       synchronizers and ``tag_clear`` is driven by an SLVT buffer. The timing
+       of every touched net is reported by the ECO stage.
+     - ECO stage's slack table of the touched nets, sign-off ``slack`` at SS
+       and FF in both modes, and ``make eco-checks`` (insertion and skew with
+       the new sinks).
+   * - R-25
+     - medium
+     - Chain 0 grows from 2,760 to 2,763 flops and chain 7 from 351 to 352,
+       and both change parity. ATPG must mask the new first stage like the
+       other first stages. The integration notes listed the old lengths.
+     - The chains are traced again from the ECO's netlist and the integration
+       notes give the new lengths and parity.
+     - ``make eco-checks``: scan shift simulation on the ECO netlist with the
+       traced chains.
+   * - R-26
+     - medium
+     - The request is not acknowledged, so a clear written while ``clk`` is
+       stopped, or slower than the ratio allows, is lost silently.
+     - The specification and the integration notes state it, and firmware
+       that stops ``clk`` reads the flag after the bound and clears again.
+     - ``malformed`` run: a clear written with ``clk`` stopped reads 1, and
+       the repeated clear reads 0.
+   * - R-27
+     - low
+     - A write of ``0x300`` clears ``COMMIT_ERR`` at once and ``TAG_ERR`` only
+       after the bound. A clear and a break at one edge were missing from the
+       interface's order and conflicts.
+     - Both are stated in the interface.
+     - ``malformed`` run: both flags set, ``0x300``, reads back to back.
+   * - R-28
+     - medium
+     - The firmware sequence "clear while the input is idle" could not be
+       followed, since ``STATUS`` does not show an idle input, and a break on
+       the last beat reaches ``STATUS`` 1 ``clk`` plus 3 ``pclk`` cycles
+       later.
+     - Firmware withholds the next strip's commit, so the input stalls at the
+       next strip's first beat, reads after the lag, clears, and then
+       commits.
+     - ``malformed`` run: a break on the last beat of a strip, read, clear,
+       read 0, commit, clean strip, read 0.
+   * - R-29
+     - low
+     - "2 to 4 ``clk`` cycles" left open at which edge a break is kept. The
+       clear lands at the third or fourth ``clk`` edge after the write.
+     - A beat accepted at the clearing edge or later sets the flag, and one
+       accepted earlier is cleared.
+     - ``malformed`` run: the break's offset swept over the window, with the
+       outcomes of one threshold at the third or fourth edge.
+   * - R-30
+     - low
+     - The register table's reset column hid that ``TAG_ERR`` and
+       ``COMMIT_ERR`` have different resets, and the Resets table had no row
+       for a clear in flight.
+     - The interface names each flag's reset, and the ``presetn`` row gives
+       the clear in flight.
+     - Document only.

@@ -212,7 +212,8 @@ except while ``presetn`` is in effect, when ``apb_pready`` is low.
      - R, W1C
      - bit 0 ``BUSY``: a commit is being passed to the core. bit 1 ``QUEUED``: the core holds a queued set.
        bit 2 ``ACTIVE``: the core has an active set. bit 8 ``TAG_ERR``: an input rule was broken
-       since the core reset. bit 9 ``COMMIT_ERR``: a commit was written while ``BUSY`` was 1 (write 1 to clear).
+       since the core reset or the last clear (write 1 to clear, from release 1.3.1).
+       bit 9 ``COMMIT_ERR``: a commit was written while ``BUSY`` was 1 (write 1 to clear).
      - 0
    * - 0x08
      - ``FRAMES``
@@ -237,6 +238,19 @@ except while ``presetn`` is in effect, when ``apb_pready`` is low.
 
 ``STATUS.BUSY``, ``QUEUED``, ``ACTIVE`` and ``TAG_ERR`` come from the core
 domain through synchronizers and lag it by up to three ``pclk`` cycles.
+
+From release 1.3.1, a write to ``STATUS`` with bit 8 set clears ``TAG_ERR``
+and a write with bit 8 at 0 leaves it. ``TAG_ERR`` is reset by ``rst_n`` alone
+and ``COMMIT_ERR`` by ``presetn`` alone. The clear takes effect in the core at
+the third or fourth ``clk`` edge after the ``pclk`` edge that completes the
+write, and a read whose setup phase starts at least 5 ``clk`` periods plus 3
+``pclk`` periods after that edge returns 0 unless a rule was broken since. A
+beat that breaks a rule and is accepted at the edge at which the clear takes
+effect, or later, sets the flag again (set wins), and a write of ``0x300``
+clears ``COMMIT_ERR`` at once and ``TAG_ERR`` after that bound. The request
+is not acknowledged, so ``pclk`` must be no faster than half of ``clk``, and
+a clear written while ``clk`` is stopped is lost. The specification (release
+1.3.1) gives the outcome at each reset and mode change.
 
 Configuration
 -------------
@@ -285,7 +299,9 @@ bypassed.
    * - ``presetn``
      - 4 ``pclk`` cycles
      - Returns the shadow registers and ``COMMIT_ERR`` to their reset values and
-       drops a commit that the core has not yet taken. A commit that the core
+       drops a commit that the core has not yet taken. ``TAG_ERR`` is kept, and
+       a ``TAG_ERR`` clear whose write has completed takes effect (release
+       1.3.1). A commit that the core
        has taken completes. The core's active and queued sets are kept, so the
        running strip is not disturbed. After release no commit is pending and
        the committed set counts as absent.
@@ -316,6 +332,8 @@ Order and conflicts
   until the queue is empty again (``BUSY`` stays 1).
 - Writes to the shadow registers between a commit and its arrival do not change
   the set in flight.
+- A ``TAG_ERR`` clear and a beat that breaks a rule can meet at the edge at
+  which the clear takes effect. The flag is then set (release 1.3.1).
 - Input and output are independent. A stalled output stops the input once the
   buffers fill, and no beat or block is lost.
 - The core never reads an accumulator address within four cycles of a

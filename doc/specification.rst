@@ -879,3 +879,185 @@ compare points to random cycles, and ``make product-proof`` proves 645 of
 them in the same nine groups (784 flip-flops), 9 minutes at four jobs. The
 other 412 are the twiddle products and the merge's partial squares, as in
 release 1.2.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 makes ``STATUS.TAG_ERR`` write-1-to-clear, so that firmware can
+clear the flag between strips without resetting the core in the middle of a
+burst. The change goes in as a metal-only ECO on the base layers of release
+1.3, on its spare cells. Ports, the other registers, the data path and the
+stream behaviour are those of release 1.3. The RTL and testbench of release
+1.3 stay in ``rtl/`` and ``tb/``, so that ``make`` rebuilds the base
+database, and the change is the patch ``eco/tag_err_w1c/rtl.patch`` (and
+``tb.patch`` for the testbench), which make applies to a copy in
+``build/eco_rtl``.
+
+Clearing TAG_ERR
+~~~~~~~~~~~~~~~~
+
+A write to ``STATUS`` with bit 8 set clears ``TAG_ERR``. A write with bit 8 at
+0 leaves it. Bit 9 (``COMMIT_ERR``) is cleared by its own bit alone, so a write
+of ``0x100`` leaves ``COMMIT_ERR`` and a write of ``0x200`` leaves ``TAG_ERR``.
+``BUSY``, ``QUEUED`` and ``ACTIVE`` are not affected by either. The core reset
+still clears ``TAG_ERR``, and ``presetn`` still does not.
+
+Counting from the ``pclk`` edge that completes the write (the end of its
+access phase, where ``apb_pready`` is high):
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - bound
+   * - the clear takes effect at the input unit
+     - at the third or fourth ``clk`` edge after it (2 to 4 ``clk`` periods)
+   * - ``TAG_ERR`` reads 0 (no rule broken since)
+     - in a read whose setup phase starts at least 5 ``clk`` periods plus 3
+       ``pclk`` periods after it
+   * - at the specified clocks (10 ns and 0.8888 ns)
+     - the read whose setup phase starts 4 ``pclk`` edges after it, or later
+
+The third or fourth edge comes from the synchronizer's two stages and the
+edge detector, with the fourth taken when the request reaches the first stage
+too close to an edge and resolves a cycle late. The read lag adds the copy of
+the flag on the core side of the status crossing (one ``clk`` cycle) and the
+status synchronizer (up to three ``pclk`` cycles, as for the other status
+bits). At the specified clocks the structure gives 2 ``pclk`` cycles, and the
+bound above leaves the rest as margin.
+
+A beat that breaks an input rule and is accepted at the edge at which the
+clear takes effect sets the flag, and so does every later one. A beat accepted
+at an earlier edge is cleared, even if it was accepted after the write. Set
+wins because the flag must never lose a rule broken after the clear has acted.
+Firmware that attributes a break to one strip withholds the commit of the next
+strip until it has read ``STATUS`` (the input then stalls at the next strip's
+first beat), reads ``STATUS`` at least 1 ``clk`` plus 3 ``pclk`` periods after
+the strip's last beat was accepted, then clears the flag, and commits the next
+strip after the clear's bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - clear while ``TAG_ERR`` is 0
+     - no effect; the flag stays 0 and a later break sets it
+   * - break accepted at the edge at which the clear takes effect
+     - the flag is set
+   * - write of ``0x300``
+     - both flags clear; ``COMMIT_ERR`` reads 0 in the next access and
+       ``TAG_ERR`` after the bound above
+   * - ``presetn`` alone, core running, flag set
+     - the flag is kept and reads 1 after ``presetn`` is released
+   * - ``presetn`` with a clear in flight
+     - a write that has completed takes effect once. A write completes only
+       with ``apb_pready`` high, so an access that the master holds across
+       ``presetn`` completes in the first cycle after the release and clears
+       then, one whose access phase ends in the two edges in which the
+       internal reset follows the pin completes before it, and an access that
+       the master drops clears nothing
+   * - ``rst_n`` alone with a clear in flight
+     - the reset clears the flag; the clear takes effect at most once, during
+       or after the reset, and lands before the first beat that can be
+       accepted after the release, so a later break sets the flag as usual
+   * - two clears in a row
+     - each takes effect once; a break between them is cleared by the second
+   * - ``clk`` stopped, or slower than the ratio below, while the request is
+       high
+     - the request is not acknowledged, so the clear is lost. Firmware that
+       stops ``clk`` reads ``TAG_ERR`` after the bound and writes the clear
+       again
+   * - scan shift and capture
+     - the new registers are in the scan chains and lose their state; both
+       resets are applied after a scan test, as for every other register
+
+The request is one ``pclk`` cycle long and is not acknowledged, so ``pclk``
+must be no faster than half of ``clk`` (a ``pclk`` period of at least two
+``clk`` periods). At the specified clocks the ratio is 11.25.
+
+Clock domain crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+The clear crosses from ``pclk`` to ``clk`` as a request level of one ``pclk``
+cycle, taken into ``clk`` by a two-stage synchronizer without reset
+(``u_apb_regs.u_sync_clear``) and a rising-edge detector. The edge detector
+gives one ``clk`` cycle of ``tag_clear`` for each request. No acknowledge is
+returned, which the clock ratio above allows. The request register is on the
+ungated ``pclk`` tree and the synchronizer on the ungated ``clk`` tree. The
+crossing is listed in the ECO's sign-off configuration as a synchronizer, by
+the names of the spare flops that hold it, since a metal-only change keeps
+every instance name. The SDC's bound of one ``clk`` period on every path
+from ``pclk`` to ``clk`` covers it, and hold across the domains is not
+checked, as for the other crossings. ATPG treats the first stage like the
+other first stages, since its capture takes a ``pclk`` signal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - reset
+     - new or changed
+   * - ``u_apb_regs.tag_clear_req``
+     - ``pclk``
+     - none; its input is 0 while ``presetn`` holds ``apb_pready`` low
+     - new: ``write && word == STATUS && apb_pwdata[8]``
+   * - ``u_apb_regs.u_sync_clear.stage1_reg``, ``stage2_reg``
+     - ``clk``
+     - none, as the other synchronizers
+     - new
+   * - ``u_apb_regs.tag_clear_last``
+     - ``clk``
+     - none
+     - new: the second stage delayed by one cycle
+   * - ``u_axis_in.tag_err_q``
+     - input unit's gated clock
+     - core reset
+     - changed: cleared by ``tag_clear`` unless a broken rule sets it in the
+       same cycle
+   * - ``u_apb_regs.tag_err_reg``
+     - core side's gated clock
+     - core reset
+     - changed: a copy of ``tag_err_q`` in place of its own hold, so that a
+       clear reaches ``pclk``
+
+Two clock gate enables gain a term. The input unit's gate opens for
+``tag_clear``, because ``tag_err_q`` is behind it and the input may be idle
+when the clear arrives. The gate of the core side of the status crossing
+opens while ``tag_err`` and ``tag_err_reg`` differ (it opened only while the
+first was 1 and the second 0), so that the copy follows the clear.
+
+Spare cells
+~~~~~~~~~~~
+
+The four new registers take SDFHx1 spare flops, which need no reset pin since
+none of them has a reset. Each gets its clock pin on a leaf net of its own
+clock, its scan enable on ``scan_en``, and a place in a chain of its domain:
+the request in chain 7 (``pclk``), and the synchronizer and the edge detector
+at the end of chain 0 behind the request synchronizer of the configuration
+handshake, so that chain 0 ends on the edge detector and not on a first
+stage. The spare flop's output is QN, so each register's true value is taken
+through a spare inverter where the logic needs it.
+
+We plan two clusters:
+
+- ``spare00`` (13.1, 18.1 um), beside the APB registers at the south pins and
+  the core side of the status crossing: the request and its decode (NAND2,
+  INV, NOR2), the synchronizer and edge detector on the clock leaf of the
+  request synchronizer, and an XNOR2 for the new term of the core side's gate.
+- ``spare27`` (13.1, 79.7 um), beside the input unit at the west pins: the
+  clear of ``tag_err_q`` (an inverter of the low-active ``tag_clear`` and a
+  NOR2 with the register's QN, into both inputs of its existing AND-OR gate
+  that take the register's own value) and the term of the input unit's gate
+  (NAND2 on the input of the existing OR gate that takes ``context_due``).
+
+``tag_clear`` is sent low-active from ``spare00`` to ``spare27``, about 62 um,
+through the cluster's SLVT buffer. The scan chains change length: chain 0 from
+2,760 to 2,763 flops and chain 7 from 351 to 352, and each changes its parity,
+since every SDFH inverts.
+
+The hold of ``tag_err_reg`` is the existing gate's own input, which is moved
+onto ``tag_err_q``; the inverter that fed it is left without a load and is cut
+off with its input tied low. The count of cells used and left is given with
+the ECO's run record.
