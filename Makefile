@@ -130,6 +130,7 @@ FORCE:
 # BACK END
 include flow/backend.mk
 include flow/eco_metal.mk
+include flow/eco_change.mk
 include flow/handoff.mk
 include flow/congestion.mk
 

@@ -1,0 +1,47 @@
+# FUNCTIONAL CHANGE AS AN ECO
+# The frozen release keeps its RTL and testbench in rtl/ and tb/, so that make
+# rebuilds its database. A change asked for as an ECO is a patch in eco/,
+# applied here to a copy, and synthesized into a folder of its own; the
+# metal-only patch of the same folder then rewires the release's layout.
+ECO_CHANGE ?= eco/tag_err_w1c
+ECO_RTL_DIR := build/eco_rtl
+ECO_SYNTH_DIR := build/eco_synth
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/rtl/%,$(RTL_FILES))
+ECO_TESTBENCH := $(ECO_RTL_DIR)/tb/mfnr_tb.sv
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN)_synth.v
+
+.PHONY: eco-rtl eco-synth
+
+$(ECO_RTL_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) tb/mfnr_tb.sv $(wildcard $(ECO_CHANGE)/rtl.patch $(ECO_CHANGE)/tb.patch),'$(ECO_CHANGE)')
+
+# The copy is made afresh, and a patch that does not apply exactly stops make.
+$(ECO_TESTBENCH): $(ECO_RTL_DIR)/inputs.sha
+	rm -rf $(ECO_RTL_DIR)/rtl $(ECO_RTL_DIR)/tb
+	mkdir -p $(ECO_RTL_DIR)/tb
+	cp -r rtl $(ECO_RTL_DIR)/rtl
+	cp tb/mfnr_tb.sv $(ECO_RTL_DIR)/tb/
+	patch -p1 -d $(ECO_RTL_DIR) -F 0 --no-backup-if-mismatch < $(ECO_CHANGE)/rtl.patch
+	if [ -f $(ECO_CHANGE)/tb.patch ]; then patch -p1 -d $(ECO_RTL_DIR) -F 0 --no-backup-if-mismatch < $(ECO_CHANGE)/tb.patch; fi
+
+eco-rtl: $(ECO_TESTBENCH)
+
+$(ECO_SYNTH_NETLIST): $(ECO_TESTBENCH) FORCE
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES='$(ECO_RTL_FILES)'
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# BASE OF THE ECO
+# The ECO starts from the routed database of release 1.3, which make rebuilds
+# from the unchanged RTL and scripts. Its routed DEF must equal, byte for
+# byte, that of the release 1.3 run (runs/release-1.3.rst), whose SHA-256 is
+# given here.
+ECO_BASE_DEF_SHA256 := 91890423f0025b85b263282d5731d1e5fa1c9c318ff181d5336627026d0f3304
+
+.PHONY: eco-base-check
+eco-base-check: $(FINAL_DB)
+	@built=$$(sha256sum < $(FINAL_DEF) | cut -c1-64); \
+	if [ "$$built" != "$(ECO_BASE_DEF_SHA256)" ]; then \
+	  echo "FAIL eco-base-check: $(FINAL_DEF) has SHA-256 $$built, not that of release 1.3 ($(ECO_BASE_DEF_SHA256))"; exit 1; \
+	fi; \
+	echo "PASS eco-base-check: $(FINAL_DEF) equals the routed DEF of release 1.3 ($$built)"
