@@ -14,10 +14,11 @@ set block [ord::get_db_block]
 #   create_net NET
 #   disconnect INSTANCE PIN
 #   connect INSTANCE PIN NET
+#   delete_net NET          (a net that the edits before it left without pins)
 # The names are split on white space alone, so the escaped brackets of
 # register names are taken as written.
 set patch_file $::env(ECO_METAL_PATCH)
-set names_taken {create_net 1 disconnect 2 connect 3}
+set names_taken {create_net 1 disconnect 2 connect 3 delete_net 1}
 set edits {}
 set errors {}
 set number 0
@@ -43,6 +44,7 @@ foreach line [split [read [open $patch_file]] \n] {
 # A pin is connected only while open, so a patch says what it takes a pin off.
 set pin_nets [dict create]
 set new_nets {}
+set deleted_nets {}
 set touched_nets {}
 set touched_instances {}
 proc net_exists {name} {
@@ -58,6 +60,32 @@ foreach edit $edits {
     }
     lappend new_nets $name
     lappend touched_nets $name
+    continue
+  }
+  if {$verb eq "delete_net"} {
+    set name [lindex $arguments 0]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      lappend errors "line $number: no signal net $name to delete"
+      continue
+    }
+    set left {}
+    foreach iterm [$net getITerms] {
+      set key [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      if {![dict exists $pin_nets $key] || [dict get $pin_nets $key] eq $name} {
+        lappend left [join $key /]
+      }
+    }
+    dict for {key now} $pin_nets {
+      if {$now eq $name && [join $key /] ni $left} {
+        lappend left [join $key /]
+      }
+    }
+    if {[llength $left] || [llength [$net getBTerms]]} {
+      lappend errors "line $number: $name still has pins: [join $left {, }]"
+      continue
+    }
+    lappend deleted_nets $name
     continue
   }
   lassign $arguments inst_name pin_name net_name
@@ -203,8 +231,15 @@ foreach edit $edits {
       lassign $arguments inst_name pin_name net_name
       [[$block findInst $inst_name] findITerm $pin_name] connect [$block findNet $net_name]
     }
+    delete_net {
+      set net [$block findNet [lindex $arguments 0]]
+      set held [lsearch -all -inline -not -exact $held $net]
+      $net setDoNotTouch 0
+      odb::dbNet_destroy $net
+    }
   }
 }
+set touched_nets [lmap name $touched_nets {expr {$name in $deleted_nets ? [continue] : $name}}]
 foreach object $held {
   $object setDoNotTouch 1
 }
