@@ -1,16 +1,25 @@
 # HAND-OFF FOLDER
+# The views come from the release's final folder, or from another one that
+# holds the same files (HANDOFF_FINAL_DIR, HANDOFF_VIEWS_DIR), such as the
+# metal-only ECO's.
 HANDOFF_DIR := build/handoff
 READBACK_DIR := $(HANDOFF_DIR)/readback
 PIN_ORDER ?= flow/pin_order.txt
+HANDOFF_FINAL_DIR ?= $(FINAL_DIR)
+HANDOFF_VIEWS_DIR ?= $(VIEWS_DIR)
+HANDOFF_DB := $(HANDOFF_FINAL_DIR)/$(DESIGN)_final.odb
+HANDOFF_DEF := $(HANDOFF_FINAL_DIR)/$(DESIGN)_final.def
+HANDOFF_SPEF := $(HANDOFF_FINAL_DIR)/$(DESIGN)_final.spef
+HANDOFF_LEF := $(HANDOFF_VIEWS_DIR)/$(DESIGN).lef
 
 # Each entry is a source and its name in the hand-off folder.
-HANDOFF_COPIES := $(FINAL_GDS):$(DESIGN).gds \
-  $(VIEWS_LEF):$(DESIGN).lef \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib:$(DESIGN)_$(corner).lib) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner)_reference.txt:$(DESIGN)_$(corner)_reference.txt) \
-  $(FINAL_NETLIST):$(DESIGN).v \
-  $(FINAL_SPEF):$(DESIGN).spef \
-  $(foreach mode,func shift,$(FINAL_DIR)/$(DESIGN)_final_$(mode).sdc:$(DESIGN)_$(mode).sdc) \
+HANDOFF_COPIES := $(HANDOFF_FINAL_DIR)/$(DESIGN).gds:$(DESIGN).gds \
+  $(HANDOFF_LEF):$(DESIGN).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_VIEWS_DIR)/$(DESIGN)_$(corner).lib:$(DESIGN)_$(corner).lib) \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_VIEWS_DIR)/$(DESIGN)_$(corner)_reference.txt:$(DESIGN)_$(corner)_reference.txt) \
+  $(HANDOFF_FINAL_DIR)/$(DESIGN)_final.v:$(DESIGN).v \
+  $(HANDOFF_SPEF):$(DESIGN).spef \
+  $(foreach mode,func shift,$(HANDOFF_FINAL_DIR)/$(DESIGN)_final_$(mode).sdc:$(DESIGN)_$(mode).sdc) \
   $(PIN_ORDER):pin_order.txt
 HANDOFF_NAMES := $(foreach copy,$(HANDOFF_COPIES),$(lastword $(subst :, ,$(copy))))
 
@@ -27,7 +36,7 @@ export HANDOFF_DIR READBACK_DIR READBACK_GROUPS
 
 # The SDCs must stand alone in the folder, so a line that reads another file
 # or names the constraints folder fails the hand-off.
-$(HANDOFF_DIR)/MANIFEST: $(FINAL_DB) $(VIEWS_LEF) $(PIN_ORDER)
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_DB) $(HANDOFF_LEF) $(PIN_ORDER)
 	@rm -f $@
 	@mkdir -p $(HANDOFF_DIR)
 	for copy in $(HANDOFF_COPIES); do cp "$${copy%%:*}" "$(HANDOFF_DIR)/$${copy##*:}"; done
@@ -37,8 +46,8 @@ $(HANDOFF_DIR)/MANIFEST: $(FINAL_DB) $(VIEWS_LEF) $(PIN_ORDER)
 	  echo "design $(DESIGN)"; \
 	  if [ -n "$$(git status --porcelain)" ]; then state=" dirty"; else state=""; fi; \
 	  echo "commit $$(git rev-parse HEAD)$$state"; \
-	  echo "final_inputs $$(sha256sum < $(FINAL_DIR)/inputs.sha | cut -c1-64)"; \
-	  echo "views_inputs $$(sha256sum < $(VIEWS_DIR)/inputs.sha | cut -c1-64)"; \
+	  echo "final_inputs $$(sha256sum < $(HANDOFF_FINAL_DIR)/inputs.sha | cut -c1-64)"; \
+	  echo "views_inputs $$(sha256sum < $(HANDOFF_VIEWS_DIR)/inputs.sha | cut -c1-64)"; \
 	  (cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_NAMES)); } > $@.new
 	mv $@.new $@
 	cat $@
@@ -47,17 +56,18 @@ handoff: $(HANDOFF_DIR)/MANIFEST
 
 # Each corner's model is read in a run of its own, as is the flat layout. Both
 # checks run before either can fail the target.
-readback_run = READBACK_SIDE=$(1) READBACK_CORNER=$(2) READBACK_LIBS='$(3)' $(PNR) scripts/handoff_readback.tcl \
+readback_run = READBACK_SIDE=$(1) READBACK_CORNER=$(2) READBACK_LIBS='$(3)' \
+  FINAL_DB=$(HANDOFF_DB) FINAL_SPEF=$(HANDOFF_SPEF) FINAL_DEF=$(HANDOFF_DEF) $(PNR) scripts/handoff_readback.tcl \
   > $(READBACK_DIR)/$(1)_$(2).log 2>&1 || { tail -5 $(READBACK_DIR)/$(1)_$(2).log; exit 1; }
 
-handoff-readback: $(HANDOFF_DIR)/MANIFEST $(FINAL_DB)
+handoff-readback: $(HANDOFF_DIR)/MANIFEST $(HANDOFF_DB)
 	@mkdir -p $(READBACK_DIR)
 	for side in model flat flat_without_crpr; do \
 	  $(call readback_run,$$side,ss,$(SLOW_CELL_LIBS)); \
 	  $(call readback_run,$$side,ff,$(FAST_CELL_LIBS)); \
 	done
 	status=0; \
-	python3 scripts/check_handoff_lef.py $(HANDOFF_DIR)/$(DESIGN).lef $(FINAL_DEF) $(DESIGN) $(SUPPLY_PIN_LAYER) \
+	python3 scripts/check_handoff_lef.py $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DEF) $(DESIGN) $(SUPPLY_PIN_LAYER) \
 	  $(HANDOFF_OBSTRUCTION_LAYERS) > $(READBACK_DIR)/lef_check.txt 2>&1 || status=1; \
 	cat $(READBACK_DIR)/lef_check.txt; \
 	python3 scripts/handoff_compare.py $(READBACK_DIR) $(READBACK_TOLERANCE) $(HANDOFF_DIR)/readback.txt || status=1; \
