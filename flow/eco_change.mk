@@ -77,3 +77,10 @@ eco-lef-check: $(ECO_VIEWS_LEF) $(VIEWS_LEF)
 # The hand-off folder of the ECO release, read back as the release's is.
 eco-handoff: $(ECO_VIEWS_LEF) eco-lef-check
 	$(MAKE) --no-print-directory handoff handoff-readback HANDOFF_FINAL_DIR=$(ECO_METAL_DIR) HANDOFF_VIEWS_DIR=$(ECO_VIEWS_DIR)
+
+# OWN MUTANTS OF THE CHANGE
+# Each mutant of the change's own lines, built and run on the bench runs that
+# hold its checks; fails on a survivor that is not listed as equivalent.
+.PHONY: tag-clear-mutants
+tag-clear-mutants: $(ECO_TESTBENCH)
+	python3 tests/tag_clear_mutants/run_mutants.py
