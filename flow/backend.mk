@@ -74,10 +74,12 @@ GDS_ALLOW_EMPTY_CELLS := fake.*
 VIEW_CORNERS := ss ff
 
 # POST-LAYOUT CHECKS
-# Limits in ps and in percent of cells.
+# Limits in ps and in percent of cells. The limits hold for CLOCK_PIN, and
+# the other clocks of the clock tree check are measured alone.
 CLOCK_INSERTION_LIMIT := 350
 CLOCK_SKEW_LIMIT := 80
 SLVT_LIMIT := 32
+CLOCK_TREE_CLOCKS := clk pclk
 
 export STITCH_DIR CTS_DIR ROUTE_DIR ECO_DIR RECOVER_DIR FINAL_DIR VIEWS_DIR SIM_DIR
 export STITCH_DB CTS_DB ROUTE_DB ECO_DB RECOVER_DB FINAL_DB FINAL_DEF FINAL_NETLIST FINAL_SPEF FINAL_GDS
@@ -87,7 +89,7 @@ export CLOCK_TRUNK_CELL CLOCK_ROOT_CELL CLOCK_BUFFERS SETUP_MARGIN HOLD_MARGIN C
 export MIN_CLOCK_LAYER MAX_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_SETUP_LIMIT ROUTE_ITERATIONS ROUTE_SEED FILL_CELLS
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN RECOVER_SETUP_MARGIN
 export PHYSICAL_CELLS CELL_GDS GDS_ALLOW_EMPTY_CELLS VIEW_CORNERS
-export CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT SLVT_LIMIT
+export CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT SLVT_LIMIT CLOCK_TREE_CLOCKS
 
 .PHONY: stitch cts route eco recover swap-leakage final views check-floorplan-final check-clock-tree check-slvt slice-slack scan-shift-sim four-state-sim four-state-sim-unknown-read bench-unknown-read backend-checks clean-backend
 
@@ -167,39 +169,94 @@ $(VIEWS_LEF): $(VIEWS_DIR)/inputs.sha
 views: $(VIEWS_LEF)
 
 # POST-LAYOUT CHECKS
-# Each check reads the final layout and fails when its figure is over the
-# limit or when it cannot run.
-check-clock-tree: $(FINAL_DB)
-	$(PNR) scripts/check_clock_tree.tcl 2>&1 | tee $(FINAL_DIR)/check_clock_tree.log
+# Each check reads the views of one layout, the final one unless the CHECK_
+# variables name another (flow/eco_checks.mk), and keeps its stamp, log and
+# result in a folder of its own under CHECK_DIR. The result is a copy of the
+# log, written only when the check passes, so a check reruns after a change
+# of what it reads or after a failure, and never for a date alone.
+CHECK_DIR := $(FINAL_DIR)/checks
+CHECK_START := $(FINAL_DB)
+CHECK_LAYOUT_DIR := $(FINAL_DIR)
+CHECK_LAYOUT_DEF = $(CHECK_LAYOUT_DIR)/$(DESIGN)_final.def
+CHECK_LAYOUT_SPEF = $(CHECK_LAYOUT_DIR)/$(DESIGN)_final.spef
+CHECK_LAYOUT_NETLIST = $(CHECK_LAYOUT_DIR)/$(DESIGN)_final.v
+CHECK_SCAN_CHAINS := $(STITCH_DIR)/scan_chains.txt
+CHECK_SIM_DIR := $(SIM_DIR)
+# A layout whose spare cells are all unused, for a layout after a metal ECO
+CHECK_SPARE_REFERENCE :=
 
-check-slvt: $(FINAL_DB)
-	python3 scripts/check_slvt.py $(FINAL_DEF) $(SLVT_LIMIT) 2>&1 | tee $(FINAL_DIR)/check_slvt.log
+CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+CHECK_TIMING_SETTINGS = '$(SLOW_CELL_LIBS) $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS) $(SRAM_LIBS) $(PNR_TOOL)'
+CHECK_RESULTS := $(foreach check,floorplan clock_tree slvt slice_slack scan_shift_sim four_state_sim four_state_sim_unknown,$(CHECK_DIR)/$(check)/passed)
+
+# Runs a check with its log in the check's folder, then keeps the log as the
+# result. The shell stops at the first failure, the pipe included.
+define run_check
+	rm -f $@
+	$(1) 2>&1 | tee $(@D)/check.log
+	cp $(@D)/check.log $@
+endef
+
+# The floorplan, pin and slice check of the placed design, again on the
+# routed one, since repair and the router could move a pin or a register.
+$(CHECK_DIR)/floorplan/inputs.sha: $(CHECK_START) FORCE
+	$(call stamp,$(CHECK_LAYOUT_DEF) $(CHECK_SPARE_REFERENCE) scripts/check_floorplan.tcl flow/slice_windows.tcl $(PIN_ORDER) $(FLOORPLAN_DIR)/utilization.txt signoff/$(DESIGN).limits.toml $(CHECK_LEFS),'$(CORE_WIDTH) $(CORE_HEIGHT) $(UTILIZATION_TARGET) $(UTILIZATION_TOLERANCE) $(UTILIZATION_LIMIT)' '$(MACRO_PLACEMENT)' '$(MACRO_HALO) $(MACRO_PIN_ROOM) $(CLOCK_CORNER_KEEPOUT) $(CLOCK_PIN)' '$(MAX_SIGNAL_LAYER) $(SUPPLY_PIN_LAYER) $(SPARE_SHARE) $(SPARE_REACH)')
+
+$(CHECK_DIR)/floorplan/passed: $(CHECK_DIR)/floorplan/inputs.sha
+	$(call run_check,CHECK_DEF=$(CHECK_LAYOUT_DEF) SPARE_REFERENCE_DEF=$(CHECK_SPARE_REFERENCE) openroad -no_init -exit scripts/check_floorplan.tcl)
+
+$(CHECK_DIR)/clock_tree/inputs.sha: $(CHECK_START) FORCE
+	$(call stamp,$(CHECK_LAYOUT_DEF) $(CHECK_LAYOUT_SPEF) scripts/check_clock_tree.tcl $(SDC_FILES) $(CHECK_LEFS),'$(CLOCK_PIN) $(CLOCK_TREE_CLOCKS) $(CLOCK_INSERTION_LIMIT) $(CLOCK_SKEW_LIMIT) $(SRAM_CELLS)' $(CHECK_TIMING_SETTINGS))
+
+$(CHECK_DIR)/clock_tree/passed: $(CHECK_DIR)/clock_tree/inputs.sha
+	$(call run_check,FINAL_DEF=$(CHECK_LAYOUT_DEF) FINAL_SPEF=$(CHECK_LAYOUT_SPEF) $(PNR) scripts/check_clock_tree.tcl)
+
+$(CHECK_DIR)/slvt/inputs.sha: $(CHECK_START) FORCE
+	$(call stamp,$(CHECK_LAYOUT_DEF) scripts/check_slvt.py,'$(SLVT_LIMIT)')
+
+$(CHECK_DIR)/slvt/passed: $(CHECK_DIR)/slvt/inputs.sha
+	$(call run_check,python3 scripts/check_slvt.py $(CHECK_LAYOUT_DEF) $(SLVT_LIMIT))
 
 # Worst setup at SS and hold at FF of every path that starts or ends at a
 # slice register, one run per corner and mode.
-slice-slack: $(FINAL_DB)
-	python3 scripts/slice_slack.py $(FINAL_DIR)/slice_slack.txt -- $(PNR) 2>&1 | tee $(FINAL_DIR)/slice_slack.log
+$(CHECK_DIR)/slice_slack/inputs.sha: $(CHECK_START) FORCE
+	$(call stamp,$(CHECK_LAYOUT_DEF) $(CHECK_LAYOUT_SPEF) scripts/slice_slack.py scripts/slice_slack.tcl flow/slice_windows.tcl $(SDC_FILES) $(CHECK_LEFS),$(CHECK_TIMING_SETTINGS))
 
-scan-shift-sim: $(FINAL_DB)
-	scripts/scan_shift_sim.sh $(FINAL_NETLIST) $(STITCH_DIR)/scan_chains.txt $(SIM_DIR)/scan 2>&1 | tee $(FINAL_DIR)/scan_shift_sim.log
+$(CHECK_DIR)/slice_slack/passed: $(CHECK_DIR)/slice_slack/inputs.sha
+	$(call run_check,FINAL_DEF=$(CHECK_LAYOUT_DEF) FINAL_SPEF=$(CHECK_LAYOUT_SPEF) python3 scripts/slice_slack.py $(@D)/slice_slack.txt -- $(PNR))
 
-four-state-sim: $(FINAL_DB)
-	SIMULATOR='$(SIM)' scripts/four_state_sim.sh $(FINAL_NETLIST) $(SIM_DIR)/four_state 2>&1 | tee $(FINAL_DIR)/four_state_sim.log
+$(CHECK_DIR)/scan_shift_sim/inputs.sha: $(CHECK_START) $(CHECK_SCAN_CHAINS) FORCE
+	$(call stamp,$(CHECK_LAYOUT_NETLIST) $(CHECK_SCAN_CHAINS) scripts/scan_shift_sim.sh scripts/scan_shift_sim.sv tb/cells/ICGx2_ASAP7_75t_SL.sv $(wildcard tb/macros/*.sv),'$(SLOW_CELL_LIBS)')
+
+$(CHECK_DIR)/scan_shift_sim/passed: $(CHECK_DIR)/scan_shift_sim/inputs.sha
+	$(call run_check,scripts/scan_shift_sim.sh $(CHECK_LAYOUT_NETLIST) $(CHECK_SCAN_CHAINS) $(CHECK_SIM_DIR)/scan)
+
+$(CHECK_DIR)/four_state_sim/inputs.sha: $(CHECK_START) FORCE
+	$(call stamp,$(CHECK_LAYOUT_NETLIST) scripts/four_state_sim.sh scripts/four_state_sim.sv $(wildcard tb/macros/*.sv),'$(PLATFORM_DIR)' '$(SIM)')
+
+$(CHECK_DIR)/four_state_sim/passed: $(CHECK_DIR)/four_state_sim/inputs.sha
+	$(call run_check,SIMULATOR='$(SIM)' scripts/four_state_sim.sh $(CHECK_LAYOUT_NETLIST) $(CHECK_SIM_DIR)/four_state)
 
 # The same run with macro models whose read data is unknown after a cycle
 # without a read, and the top-level testbench with those models.
-four-state-sim-unknown-read: $(FINAL_DB)
-	MACRO_MODELS=tb/macros_unknown SIMULATOR='$(SIM)' scripts/four_state_sim.sh $(FINAL_NETLIST) $(SIM_DIR)/four_state_unknown 2>&1 | tee $(FINAL_DIR)/four_state_sim_unknown.log
+$(CHECK_DIR)/four_state_sim_unknown/inputs.sha: $(CHECK_START) FORCE
+	$(call stamp,$(CHECK_LAYOUT_NETLIST) scripts/four_state_sim.sh scripts/four_state_sim.sv $(wildcard tb/macros_unknown/*.sv),'$(PLATFORM_DIR)' '$(SIM)')
+
+$(CHECK_DIR)/four_state_sim_unknown/passed: $(CHECK_DIR)/four_state_sim_unknown/inputs.sha
+	$(call run_check,MACRO_MODELS=tb/macros_unknown SIMULATOR='$(SIM)' scripts/four_state_sim.sh $(CHECK_LAYOUT_NETLIST) $(CHECK_SIM_DIR)/four_state_unknown)
+
+check-floorplan-final: $(CHECK_DIR)/floorplan/passed
+check-clock-tree: $(CHECK_DIR)/clock_tree/passed
+check-slvt: $(CHECK_DIR)/slvt/passed
+slice-slack: $(CHECK_DIR)/slice_slack/passed
+scan-shift-sim: $(CHECK_DIR)/scan_shift_sim/passed
+four-state-sim: $(CHECK_DIR)/four_state_sim/passed
+four-state-sim-unknown-read: $(CHECK_DIR)/four_state_sim_unknown/passed
 
 bench-unknown-read:
 	bash scripts/bench_unknown_read.sh
 
-# The floorplan, pin and slice check of the placed design, again on the
-# routed one, since repair and the router could move a pin or a register.
-check-floorplan-final: $(FINAL_DB)
-	CHECK_DEF=$(FINAL_DEF) openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(FINAL_DIR)/check_floorplan.log
-
-backend-checks: check-floorplan-final check-clock-tree check-slvt slice-slack scan-shift-sim four-state-sim four-state-sim-unknown-read
+backend-checks: $(CHECK_RESULTS)
 
 clean-backend:
 	rm -rf $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(RECOVER_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(SIM_DIR)

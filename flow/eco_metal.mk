@@ -33,3 +33,4 @@ $(ECO_METAL_FINAL_DB): $(ECO_METAL_DIR)/inputs.sha
 	  FINAL_SPEF=$(ECO_METAL_DIR)/$(DESIGN)_final.spef $(PNR) flow/final.tcl 2>&1 | tee $(ECO_METAL_DIR)/final.log
 
 eco-metal: $(ECO_METAL_FINAL_DB)
+include flow/eco_checks.mk

@@ -295,6 +295,59 @@ while {[gets $def line] >= 0} {
 close $def
 check {$high_wires == 0} "signal wires only on $signal_layers ($high_wires segments above)"
 
+# SPARE CELLS IN USE
+# After a metal ECO, a spare cell whose pins sit on other nets than in the
+# reference layout, whose spares are all unused, has been taken into use.
+set used_spares [dict create]
+if {[info exists ::env(SPARE_REFERENCE_DEF)] && $::env(SPARE_REFERENCE_DEF) ne ""} {
+  set reference_pins [dict create]
+  set reference [open $::env(SPARE_REFERENCE_DEF)]
+  set in_nets 0
+  set net ""
+  while {[gets $reference line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [regexp {^NETS } $line]
+      continue
+    }
+    if {[regexp {^END NETS} $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set net $name
+    } elseif {![regexp {^\s*\(} $line]} {
+      continue
+    }
+    if {[string first "( spare" $line] < 0} {
+      continue
+    }
+    foreach {-> instance pin} [regexp -all -inline {\( (spare[0-9]+_[a-z0-9]+_[0-9]+) (\S+) \)} $line] {
+      dict set reference_pins $instance/$pin $net
+    }
+  }
+  close $reference
+  if {![dict size $reference_pins]} {
+    error "$::env(SPARE_REFERENCE_DEF) has no spare cell on a net"
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare[0-9]+_[a-z0-9]+_[0-9]+$} $name]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+        continue
+      }
+      set key $name/[[$iterm getMTerm] getName]
+      set now [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+      set before [expr {[dict exists $reference_pins $key] ? [dict get $reference_pins $key] : ""}]
+      if {$now ne $before} {
+        dict set used_spares $name 1
+      }
+    }
+  }
+  puts "note: [dict size $used_spares] spare cells taken into use against $::env(SPARE_REFERENCE_DEF)"
+}
+
 # SCAN
 # Repair puts buffer and inverter trees on scan_en and on some outputs, so each
 # scan pin is traced back through them to the port or pin that drives it. The
@@ -335,7 +388,7 @@ set loose {}
 set unstitched 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[string match spare* [$inst getName]]} {
+  if {[string match spare* [$inst getName]] && ![dict exists $used_spares [$inst getName]]} {
     continue
   }
   if {[regexp {^(DFF|DLL|DHL)} $master_name]} {
@@ -420,15 +473,20 @@ foreach {window box prefixes} $slice_windows {
 }
 
 # SPARE CELLS
-# Each cluster's cells are fixed, every input is tied low by a tie cell of the
-# same cluster and every output is open. Every register lies within the reach
-# of a cluster's centre, and the spares take about their share of the area.
+# Each cluster's unused cells are fixed, every input is tied low by a tie cell
+# of the same cluster and every output is open. A cell taken into use stays
+# fixed, every input is driven and an output drives a load. Every register
+# lies within the reach of a cluster's centre, and the spares take about their
+# share of the area.
 set clusters [dict create]
+set spare_kinds [dict create]
 set spare_area 0.0
 set logic_area 0.0
 set unfixed {}
 set untied {}
 set driven {}
+set open_inputs {}
+set unloaded {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![string match CORE* [$master getType]] || [lsearch -exact {CORE_SPACER CORE_WELLTAP} [$master getType]] >= 0} {
@@ -443,8 +501,37 @@ foreach inst [$block getInsts] {
   set spare_area [expr {$spare_area + $area}]
   set box [$inst getBBox]
   dict lappend clusters $cluster [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}] [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+  set used [dict exists $used_spares $name]
+  dict lappend spare_kinds $cluster [list $kind $used]
   if {![$inst isFixed]} {
     lappend unfixed $name
+  }
+  if {$used} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        set source 0
+        if {$net ne "NULL"} {
+          set source [llength [$net getBTerms]]
+          foreach other [$net getITerms] {
+            incr source [$other isOutputSignal]
+          }
+        }
+        if {!$source} {
+          lappend open_inputs $name/[[$iterm getMTerm] getName]
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        incr loads [llength [$net getBTerms]]
+        foreach other [$net getITerms] {
+          incr loads [$other isInputSignal]
+        }
+      }
+    }
+    if {!$loads} {
+      lappend unloaded $name
+    }
+    continue
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -463,9 +550,11 @@ foreach inst [$block getInsts] {
     } elseif {[$iterm isOutputSignal] && $kind ne "tielo" && [$iterm getNet] ne "NULL"} {
       lappend driven $name/[[$iterm getMTerm] getName]
     } elseif {$kind eq "tielo" && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      # A dead gate of the design may sit on a tie net; the rule below holds it.
       foreach other [[$iterm getNet] getITerms] {
-        if {![string match ${cluster}_* [[$other getInst] getName]]} {
-          lappend untied "[[$other getInst] getName] on $name"
+        set other_name [[$other getInst] getName]
+        if {![string match ${cluster}_* $other_name] && [string match spare* $other_name]} {
+          lappend untied "$other_name on $name"
         }
       }
     }
@@ -474,16 +563,80 @@ foreach inst [$block getInsts] {
 set share [expr {$logic_area + $spare_area > 0 ? 100.0 * $spare_area / ($logic_area + $spare_area) : 0}]
 check {[dict size $clusters] > 0 && [llength $unfixed] == 0} \
   "[dict size $clusters] spare clusters, [llength $unfixed] spare cells not fixed ([lrange $unfixed 0 4])"
-check {[llength $untied] == 0} "every spare input tied low in its own cluster ([llength $untied] not: [lrange $untied 0 4])"
-check {[llength $driven] == 0} "every spare output open ([llength $driven] not: [lrange $driven 0 4])"
+check {[llength $untied] == 0} "every unused spare input tied low in its own cluster ([llength $untied] not: [lrange $untied 0 4])"
+check {[llength $driven] == 0} "every unused spare output open ([llength $driven] not: [lrange $driven 0 4])"
+check {[llength $open_inputs] == 0} \
+  "every input of the [dict size $used_spares] spare cells in use driven ([llength $open_inputs] open: [lrange $open_inputs 0 4])"
+check {[llength $unloaded] == 0} \
+  "every spare cell in use drives a load ([llength $unloaded] not: [lrange $unloaded 0 4])"
 check {abs($share - $::env(SPARE_SHARE)) <= 0.5} \
   [format "spare cells %.1f um2, %.2f%% of standard-cell area against %s%% +- 0.5" $spare_area $share $::env(SPARE_SHARE)]
 set counted_spares [dict get $utilization spare_area_um2]
 check {abs($counted_spares - $spare_area) < 0.1} \
   [format "spare cells %.1f um2 placed, %.1f um2 counted in the start utilization" $spare_area $counted_spares]
 
-set centres {}
-dict for {cluster points} $clusters {
+# DEAD GATES
+# A gate of the design that a metal ECO cut off keeps its place. It must have
+# every input tied low by a tie cell and every output open, so it neither
+# floats nor loads a net. Such a gate is found by an input on a spare tie net
+# or by having no output connected.
+set dead_gates {}
+set loose_dead {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare* $name] || [regexp {^TIE} [$master getName]]} {
+    continue
+  }
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    }
+  }
+  if {![llength $inputs]} {
+    continue
+  }
+  set on_spare_tie 0
+  set tied 1
+  foreach iterm $inputs {
+    set net [$iterm getNet]
+    set driver ""
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+    }
+    if {$driver ne "" && [string match spare*_tielo_* [$driver getName]]} {
+      set on_spare_tie 1
+    }
+    if {$driver eq "" || ![regexp {^TIELO} [[$driver getMaster] getName]]} {
+      set tied 0
+    }
+  }
+  set open 1
+  foreach iterm $outputs {
+    if {[$iterm getNet] ne "NULL"} {
+      set open 0
+    }
+  }
+  if {!$on_spare_tie && !$open} {
+    continue
+  }
+  lappend dead_gates $name
+  if {!$tied || !$open} {
+    lappend loose_dead "$name ([expr {$tied ? {} : {input not tied low}}][expr {!$tied && !$open ? {, } : {}}][expr {$open ? {} : {output on a net}}])"
+  }
+}
+check {[llength $loose_dead] == 0} \
+  "[llength $dead_gates] dead gates ([lrange $dead_gates 0 4]) with every input tied low and every output open ([llength $loose_dead] not: [lrange $loose_dead 0 4])"
+
+proc centre {points} {
   set sum_x 0.0
   set sum_y 0.0
   foreach {x y} $points {
@@ -491,28 +644,114 @@ dict for {cluster points} $clusters {
     set sum_y [expr {$sum_y + $y}]
   }
   set count [expr {[llength $points] / 2}]
-  lappend centres [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
-set worst 0.0
-set worst_name ""
+
+set centres {}
+dict for {cluster points} $clusters {
+  lappend centres {*}[centre $points]
+}
+set registers {}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [string match spare* [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]
-  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
-  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
-  set nearest 1e9
-  foreach {cx cy} $centres {
-    set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
-  }
-  if {$nearest > $worst} {
-    set worst $nearest
-    set worst_name [plain_name [$inst getName]]
-  }
+  lappend registers [plain_name [$inst getName]] [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}] [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
 }
+
+# Worst distance of any register to the nearest of the given centres. Kinds
+# with the same clusters left share one answer.
+proc worst_reach {registers centres} {
+  if {[info exists ::reach_memo($centres)]} {
+    return $::reach_memo($centres)
+  }
+  set worst 0.0
+  set worst_name ""
+  foreach {name x y} $registers {
+    set nearest 1e9
+    foreach {cx cy} $centres {
+      set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_name $name
+    }
+  }
+  set ::reach_memo($centres) [list $worst $worst_name]
+  return [list $worst $worst_name]
+}
+
+lassign [worst_reach $registers $centres] worst worst_name
 check {$worst_name ne "" && $worst <= $::env(SPARE_REACH)} \
   [format "every register within %s um of a spare cluster (worst %.1f um, %s)" $::env(SPARE_REACH) $worst $worst_name]
+
+# SPARE CELLS USED AND LEFT
+# The reach of each kind that the ECO used is measured to the clusters that
+# still hold an unused cell of that kind, for the next change.
+if {[dict size $used_spares]} {
+  set kind_used [dict create]
+  set kind_left [dict create]
+  set clusters_used {}
+  dict for {cluster cells} $spare_kinds {
+    set used_here [dict create]
+    set left_here [dict create]
+    foreach cell $cells {
+      lassign $cell kind used
+      if {$kind in {tielo tiehi}} {
+        continue
+      }
+      dict incr used_here $kind $used
+      dict incr left_here $kind [expr {!$used}]
+      dict incr kind_used $kind $used
+      dict incr kind_left $kind [expr {!$used}]
+    }
+    set taken {}
+    dict for {kind count} $used_here {
+      if {$count} {
+        lappend taken "$kind $count used [dict get $left_here $kind] left"
+      }
+    }
+    if {[llength $taken]} {
+      lappend clusters_used $cluster
+      puts "spares in $cluster: [join $taken {, }]"
+    }
+  }
+  set kinds_used {}
+  set totals {}
+  dict for {kind count} $kind_used {
+    lappend totals "$kind $count used [dict get $kind_left $kind] left"
+    if {$count} {
+      lappend kinds_used $kind
+    }
+  }
+  puts "spares of all [dict size $clusters] clusters: [join $totals {, }]"
+  puts "clusters used: [llength $clusters_used] of [dict size $clusters] ([join $clusters_used {, }])"
+
+  foreach kind $kinds_used {
+    set free_centres {}
+    dict for {cluster cells} $spare_kinds {
+      foreach cell $cells {
+        if {[lindex $cell 0] eq $kind && ![lindex $cell 1]} {
+          lappend free_centres {*}[centre [dict get $clusters $cluster]]
+          break
+        }
+      }
+    }
+    lassign [worst_reach $registers $free_centres] distance name
+    puts [format "reach of unused %s: worst register %.1f um from a cluster with one left (%s), %d clusters" \
+      $kind $distance $name [expr {[llength $free_centres] / 2}]]
+  }
+  set free_centres {}
+  dict for {cluster points} $clusters {
+    if {$cluster ni $clusters_used} {
+      lappend free_centres {*}[centre $points]
+    }
+  }
+  lassign [worst_reach $registers $free_centres] distance name
+  puts [format "reach of unused clusters: worst register %.1f um from one (%s), %d clusters" \
+    $distance $name [expr {[llength $free_centres] / 2}]]
+}
 
 puts "$checks checks, $failures failed"
 if {$failures} {

@@ -19,9 +19,14 @@ yosys -q -l "$work/cells.log" -p "read_liberty -ignore_miss_func -ignore_miss_da
 
 # CHAIN LENGTHS
 lengths=()
-while read -r chain clock length first last; do
+while read -r chain clock length first last extra; do
   [[ $chain == chain ]] && continue
+  if [[ ! $chain =~ ^[0-9]+$ || ! $length =~ ^[1-9][0-9]*$ || -z $last || -n $extra ]]; then
+    echo "FAIL line not read in $chains: $chain $clock $length $first $last $extra"
+    exit 1
+  fi
   lengths+=("+length$chain=$length")
+  echo "chain $chain on $clock: $length flops, $first to $last"
 done < "$chains"
 if [[ ${#lengths[@]} -ne 8 ]]; then
   echo "FAIL $chains lists ${#lengths[@]} chains, not 8"
