@@ -161,7 +161,7 @@ path-excerpt:
 	cat $(PATH_EXCERPT_OUT)
 
 # MODEL AND VECTORS
-.PHONY: model-check vectors unit bench bench-lanes1 early signoff release
+.PHONY: model-check vectors unit bench bench-lanes1 early signoff release release-base
 
 model-check:
 	python3 model/mfnr_model.py --self-check
@@ -197,9 +197,21 @@ signoff: final backend-checks
 	signoff run signoff/mfnr.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/mfnr
 
 # RELEASE RUN
-# On a clean checkout with build/ empty: the whole sign-off at the release
-# bars, then the hand-off folder and its read-back, from one build.
+# On a clean checkout with build/ empty. The current release, 1.3.1, is the
+# metal-only ECO of eco/tag_err_w1c on the base layers of release 1.3: the
+# base is rebuilt and held to release 1.3's routed DEF, the change's RTL is
+# synthesized, the patch applied and checked, the ECO's whole sign-off run
+# at the release bars, and its hand-off folder written and read back.
 release:
+	$(MAKE) eco-base-check
+	$(MAKE) eco-synth
+	$(MAKE) eco-metal PATCH=$(ECO_CHANGE)/metal.patch
+	$(MAKE) eco-checks
+	signoff run signoff/mfnr_eco.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/mfnr_eco
+	$(MAKE) eco-handoff
+
+# The release run of the base alone, as release 1.3 made it.
+release-base:
 	$(MAKE) signoff SIGNOFF_ARGS=--release
 	$(MAKE) handoff
 	$(MAKE) handoff-readback
