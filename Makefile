@@ -207,6 +207,7 @@ release:
 	$(MAKE) eco-synth
 	$(MAKE) eco-metal PATCH=$(ECO_CHANGE)/metal.patch
 	$(MAKE) eco-checks
+	$(MAKE) eco-paths PATCH=$(ECO_CHANGE)/metal.patch
 	signoff run signoff/mfnr_eco.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/mfnr_eco
 	$(MAKE) eco-handoff
 

@@ -84,3 +84,12 @@ eco-handoff: $(ECO_VIEWS_LEF) eco-lef-check
 .PHONY: tag-clear-mutants
 tag-clear-mutants: $(ECO_TESTBENCH)
 	python3 tests/tag_clear_mutants/run_mutants.py
+
+# PATHS OF THE PATCH
+# Worst setup and hold through every pin that the patch connects, in both
+# modes, for the run record. Fails on a negative hold slack.
+ECO_PATHS_OUT := $(ECO_METAL_DIR)/patch_paths.txt
+export ECO_PATHS_OUT
+.PHONY: eco-paths
+eco-paths: $(ECO_METAL_FINAL_DB)
+	ECO_METAL_PATCH=$(PATCH) $(PNR) scripts/eco_paths.tcl 2>&1 | tee $(ECO_METAL_DIR)/patch_paths.log
