@@ -320,8 +320,9 @@ from the specification before the RTL, added R-20 to R-30. Bench runs are named 
        the write can still return 1.
      - The bound is 5 ``clk`` periods plus 3 ``pclk`` periods, and 4 ``pclk``
        edges at the specified clocks (the structure gives 2).
-     - ``malformed`` run: reads at 2 to 5 ``pclk`` cycles after a clear at
-       ``pclk`` = 2 ``clk``, with the phase swept.
+     - ``malformed`` run: reads at 2 to 7 ``pclk`` edges after a clear at
+       ``pclk`` = 2 ``clk`` and at 10 ns, with the phase swept; the first read
+       of 0 is at edge 3 and edge 2, inside the bound (edges 6 and 4).
    * - R-21
      - high
      - The first text said that a write cut off by ``presetn`` clears nothing.
@@ -330,8 +331,9 @@ from the specification before the RTL, added R-20 to R-30. Bench runs are named 
        of the reset synchronizer completes before it, so both clear.
      - The specification and the Resets table say that every write that
        completes (``apb_pready`` high) clears once, and name the held access.
-     - ``apb_reset`` run: a clear held across ``presetn`` reads 0 after the
-       bound; a clear completed before ``presetn`` takes effect once.
+     - ``apb_reset`` run: a clear held across ``presetn`` completes in the
+       first cycle after the release and reads 0 after the bound; clears whose
+       access ends 1 or 2 edges after ``presetn`` falls take effect once.
    * - R-22
      - medium
      - The input unit's flag gate is an OA331 that takes the register's own
