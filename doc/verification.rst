@@ -242,6 +242,74 @@ The bench takes these readings where the interface leaves room:
 - ``STATUS.ACTIVE`` stays 1 while a strip runs. Whether a set fetched after a
   core reset shows as ``QUEUED`` or ``ACTIVE`` is not checked.
 
+Clearing TAG_ERR (release 1.3.1)
+--------------------------------
+
+The testbench of release 1.3.1 is ``tb/mfnr_tb.sv`` with
+``eco/tag_err_w1c/tb.patch`` applied (``make eco-rtl``), and
+``signoff/mfnr_eco.toml`` runs it on the patched RTL. It keeps the twelve
+runs and every check of release 1.3, except the one assertion that a write to
+``STATUS`` never clears ``TAG_ERR``, which the new rule replaces. A break is
+a beat with a reserved bit set, which the block processes as if it were
+correct, so the expected output stays that of the locked case. The bench
+records the ``clk`` edge at which each such beat is accepted and the edge at
+which each write completes, and counts the clear's window from there. The
+bound is taken as the specification gives it, 5 ``clk`` periods plus 3
+``pclk`` periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks of the clear
+   * - ``malformed``
+     - A write of 0 to bit 8, and bit 8 written to ``CTRL``, ``GEOMETRY`` or a
+       misaligned ``STATUS`` address, leave the flag. A clear leaves
+       ``COMMIT_ERR`` and reads 0 at the bound; the strip sent again sets the
+       flag; a clear of bit 9 leaves bit 8. Reads at 2 to 7 ``pclk`` edges
+       after a clear at 10 ns and at 2 ``clk``, with the phase swept (the
+       first read of 0 comes at edge 2 and edge 3). A clear while the idle
+       port shows wrong tags. Good beats swept around the clearing edge. A
+       clear written while ``clk`` is stopped is lost, and the repeated clear
+       acts. ``0x300`` clears ``COMMIT_ERR`` in the next access and
+       ``TAG_ERR`` at the bound. A break on a strip's last beat, read after
+       the lag, cleared with the next commit withheld, then the next strip.
+   * - ``apb_traffic``
+     - At ``pclk`` 10 ns, 2 ``clk`` and 50 ns: breaks swept over the clear's
+       window must give one threshold at the third or fourth ``clk`` edge;
+       breaks at every edge of the window never read 0 (set wins); four
+       clears two ``pclk`` cycles apart with a break between each pair each
+       act once.
+   * - ``apb_reset``
+     - ``presetn`` alone keeps the flag. A clear cut off by ``presetn`` and
+       dropped by the master clears nothing. A clear that the master holds
+       across ``presetn`` completes in the first cycle after the release and
+       clears. Clears whose access ends 1 or 2 edges after ``presetn`` falls,
+       and one completed as it falls, act once, and a later break sets the
+       flag.
+   * - ``core_reset``
+     - ``rst_n`` falling 1 to 4 ``clk`` edges after a clear: the flag is 0
+       after the reset, and a later break sets it.
+
+On the release 1.3 RTL the new checks of ``malformed``, ``apb_traffic`` and
+``apb_reset`` fail, each where the old behaviour differs; those that only
+confirm unchanged behaviour (``presetn`` keeps the flag, ``COMMIT_ERR``
+clears at once, ``apb_pready`` after the release) pass there, and two
+scratch mutants of the change showed them failing. The clock periods stay
+within 1% of the design's in every run. Coverage with the new lines counted
+is 100% of lines and branches.
+
+``make tag-clear-mutants`` (``tests/tag_clear_mutants``) draws 34 mutants of
+the change's own lines (the request's decode and register, the synchronizer,
+the edge detector, the core side's copy and gate term, the input unit's clear
+and gate term, the port between the units), builds the bench on each and
+runs the four runs above. 31 are caught. Three are listed as equivalent with
+the reason: a reset of the synchronizer on ``rst_n``, which can only drop or
+repeat a clear that the reset's own clear covers before any beat can be
+accepted; and each of the two gate terms stuck open, which only clocks
+registers that already hold their next value. With the testbench of release
+1.3 it finds three survivors and fails.
+
 Mutant survivors
 ----------------
 
