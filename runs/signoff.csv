@@ -19,13 +19,13 @@ mfnr_eco,burst_ms,149.008
 mfnr_eco,cell_area_um2,14212.9
 mfnr_eco,core_area_um2,29023.8
 mfnr_eco,die_area_um2,30520.5
-mfnr_eco,excepted_endpoints,636
+mfnr_eco,excepted_endpoints,640
 mfnr_eco,exceptions,12
-mfnr_eco,hold_slack_ns,0.006488
+mfnr_eco,hold_slack_ns,0.006487
 mfnr_eco,max_delays_ns,10.8888
 mfnr_eco,period_ns,0.8888
-mfnr_eco,power_mw,92.1891
-mfnr_eco,setup_slack_ns,0.03072
-mfnr_eco,synth_cells,72415
-mfnr_eco,timed_endpoints,81596
-mfnr_eco,wire_length_um,692348
+mfnr_eco,power_mw,92.1908
+mfnr_eco,setup_slack_ns,0.030722
+mfnr_eco,synth_cells,72363
+mfnr_eco,timed_endpoints,81612
+mfnr_eco,wire_length_um,691901
