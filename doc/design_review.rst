@@ -266,7 +266,8 @@ from the specification before the RTL, added R-20 to R-30. Bench runs are named 
      - No change to the design or the draw. ``make mutant-proof`` proves,
        with no CPU limit, that neither mutant changes the merge's outputs
        from reset, and refutes a mutant of the same line that does. The item
-       stays in signoff/pending with a 'tool:' reason that names this check.
+       stays in the list of open items (signoff/pending, tb/pending from
+       release 1.3.1) with a 'tool:' reason that names this check.
      - ``make mutant-proof`` in the landing checks; the test plan, clock-gate
        mutants of the merge.
    * - R-17

@@ -699,6 +699,22 @@ changes its parity, since SDFH inverts, so the scan test program is updated
 with it. The ``clock_tree`` item of a frozen sign-off is then expected to
 show the new sink.
 
+Spares in use
+~~~~~~~~~~~~~
+
+Release 1.3.1 takes 16 spare cells of two clusters into use for the
+``TAG_ERR`` clear (specification, release 1.3.1). ``spare00``, at the south
+pins beside the APB registers, gives all four of its flops (the clear request,
+the synchronizer's two stages and the edge detector), its four inverters, two
+NAND2, a NOR2, an XNOR2 and an SLVT buffer. ``spare27``, at the west pins
+beside the input unit, gives an inverter, a NOR2 and a NAND2. 61 clusters are
+untouched. Since ``spare00`` has no flop or inverter left, the register
+farthest from a cluster with a free flop is 28.7 um away
+(``u_reset_sync_apb.stage2_reg``, beside ``spare00``), over the 25 um that the
+grid keeps for the base layers; the next change near the south pins takes its
+flops from ``spare01`` or ``spare09``. ``make eco-checks`` prints the spares
+used and left by kind and cluster and these distances.
+
 Checks
 ------
 

@@ -51,6 +51,32 @@ outline. For the integrator:
   34.4 ps at SS, the project's script an insertion delay of 318.5 ps and a
   skew of 47.3 ps at worst, and the drop is 1.25%.
 
+Release 1.3.1 (run record "Release 1.3.1") is a metal-only change of release
+1.3: the base layers, the outline, the pins and their order, the supplies and
+the LEF are those of release 1.3 (the LEF of the ECO's views equals release
+1.3's byte for byte). For the integrator:
+
+- Software sees one change. ``STATUS.TAG_ERR`` (bit 8 at 0x04) is now
+  write-1-to-clear, as ``COMMIT_ERR`` (bit 9) already was. A write with bit 8
+  at 0 leaves it, and the core reset still clears it. The clear takes effect
+  at the third or fourth ``clk`` edge after the ``pclk`` edge that completes
+  the write, and a read whose setup phase starts 5 ``clk`` periods plus 3
+  ``pclk`` periods later, 4 ``pclk`` cycles at the specified clocks, returns
+  0 unless a rule was broken since. A break at the clearing edge or later
+  sets the flag again. The interface document (Registers, Resets, Order and
+  conflicts) and the specification (Release 1.3.1) give every case.
+- ``pclk`` must run at no more than half the frequency of ``clk``, and
+  ``clk`` must run when a clear is written, since the clear is not
+  acknowledged. At 100 MHz and 1.125 GHz the ratio is 11.25.
+- Footprint, pins, port budgets, constraints and power budget are unchanged.
+  The port timing of the ECO's hand-off views reads back within the
+  tolerance of the release's, and the timing and power results of release
+  1.3.1 are in the table of timing and power results.
+- Scan: chain 0 grows from 2,760 to 2,763 flops and now returns its pattern
+  inverted, and chain 7 from 351 to 352 and now returns it as shifted in.
+  The new first synchronizer stage at the end of chain 0 takes a ``pclk``
+  signal in capture, so ATPG masks it like the other first stages.
+
 Outline
 -------
 
@@ -550,63 +576,64 @@ so no chain crosses domains.
 
    * - chain
      - clock
-     - flops
-     - pattern at ``scan_out``
-     - run
+     - flops, release 1.3
+     - flops, release 1.3.1
+     - pattern at ``scan_out``, release 1.3.1
    * - 0
      - ``clk``
-     - 2,944
-     - as shifted in
-     - the full5 layout
+     - 2,760
+     - 2,763
+     - inverted
    * - 1
      - ``clk``
-     - 2,945
+     - 2,773
+     - 2,773
      - inverted
-     - the full5 layout
    * - 2
      - ``clk``
-     - 2,946
-     - as shifted in
-     - the full5 layout
+     - 2,747
+     - 2,747
+     - inverted
    * - 3
      - ``clk``
-     - 2,944
+     - 2,760
+     - 2,760
      - as shifted in
-     - the full5 layout
    * - 4
      - ``clk``
-     - 2,945
-     - inverted
-     - the full5 layout
+     - 2,760
+     - 2,760
+     - as shifted in
    * - 5
      - ``clk``
-     - 2,944
+     - 2,762
+     - 2,762
      - as shifted in
-     - the full5 layout
    * - 6
      - ``clk``
-     - 2,945
-     - inverted
-     - the full5 layout
+     - 2,758
+     - 2,758
+     - as shifted in
    * - 7
      - ``pclk``
      - 351
-     - inverted
-     - the full5 layout
+     - 352
+     - as shifted in
 
 The scan flops have an inverted output only, so a chain of odd length
 returns its pattern inverted. A synchronizer's two stages move together
 through the ordering, so chain lengths can change by a few flops from one
-layout to the next. The project's shift simulation passed all eight chains
-on the full5 netlist.
+layout to the next. Release 1.3's lengths are those of its scan stitching,
+and release 1.3.1's are traced from the ECO's netlist by ``make eco-checks``,
+whose shift simulation passed all eight chains.
 
 To shift:
 
 - ``scan_mode`` = 1, which bypasses both reset synchronizers.
 - ``rst_n`` = ``presetn`` = 1, so that every flop takes its scan input.
 - ``scan_en`` = 1, which also opens every unit clock gate.
-- ``clk`` and ``pclk`` at 10 ns or slower. The longest chain then loads in
-  about 29.5 us.
+- ``clk`` and ``pclk`` at 10 ns or slower. The longest chain (2,773 flops) then
+  loads in about 27.7 us.
 
 ``scan_out`` reads 0 while ``scan_en`` is 0. The constraints time the shift
 mode only, and the sign-off equivalence check compared the netlist with

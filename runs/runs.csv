@@ -59,3 +59,7 @@ eco-metal-1.3,eco,,,,,0,,"make eco-metal PATCH=eco/rehearsal.patch on signoff-fu
 eco-rehearsal-3,signoff,30.7,0.0,6.5,0,0,14213,"signoff run signoff/mfnr_eco.toml -j 8 --record on the metal-only rehearsal over signoff-full8's layout (release 1.3): SIGNOFF PASS, 29 checks, frozen 5 of 5 (0 cells changed, 56 nets rerouted), mutants 90%; mfnr_eco rows written to runs/signoff.csv"
 product-proof-1.3,proof,,,,,,,"make product-proof on signoff-full8's final netlist: 784 flip-flops in 9 groups proved, 645 of the RTL check's 1,057 open points, 9 min at 4 jobs beside DRC draws"
 drc-draws-1.3,drc,,,,,0,,"signoff run --only drc on release 1.3's layout: default draw and seeds 4 40 29 33 30 2 19 14 21, aimed by previews; 254 of 320 windows judged, no marker; 66 unjudged"
+eco-metal-1.3.1,eco,,,15.4,,0,,"make eco-metal PATCH=eco/tag_err_w1c/metal.patch on release 1.3's layout: STATUS.TAG_ERR write-1-to-clear, 120 edits on 23 cells and 36 nets, 16 spares of spare00 and spare27, 19 wired nets rerouted, 0 router violations, 1.5 min; worst hold through the patch +15.4 ps (make eco-paths)"
+reference-1.3.1,signoff,22.5,0.0,8.6,0,0,14215,"the release 1.3.1 RTL through make final and signoff/mfnr.toml --record in a clone with the change's patches: SIGNOFF PASS, 28 checks, mutants 90%; worst path s_axis_tvalid into the core side's gate enable"
+signoff-1.3.1,signoff,30.7,0.0,6.5,0,0,14213,"signoff run signoff/mfnr_eco.toml --record on the release 1.3.1 patch (layout and testbench of 0b4ef3c): SIGNOFF PASS, 29 checks, frozen 6 of 6 with 4 new sinks excepted, mutants 90%, coverage 100/100; mfnr_eco rows written to runs/signoff.csv"
+eco-drc-1.3.1,drc,,,,,0,,"signoff run signoff/mfnr_eco.toml --only drc --seed 36, 31, 8, 9 on the release 1.3.1 GDS, with signoff-1.3.1's default draw: all 21 windows that hold a rerouted wire judged, 187 of 320 in all, no marker"
