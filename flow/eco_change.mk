@@ -8,7 +8,6 @@ ECO_RTL_DIR := build/eco_rtl
 ECO_SYNTH_DIR := build/eco_synth
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/rtl/%,$(RTL_FILES))
 ECO_TESTBENCH := $(ECO_RTL_DIR)/tb/mfnr_tb.sv
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN)_synth.v
 
 .PHONY: eco-rtl eco-synth
 
@@ -26,10 +25,11 @@ $(ECO_TESTBENCH): $(ECO_RTL_DIR)/inputs.sha
 
 eco-rtl: $(ECO_TESTBENCH)
 
-$(ECO_SYNTH_NETLIST): $(ECO_TESTBENCH) FORCE
+# The synthesis stage's own rule, run with the copy's files and folder, decides
+# by content whether to run; a rule of this file for the same netlist would
+# call itself.
+eco-synth: $(ECO_TESTBENCH)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES='$(ECO_RTL_FILES)'
-
-eco-synth: $(ECO_SYNTH_NETLIST)
 
 # BASE OF THE ECO
 # The ECO starts from the routed database of release 1.3, which make rebuilds
