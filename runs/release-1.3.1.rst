@@ -19,6 +19,14 @@ a changed hash. The working build of this record is a copy of the release
 1.3 run's build folder, and its DEF has that hash. The release run below
 rebuilt the base from nothing and compared it.
 
+Model
+-----
+
+The reference model (``model/mfnr_model.py``) computes the output samples
+and, for each case's summary, whether ``TAG_ERR`` is set at the end. It does
+not model register accesses, so a clear has nothing to change in it, and the
+locked cases stay as they are.
+
 Synthesis and cones
 -------------------
 
@@ -194,3 +202,50 @@ DRC of the rerouted wires
 Every window that holds a wire of a rerouted net, 21 of the 320, was judged
 on the patched GDS by the default draw and seeds 36, 31, 8 and 9, with no
 marker (runs/eco-drc-1.3.1.rst, with the map).
+
+Release run
+-----------
+
+``make release`` on a clean clone with build/ empty (a link to an empty
+folder), at commit 037bc54, in 67 minutes on an otherwise idle machine:
+
+.. code-block:: text
+
+   PASS eco-base-check: build/final/mfnr_final.def equals the routed DEF of release 1.3 (91890423...6f3304)
+   ...
+   PASS  frozen       6 of 6 items passed
+   PASS  mutants      2 of 2 items passed        90 %, control 85 %
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS mfnr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It rebuilt the base from synthesis to GDS, held its routed DEF to release
+1.3's, synthesized the change, applied the patch (the ECO's routed DEF,
+``9a500104...``, equals that of signoff-1.3.1), passed ``make eco-checks``
+and ``make eco-paths``, and ended the whole sign-off at the release bars
+in ``SIGNOFF PASS`` with every figure equal to signoff-1.3.1's.
+
+Two attempts did not finish, and both are kept here:
+
+- The first clean clone, of 3387278, stopped in ``make eco-synth``: the
+  sub-make for the copy's synthesis read the rule of ``flow/eco_change.mk``
+  for the same netlist, which called the sub-make again without end. It was
+  stopped after its base check had passed. Commit 037bc54 leaves the netlist
+  to the synthesis stage's own rule.
+- In the run of 037bc54, ``make eco-handoff`` was called without ``PATCH``.
+  The ECO stage's stamp, which holds the patch's name, changed, so make
+  removed the signed-off views and stopped on the missing patch. Commit
+  5012971 gives ``PATCH`` the current change's patch by default. The clone
+  was brought to 5012971, ``make eco-metal`` wrote the views again (routed
+  DEF ``9a500104...`` again, the one that the sign-off had judged, as its
+  report's input list gives), and ``make eco-handoff`` passed:
+
+.. code-block:: text
+
+   PASS eco-lef-check: the ECO's abstract equals the base's (build/views/mfnr.lef)
+   PASS every pin, the die size, the supply pins and the obstructions match
+   PASS 16 rows: 0 failed, 5 explained by crpr
+
+The release's figures against the README: every figure of the 1.3.1 column
+that the sign-off measures equals the release run's (the record check
+compared 15 of them with ``runs/signoff.csv`` and found them equal), and the
+own checks' figures are those of the same layout.

@@ -63,3 +63,4 @@ eco-metal-1.3.1,eco,,,15.4,,0,,"make eco-metal PATCH=eco/tag_err_w1c/metal.patch
 reference-1.3.1,signoff,22.5,0.0,8.6,0,0,14215,"the release 1.3.1 RTL through make final and signoff/mfnr.toml --record in a clone with the change's patches: SIGNOFF PASS, 28 checks, mutants 90%; worst path s_axis_tvalid into the core side's gate enable"
 signoff-1.3.1,signoff,30.7,0.0,6.5,0,0,14213,"signoff run signoff/mfnr_eco.toml --record on the release 1.3.1 patch (layout and testbench of 0b4ef3c): SIGNOFF PASS, 29 checks, frozen 6 of 6 with 4 new sinks excepted, mutants 90%, coverage 100/100; mfnr_eco rows written to runs/signoff.csv"
 eco-drc-1.3.1,drc,,,,,0,,"signoff run signoff/mfnr_eco.toml --only drc --seed 36, 31, 8, 9 on the release 1.3.1 GDS, with signoff-1.3.1's default draw: all 21 windows that hold a rerouted wire judged, 187 of 320 in all, no marker"
+release-1.3.1,signoff,30.7,0.0,6.5,0,0,14213,"make release on a clean clone of 037bc54 with build/ empty: base DEF equal to release 1.3's, ECO applied and checked, signoff run signoff/mfnr_eco.toml --release SIGNOFF PASS, 30 checks, record 17 of 17, mutants 90%; hand-off rerun at 5012971 after a make rule fix: LEF equal to 1.3's, read-back 16 of 16; 67 min"

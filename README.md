@@ -14,72 +14,72 @@ SS, 0.63 V, 100 C.
 
 ## Status
 
-Release **1.3** sizes the outline again for the netlist, at 53% starting
-utilization and 1.2:1 with the spare cells counted, re-plans the floorplan in
-it and closes the block at every target of releases 1.0 to 1.2, with the
-testbench of release 1.0 unchanged. The die is 190.944 x 159.84 um
-(30,521 um2) against 34,794 um2 before. The RTL changed in one place: the
-input unit's clock gate enable takes `s_axis_tvalid` through one gate
-(commit ec093cc, review row R-18), because the path into it was the worst of
-release 1.2. The release commit is 1c32650. Its release run, on a clean clone
-of 1c32650 with build/ empty, rebuilt the block from synthesis to GDS, passed
-the project's own post-layout scripts, ended the whole sign-off run at the
-release bars (`signoff run --release`: every check, nothing open) in
-`SIGNOFF PASS` and built and read back the hand-off views
-([runs/release-1.3.rst](runs/release-1.3.rst)). The figures of the table
-come from `signoff-full8`, the whole `--record` run of the same layout
-([runs/signoff-full8.rst](runs/signoff-full8.rst)). The metal-only ECO stage
-was qualified again on this layout with a rehearsal patch on the new spare
-clusters ([runs/eco-rehearsal.rst](runs/eco-rehearsal.rst)). Figures in this
-README come from the runs named in the tables, on commit 1c32650's layout;
-later commits changed documents, run records and the project's own checks
-only.
+Release **1.3.1** makes `STATUS.TAG_ERR` write-1-to-clear, so that firmware
+can clear the flag between strips without resetting the core. It goes in as
+a metal-only ECO on the base layers of release 1.3: the base is rebuilt from
+the unchanged RTL and scripts and its routed DEF equals that of the release
+1.3 run byte for byte, the change's RTL and testbench are patches in
+[eco/tag_err_w1c](eco/tag_err_w1c) applied to a copy, and a metal patch
+rewires 16 spare cells of two clusters. The whole sign-off run of
+`signoff/mfnr_eco.toml` with `--record` (signoff-1.3.1) ended in `SIGNOFF PASS`
+with the base layers, pins, pin order, outline and clock tree frozen, and
+the release run (`make release` on a clean clone of 037bc54 with build/
+empty) ended in `SIGNOFF PASS` at the release bars, 30 checks with record
+17 of 17, its base's routed DEF equal to release 1.3's and its hand-off read
+back 16 of 16. The hand-off step first stopped on a make rule and ran again
+at commit 5012971, which changed only the default of `PATCH`; 5012971 is the
+release commit
+([runs/release-1.3.1.rst](runs/release-1.3.1.rst)). The changed RTL was also
+taken once through the normal flow and `signoff/mfnr.toml`, and closes at
+every target there ([runs/reference-1.3.1.rst](runs/reference-1.3.1.rst)).
+Release 1.3 (commit 1c32650) stays as it was released and is built from its
+own commit. Figures of the 1.3.1 column come from signoff-1.3.1, on the
+layout and testbench of commit 0b4ef3c, and the release run's are the same.
+The commits from 0b4ef3c to 5012971 changed documents, run records, the
+tools notes, the reference's signoff.patch and two make rules only. Those of
+release 1.3 come from signoff-full8, and those of the
+reference from its own run.
 
-The present lock carries the outline goal of release 1.3 (`die_area_um2` at
-most 31,000). Releases 1.0, 1.1 and 1.2 are built from their own commits,
-each of which carries the lock of its release with the outline goal of
-34,795 um2; nothing of release 1.3 changed those commits, and they were not
-rebuilt for it.
-
-| target | limit | release 1.2 | release 1.3 | run (1.3) |
-|---|---|---|---|---|
-| die outline | at most 31,000 um2 (goal of 1.3; 34,795 before) | 34,794 um2, 203.904 x 170.64 um | 30,521 um2, 190.944 x 159.84 um | signoff-full8 (goal `die_area_um2`) |
-| starting utilization, aspect | 53% +- 2, 1.2:1 | 46.0% (outline of 1.0 kept, spares not counted) | 53.5% with the spares, 1.20:1 | own floorplan check on the flow of signoff-full8 |
-| standard-cell area `cell_area_um2`, spares in it | at most 14,447 um2 | 14,233, of it 282 spare | 14,213, of it 282 spare | signoff-full8 |
-| standard-cell power, `power_mw` less `macro_power_mw` | at most 39.9 mW | 39.1 | 38.9 | signoff-full8 |
-| total power on the workload, macros | none | 92.4, 53.3 mW | 92.2, 53.2 mW | signoff-full8 |
-| spare cells: count, area | about 2% of standard-cell area | 2,205 cells in 63 clusters, 282.0 um2 (1.98%) | 2,205 cells in 63 clusters on a 20.52 um grid, 282.0 um2 (2.06% placed, 1.98% routed) | own floorplan check |
-| register distance to a spare cluster | at most 25 um | 20.3 um at worst | 21.7 um at worst | own floorplan check on the routed DEF |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 888.8 ps | setup slack +23.6 ps | +30.7 ps | signoff-full8 |
-| hold at every corner | met, 8 ps uncertainty | +8.7 ps at FF | +6.5 ps at FF | signoff-full8 |
-| scan shift mode, both clocks | 10 ns | setup slack +4,435.5 ps | +4,456.6 ps | signoff-full8 |
-| port budgets | locked input and output delays | met | met | signoff-full8 (slack, constrained) |
-| cycles per eight-frame tile | at most 1,152 | 796.7 | 796.7 | signoff-full8 (bench, workload run) |
-| 12.5-megapixel eight-frame burst | at most 200 ms | 149.0 ms | 149.0 ms | signoff-full8 (goal `burst_ms`) |
-| clock insertion delay, worst of SS, TT, FF and both modes | at most 350 ps | 320.7 ps (SS) | 318.5 ps (SS) | own script on signoff-full8's layout |
-| clock skew, worst of SS, TT, FF and both modes | at most 80 ps | 41.3 ps (SS) | 47.3 ps (SS) | own script on signoff-full8's layout |
-| clock-pin slew at TT | at most 60 ps | 35.7 ps | 39.4 ps | signoff-full8 |
-| SLVT share of cells | at most 32% | 8.12% | 8.21% | own script on signoff-full8's layout |
-| static IR drop | at most 3% a rail | 1.84% | 1.25% | signoff-full8 |
-| signal layers | M1 to M7, power M8 and M9 | held | held | signoff-full8 (routing) |
-| pin order | every port at its place in `flow/pin_order.txt` | 209 of 209 | 209 of 209, same edges and order, new offsets | own floorplan check on the routed DEF |
-| sliced registers on the routed database | in window and bit order, targets met | 26 of 26 windows | 26 of 26, no negative slack | own scripts on signoff-full8's layout |
-| scan chains | eight, shift through every chain | 8 chains pass | 8 chains pass | own shift simulation on signoff-full8's layout |
-| control outputs after reset | none unknown | none unknown | none unknown, with held and with unknown macro read data | own four-state simulation on signoff-full8's layout |
-| coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | signoff-full8 |
-| mutants caught | 85% of all, 70% of control | 90%, 85% (release run) | 86.7%, 85% (release run; 83.3% in signoff-full8, see known weaknesses) | release-1.3 |
-| structure, equivalence, RTL check, gate-level simulation | pass | pass | pass | signoff-full8 |
-| LVS | clean | every item passes | every item passes | signoff-full8 |
-| DRC | clean | 0 markers in 259 of 378 windows | 0 markers in 254 of 320 windows over ten draws (default and nine aimed seeds); the release run's default 64 windows also clean | release-1.3, drc-draws-1.3 |
-| metal-only ECO rehearsal | SIGNOFF PASS with base layers, pins, pin order, outline and clock tree frozen | `SIGNOFF PASS`, frozen 5 of 5 | `SIGNOFF PASS`, 29 checks; frozen 5 of 5, no cell changed, 56 nets rerouted; 15 gates on 21 spares of clusters spare14 and spare35 | eco-rehearsal-3 |
-| cells at synthesis | ceiling 100,000 | 72,360 | 72,415 | signoff-full8 (size) |
+| target | limit | release 1.3 | release 1.3.1 (metal-only ECO) | 1.3.1 all-layer reference | run (1.3.1) |
+|---|---|---|---|---|---|
+| die outline | at most 31,000 um2 | 30,521 um2, 190.944 x 159.84 um | 30,521 um2, unchanged | 30,521 um2 | signoff-1.3.1 (goal `die_area_um2`) |
+| starting utilization, aspect | 53% +- 2, 1.2:1 | 53.5% with the spares, 1.20:1 | 53.5%, base layers frozen | 53.5% | own floorplan check |
+| standard-cell area `cell_area_um2`, spares in it | at most 14,447 um2 | 14,213, of it 282 spare | 14,213, unchanged cells | 14,215, of it 282 spare | signoff-1.3.1 |
+| standard-cell power, `power_mw` less `macro_power_mw` | at most 39.9 mW | 38.9 | 38.9 mW | 39.5 | signoff-1.3.1 |
+| total power on the workload, macros | none | 92.2, 53.2 mW | 92.2, 53.2 mW | 92.7, 53.3 mW | signoff-1.3.1 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 888.8 ps | setup slack +30.7 ps | +30.7 ps | +22.5 ps | signoff-1.3.1 |
+| hold at every corner | met, 8 ps uncertainty | +6.5 ps at FF | +6.5 ps at FF; through the patch +15.4 ps at worst | +8.6 ps at FF | signoff-1.3.1, `make eco-paths` |
+| scan shift mode, both clocks | 10 ns | setup slack +4,456.6 ps | +4,456.8 ps | +4,484.8 ps | signoff-1.3.1 |
+| port budgets | locked input and output delays | met | met | met | signoff-1.3.1 (slack, constrained) |
+| cycles per eight-frame tile | at most 1,152 | 796.7 | 796.7 | 796.7 | signoff-1.3.1 (bench, workload run) |
+| 12.5-megapixel eight-frame burst | at most 200 ms | 149.0 ms | 149.0 ms | 149.0 ms | signoff-1.3.1 (goal `burst_ms`) |
+| clock insertion delay, worst of SS, TT, FF and both modes | at most 350 ps | 318.5 ps (SS) | 318.5 ps with the 3 new `clk` sinks; `pclk` 109.3 ps | 320.8 ps | own script (`make eco-checks`) |
+| clock skew, worst of SS, TT, FF and both modes | at most 80 ps | 47.3 ps (SS) | 47.3 ps; `pclk` 15.6 ps | 43.8 ps | own script (`make eco-checks`) |
+| clock-pin slew at TT | at most 60 ps | 39.4 ps | 39.4 ps | 37.3 ps | signoff-1.3.1 |
+| SLVT share of cells | at most 32% | 8.21% | 8.21% | 9.24% | own script (`make eco-checks`) |
+| static IR drop | at most 3% a rail | 1.25% | 1.25% | 1.25% | signoff-1.3.1 |
+| signal layers | M1 to M7, power M8 and M9 | held | held | held | signoff-1.3.1 (routing) |
+| pin order | every port at its place in `flow/pin_order.txt` | 209 of 209 | 209 of 209, frozen | 209 of 209 | own floorplan check, frozen `pin_order` |
+| sliced registers on the routed database | in window and bit order, targets met | 26 of 26 | 26 of 26, worst +25.1 ps setup, +10.1 ps hold | 26 of 26 | own scripts (`make eco-checks`) |
+| spare cells | about 2%, every register within 25 um of a cluster | 63 clusters, 282.0 um2, 21.7 um | 16 cells of spare00 and spare27 in use, 2,189 left in 63 clusters; 21.7 um to any cluster, 28.7 um to one with a free flop | 21.7 um before the change; 23.3 um | own floorplan check |
+| scan chains | eight, shift through every chain | 8 chains pass | 8 chains pass, traced again: chain 0 2,763 and chain 7 352 flops | 8 chains pass | own shift simulation (`make eco-checks`) |
+| control outputs after reset | none unknown | none unknown | none unknown, with held and unknown macro read data | none unknown | own four-state simulation |
+| coverage | 90% of lines and branches | 100%, 100% | 100%, 100% with the new lines | 100%, 100% | signoff-1.3.1 |
+| mutants caught | 85% of all, 70% of control | 86.7%, 85% (release run) | 90%, 85%; own mutants of the change 31 of 31 | 90%, 85% | signoff-1.3.1, `make tag-clear-mutants` |
+| structure, equivalence, RTL check, gate-level simulation | pass | pass | pass: equivalence of the new RTL against the patched netlist | pass | signoff-1.3.1 |
+| LVS | clean | every item passes | every item passes | every item passes | signoff-1.3.1 |
+| DRC | clean | 0 markers in 254 of 320 windows | 0 markers in the default draw and in seeds 36, 31, 8 and 9, which judge all 21 windows that hold a rerouted wire | 0 markers, default draw | signoff-1.3.1, eco-drc-1.3.1 |
+| metal-only change | base layers, pins, pin order, outline and clock tree frozen | | frozen 6 of 6, 0 cells changed, 4 new sinks named under `except` | | signoff-1.3.1 (frozen) |
+| cells at synthesis | ceiling 100,000 | 72,415 | 72,363 (the change's RTL) | 72,363 | signoff-1.3.1 (size) |
 
 Figures come from the run named in the last column (see
-[runs/runs.csv](runs/runs.csv)); the 1.2 column is signoff-full7 of commit
-ab33855, which the release run of 27afe37 repeated. Paths that touch the SRAM
-macros, and macro power and drop, rest on typical-only views and are
-estimates. The five worst setup and hold paths of signoff-full8 are in
+[runs/runs.csv](runs/runs.csv)). Paths that touch the SRAM macros, and macro
+power and drop, rest on typical-only views and are estimates. The five worst
+setup and hold paths of signoff-1.3.1 are in
+[runs/excerpts/signoff-1.3.1-paths.txt](runs/excerpts/signoff-1.3.1-paths.txt), those of
+signoff-full8 in
 [runs/excerpts/signoff-full8-paths.txt](runs/excerpts/signoff-full8-paths.txt).
+Release 1.2's figures are in its record and in the releases table below.
 
 Release 1.2 against release 1.3, at the same stages of the flow (the flow's
 own timing, setup at SS and hold at FF; wire length from the sign-off):
@@ -186,15 +186,89 @@ extraction; `make slice-slack` on signoff-full8's layout):
 
 | release | commit | die | standard-cell area | standard-cell power | setup at SS | hold at FF | run |
 |---|---|---|---|---|---|---|---|
+| 1.3.1 | 5012971 (base 1c32650, RTL ec093cc with eco/tag_err_w1c) | 30,521 um2 | 14,213 um2, the cells of 1.3 | 38.9 mW | +30.7 ps | +6.5 ps | release-1.3.1, signoff-1.3.1 |
 | 1.3 | 1c32650 (RTL ec093cc) | 30,521 um2 | 14,213 um2, 282 of it spares | 38.9 mW | +30.7 ps | +6.5 ps | release-1.3, signoff-full8 |
 | 1.2 | 27afe37 (RTL 46abc6b) | 34,794 um2 | 14,233 um2, 282 of it spares | 39.1 mW | +23.6 ps | +8.7 ps | release-1.2, signoff-full7 |
 | 1.1 | 3d59345 (RTL 46abc6b) | 34,794 um2 | 13,978 um2 | 39.4 mW | +32.1 ps | +7.1 ps | release-1.1, signoff-full6 |
 | 1.0 | 577e788 (RTL 05a0399) | 34,794 um2 | 16,052 um2 | 49.9 mW | +46.2 ps | +8.6 ps | release-1.0 |
 
-Each release was built from its commit by its release run, `make final
-backend-checks` and `make release` on a clean checkout with build/ empty.
-Each commit carries the locked limits of its own release, so releases 1.0 to
-1.2 are judged against their own outline goal of 34,795 um2.
+Each release was built from its commit by its release run on a clean
+checkout with build/ empty: `make final backend-checks` and `make release`
+for releases 1.0 to 1.3, and `make release` for release 1.3.1, which rebuilds
+the base of release 1.3 and applies the ECO. Each commit carries the locked
+limits of its own release, so releases 1.0 to 1.2 are judged against their
+own outline goal of 34,795 um2.
+
+### Release 1.3.1
+
+- What changed and why: `STATUS.TAG_ERR` is write-1-to-clear, so that
+  firmware can clear it between strips without a core reset in the middle of
+  a burst. A write of 1 to bit 8 clears it, 0 leaves it, the core reset still
+  clears it, and a rule broken at the clearing edge or later sets it again.
+  The clear takes effect at the third or fourth `clk` edge after the write
+  completes, and a read 5 `clk` plus 3 `pclk` periods later reads 0 (4
+  `pclk` cycles at the specified clocks). The specification (release 1.3.1)
+  and the interface give every case; review rows R-20 to R-30 came from a
+  reading of the change at its limits before the RTL.
+- Base and patch: the base is release 1.3 (commit 1c32650, RTL ec093cc),
+  which `make` rebuilds from the unchanged `rtl/`, `tb/` and flow; `make
+  eco-base-check` holds its routed DEF to the SHA-256 of the release 1.3
+  run's. The change is [eco/tag_err_w1c](eco/tag_err_w1c): `rtl.patch` (the
+  RTL change alone), `tb.patch` (the testbench change), `metal.patch` (120
+  edits on the routed database) and `signoff.patch` (the crossing for an
+  all-layer build). The RTL adds `tag_clear_req` on `pclk`, a two-stage
+  synchronizer and an edge detector on `clk`, makes `tag_err_reg` a copy of
+  `tag_err_q`, clears `tag_err_q` on the pulse, and adds a term to each of
+  two clock gate enables.
+- Testbench lines changed against release 1.3 (`tb/mfnr_tb.sv`, line
+  numbers of release 1.3; `tb.patch` gives every hunk):
+  - lines 786 to 788 of `test_malformed`, a write of ones to `STATUS` and
+    the assertion that it leaves `TAG_ERR`, are replaced by the new rule,
+    because that rule is the change;
+  - the clock generators (lines 50 to 76) gain a `clk` pause and a `pclk`
+    phase shift, the input driver (333 to 379) can mark a beat with a
+    reserved bit and records the edge at which it is taken, and the APB
+    master (483 to 563) records each write's completing edge and gains a
+    master that holds its access through `presetn`, so that the clear's
+    window can be measured at the ports;
+  - a new section of tasks after line 668 holds the checks of the clear, and
+    `test_apb_traffic` (772), `test_malformed` (781 to 803), `test_core_reset`
+    (846 to 854) and `test_apb_reset` (901) call them.
+  The twelve runs and every other check stay. On the release 1.3 RTL the new
+  checks fail (the test plan, clearing `TAG_ERR`).
+- Spares used and left: 16 cells, in `spare00` (4 SDFHx1, 2 INVx1, 2 INVx2,
+  2 NAND2, 1 NOR2, 1 XNOR2, 1 BUFx4) and `spare27` (1 INVx1, 1 NAND2, 1
+  NOR2); 2,189 spares stay unused in 63 clusters, 61 of them untouched.
+  Nets rerouted: 19 wired nets and 16 new ones; cells changed: 0. One
+  inverter that fed the old hold of `tag_err_reg` is cut off with its input
+  tied low and its output open.
+- Figures against release 1.3: the table above. Setup, hold, shift, area,
+  insertion delay, skew, SLVT and the die are those of release 1.3; the
+  worst hold through the patch is +15.4 ps (`make eco-paths`).
+- Hand-off: `make eco-handoff` rebuilds the views from the ECO's database;
+  the LEF equals release 1.3's byte for byte and the read-back passes 16 of
+  16 rows ([doc/integration.rst](doc/integration.rst) gives what changed for
+  the integrator).
+
+Open in this release:
+
+- Spare cluster `spare00` has no flop or inverter left, so the register
+  farthest from a cluster with a free flop is 28.7 um away, over the 25 um
+  of the spare grid; the next change at the south pins takes its flops from
+  a neighbouring cluster.
+- The request is not acknowledged, so a clear needs `pclk` at no more than
+  half of `clk` and `clk` running; firmware that stops `clk` checks and
+  clears again (review row R-26).
+- The all-layer reference closes at +22.5 ps, with `s_axis_tvalid` into the
+  core side's gate enable through `cfg_take` as its worst path, and ran the
+  change's first testbench (its record).
+- Left from release 1.3: the mutant check's verdict depends on load (known
+  weaknesses), and its draw held no mutant of the change's lines, which the
+  own check covers; 64 DRC windows of the die were never judged on either
+  layout (66 on release 1.3, of which the ECO's draws judged two, and none
+  holds a rerouted wire; [runs/eco-drc-1.3.1.rst](runs/eco-drc-1.3.1.rst));
+  hold at FF stays +6.5 ps; 412 compare points of the RTL check rest on
+  random cycles.
 
 ### Release 1.3
 
@@ -409,6 +483,8 @@ change after a freeze. Release 1.3 changed one RTL line group, the input
 unit's clock gate enable, with the worst path of signoff-full7 as its reason
 (commit ec093cc, review row R-18), and derives its outline from the
 netlist; its ports are those of release 1.0, and only the pin offsets moved.
+Release 1.3.1 leaves `rtl/` at ec093cc, so that make rebuilds the base, and
+its functional change is `eco/tag_err_w1c/rtl.patch`, applied to a copy.
 
 ## Known weaknesses
 
@@ -424,7 +500,7 @@ netlist; its ports are those of release 1.0, and only the pin offsets moved.
   proof ends within a fixed 22 s of CPU time, so its verdict on the same RTL
   changes with the machine's load: signoff-full7 and signoff-full8, beside
   other jobs, left both undecided (83.3%, bar 85%), while the release runs of
-  1.2 and 1.3 decided them (90% and 86.7%). The item stands in [signoff/pending](signoff/pending) with a
+  1.2 and 1.3 decided them (90% and 86.7%). The item stands in [tb/pending](tb/pending) with a
   'tool:' reason. `make mutant-proof` stands in for it: it proves with no CPU
   limit that neither mutant changes the merge's outputs from reset, and
   refutes a mutant of the same line that does; it runs in the landing checks
@@ -447,7 +523,13 @@ netlist; its ports are those of release 1.0, and only the pin offsets moved.
   three quarters asked for; 66 windows, 43 of them over a macro and most in
   the two northern and two southern rows of macros and the two eastern
   columns, were never drawn and stay unjudged. Seeds 1 to 40 never draw 41
-  of them ([runs/drc-draws-1.3.rst](runs/drc-draws-1.3.rst)).
+  of them ([runs/drc-draws-1.3.rst](runs/drc-draws-1.3.rst)). On release
+  1.3.1 five draws judged the 21 windows that hold a rerouted wire and two
+  of the 66, so 64 remain ([runs/eco-drc-1.3.1.rst](runs/eco-drc-1.3.1.rst)).
+- Release 1.3.1's clear request is not acknowledged, so it needs `pclk` at
+  no more than half of `clk` and `clk` running when it is written (review
+  row R-26), and spare cluster `spare00` has no flop or inverter left for
+  the next change at the south pins.
 - Macro timing and power rest on typical-only views and are estimates.
 - Of the 271 register bits without function found for release 1.1, the 26
   constant bits of pipe B's reorder map stay (review row R-8).
@@ -486,19 +568,26 @@ command `signoff`, which is the project's sign-off.
 | `make equiv` | proves the placed netlist equal to the RTL |
 | `make early` | early sign-off on the placed layout |
 | `make final` | scan stitching, clock tree, routing, GDS and views |
-| `make signoff` | the whole sign-off run and the project's own post-layout checks (floorplan and pins on the routed DEF, clock tree, SLVT share, slice slack, scan shift, four-state simulation with both macro model sets) |
-| `make release` | the release run: `make signoff` at the release bars (`--release`: every check, nothing open), then `make handoff` and `make handoff-readback` |
+| `make signoff` | the whole sign-off run of the base and the project's own post-layout checks (floorplan and pins on the routed DEF, clock tree, SLVT share, slice slack, scan shift, four-state simulation with both macro model sets); each check reruns only when what it reads changed |
+| `make release` | the release run of release 1.3.1: `eco-base-check`, `eco-synth`, `eco-metal` with `eco/tag_err_w1c/metal.patch`, `eco-checks`, `eco-paths`, the whole sign-off of `signoff/mfnr_eco.toml` at the release bars, then `eco-handoff` |
+| `make release-base` | the release run of the base alone, as release 1.3 made it |
+| `make eco-rtl`, `make eco-synth` | the change's RTL and testbench patched onto a copy in build/eco_rtl, and its synthesis in build/eco_synth |
+| `make eco-base-check` | holds the rebuilt base's routed DEF to release 1.3's |
+| `make eco-checks`, `make eco-paths` | the own post-layout checks on the ECO's layout (spares in use, new sinks, chains traced again), and the worst setup and hold through every pin that the patch connects |
+| `make eco-views`, `make eco-handoff` | the ECO's views (LEF held equal to the base's) and its hand-off folder with read-back |
+| `make tag-clear-mutants` | builds and runs 34 mutants of the change's own lines (about 25 minutes at seven jobs) |
 | `make handoff`, `make handoff-readback` | the hand-off folder (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, manifest) and its read-back against the flat layout |
 | `make bench-unknown-read` | the twelve testbench runs with macro read data unknown after a cycle without a read |
 | `make unit-breakdown` | cells, registers and area of every unit of the synthesized netlist |
 | `make synth-lanes1`, `make bench-lanes1` | synthesis and the testbench runs of the one-lane build |
-| `make eco-metal PATCH=FILE` | the metal-only ECO stage on the release's routed database, into build/eco_metal; `signoff run signoff/mfnr_eco.toml` judges it with the base layers frozen |
+| `make eco-metal PATCH=FILE` | the metal-only ECO stage on the release's routed database, into build/eco_metal; `signoff run signoff/mfnr_eco.toml` judges it with the base layers frozen (edits: `create_net`, `disconnect`, `connect`, `delete_net`) |
 | `make picture-spares` | the routed placement with the spare clusters in their own colour |
 | `make congestion-map` | the global routes' usage per gcell of a clock tree stage's DEF (`CONGESTION_DEF`), as a picture and a few figures |
 | `make mutant-proof` | proves the two equivalent clock-gate mutants of the merge and refutes a mutant of the same line that changes an output (under a minute) |
 | `make product-proof` | proves the product registers of the final netlist equal to the RTL, register by register (about 15 minutes at two jobs) |
 
 `.ci/run` runs the landing checks: vectors, model self-check, `make bench`
-at two jobs, `make mutant-proof`, the flow through global placement with its
-checks, `make unit` beside it, equivalence and the early sign-off run. After a change that moves the sign-off figures,
+at two jobs, the ECO's lock, design, bench and coverage on the patched copy,
+`make mutant-proof`, the flow through global placement with its checks,
+`make unit` beside it, equivalence and the early sign-off run. After a change that moves the sign-off figures,
 `signoff run signoff/mfnr.toml --record` renews [runs/signoff.csv](runs/signoff.csv).
