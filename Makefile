@@ -130,7 +130,7 @@ FORCE:
 # BACK END
 include flow/backend.mk
 include flow/eco_metal.mk
-include flow/eco_change.mk
+include flow/eco_views.mk
 include flow/handoff.mk
 include flow/congestion.mk
 
@@ -161,7 +161,7 @@ path-excerpt:
 	cat $(PATH_EXCERPT_OUT)
 
 # MODEL AND VECTORS
-.PHONY: model-check vectors unit bench bench-lanes1 early signoff release release-base
+.PHONY: model-check vectors unit bench bench-lanes1 early signoff release
 
 model-check:
 	python3 model/mfnr_model.py --self-check
@@ -197,25 +197,20 @@ signoff: final backend-checks
 	signoff run signoff/mfnr.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/mfnr
 
 # RELEASE RUN
-# On a clean checkout with build/ empty. The current release, 1.3.1, is the
-# metal-only ECO of eco/tag_err_w1c on the base layers of release 1.3: the
-# base is rebuilt and held to release 1.3's routed DEF, the change's RTL is
-# synthesized, the patch applied and checked, the ECO's whole sign-off run
-# at the release bars, and its hand-off folder written and read back.
+# On a clean checkout with build/ empty: the whole sign-off run at the release
+# bars, then the hand-off folder, written and read back.
 release:
-	$(MAKE) eco-base-check
-	$(MAKE) eco-synth
-	$(MAKE) eco-metal PATCH=$(ECO_CHANGE)/metal.patch
-	$(MAKE) eco-checks
-	$(MAKE) eco-paths PATCH=$(ECO_CHANGE)/metal.patch
-	signoff run signoff/mfnr_eco.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/mfnr_eco
-	$(MAKE) eco-handoff
-
-# The release run of the base alone, as release 1.3 made it.
-release-base:
 	$(MAKE) signoff SIGNOFF_ARGS=--release
 	$(MAKE) handoff
 	$(MAKE) handoff-readback
+
+# OWN MUTANTS OF THE TAG_ERR CLEAR
+# Each mutant of the clear's own lines (release 1.3.1), built and run on the
+# bench runs that hold its checks; fails on a survivor that is not listed as
+# equivalent.
+.PHONY: tag-clear-mutants
+tag-clear-mutants:
+	python3 tests/tag_clear_mutants/run_mutants.py
 
 # EQUIVALENCE
 include tools/equiv.mk

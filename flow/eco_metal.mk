@@ -7,11 +7,10 @@ ECO_METAL_START_SPEF := $(FINAL_SPEF)
 ECO_METAL_DB := $(ECO_METAL_DIR)/$(DESIGN)_eco_metal.odb
 ECO_METAL_FINAL_DB := $(ECO_METAL_DIR)/$(DESIGN)_final.odb
 ECO_METAL_SCRIPTS := flow/eco_metal.tcl $(FINAL_SCRIPTS)
-# The patch of the current release's change by default, so that the targets
-# behind the ECO's views (eco-checks, eco-paths, eco-handoff) find the views
-# up to date without naming it again.
-ECO_CHANGE ?= eco/tag_err_w1c
-PATCH ?= $(ECO_CHANGE)/metal.patch
+# The rehearsal patch by default, so that the targets behind the ECO's views
+# (eco-checks, eco-paths, eco-handoff) find the views up to date without
+# naming it again.
+PATCH ?= eco/rehearsal.patch
 
 export ECO_METAL_DIR ECO_METAL_START ECO_METAL_START_SPEF
 

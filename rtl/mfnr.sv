@@ -70,6 +70,7 @@ module mfnr
   logic      cfg_take;
   logic      cfg_active;
   logic      tag_err;
+  logic      tag_clear;
 
   mfnr_apb_regs u_apb_regs (
     .pclk           (pclk),
@@ -90,7 +91,8 @@ module mfnr
     .cfg_next_valid (cfg_next_valid),
     .cfg_take       (cfg_take),
     .cfg_active     (cfg_active),
-    .tag_err        (tag_err)
+    .tag_err        (tag_err),
+    .tag_clear      (tag_clear)
   );
 
   // INPUT
@@ -120,6 +122,7 @@ module mfnr
     .cfg_take       (cfg_take),
     .cfg_active     (cfg_active),
     .tag_err        (tag_err),
+    .tag_clear      (tag_clear),
     .out_valid      (beat_valid),
     .out_ready      (beat_ready),
     .out_sample     (beat_sample),

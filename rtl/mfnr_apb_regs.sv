@@ -21,7 +21,8 @@ module mfnr_apb_regs
   output logic        cfg_next_valid,
   input  logic        cfg_take,
   input  logic        cfg_active,
-  input  logic        tag_err
+  input  logic        tag_err,
+  output logic        tag_clear
 );
 
   // REGISTER MAP
@@ -133,6 +134,15 @@ module mfnr_apb_regs
     end
   end
 
+  // TAG_ERR CLEAR REQUEST
+  // A write of 1 to STATUS bit 8 raises the request for one pclk cycle. It
+  // needs no reset, since no write completes while presetn holds pready low.
+  logic tag_clear_req;
+
+  always_ff @(posedge pclk) begin
+    tag_clear_req <= write && (word == WORD_STATUS) && apb_pwdata[8];
+  end
+
   // STATUS
   always_comb begin
     read_value = '0;
@@ -212,7 +222,7 @@ module mfnr_apb_regs
   assign need_next = !cfg_active && !cfg_next_valid && !ack_reg;
 
   assign core_enable = !rst_n || (req_seen != ack_reg) || cfg_take || (need_next != need_reg)
-                    || (cfg_active != active_reg) || (tag_err && !tag_err_reg);
+                    || (cfg_active != active_reg) || (tag_err != tag_err_reg);
 
   mfnr_clock_gate u_clock_gate (
     .clk         (clk),
@@ -242,7 +252,7 @@ module mfnr_apb_regs
       end
       need_reg    <= need_next;
       active_reg  <= cfg_active;
-      tag_err_reg <= tag_err_reg || tag_err;
+      tag_err_reg <= tag_err;
     end
   end
 
@@ -251,5 +261,27 @@ module mfnr_apb_regs
       cfg_next <= committed;
     end
   end
+
+  // TAG_ERR CLEAR
+  // The request is at least one pclk cycle long, so each clear gives one
+  // rising edge after the synchronizer and one clk cycle of tag_clear. These
+  // take no reset, so that the core reset neither drops nor repeats a clear.
+  logic tag_clear_seen;
+  logic tag_clear_last;
+
+  mfnr_sync #(
+    .WIDTH (1)
+  ) u_sync_clear (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (tag_clear_req),
+    .q     (tag_clear_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    tag_clear_last <= tag_clear_seen;
+  end
+
+  assign tag_clear = tag_clear_seen && !tag_clear_last;
 
 endmodule

@@ -18,6 +18,7 @@ module mfnr_axis_in
   output logic             cfg_take,
   output logic             cfg_active,
   output logic             tag_err,
+  input  logic             tag_clear,
 
   output logic             out_valid,
   input  logic             out_ready,
@@ -37,7 +38,7 @@ module mfnr_axis_in
   logic enable;
   logic active;
 
-  assign enable = active | !rst_n;
+  assign enable = active | tag_clear | !rst_n;
 
   mfnr_clock_gate u_gate (
     .clk         (clk),
@@ -186,6 +187,8 @@ module mfnr_axis_in
       tag_err_q <= 1'b0;
     end else if (accept && !(tlast_ok && frame_ok && strip_ok && reserved_ok)) begin
       tag_err_q <= 1'b1;
+    end else if (tag_clear) begin
+      tag_err_q <= 1'b0;
     end
   end
 

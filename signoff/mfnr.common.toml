@@ -82,6 +82,13 @@ from = ["u_apb_regs.req_reg", "u_apb_regs.ack_reg", "u_apb_regs.need_reg", "u_ap
 reason = "request and acknowledge of the configuration handshake, and status levels read over APB"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.tag_clear_req"]
+to = ["u_apb_regs.u_sync_clear.stage1_reg"]
+modes = ["func"]
+reason = "TAG_ERR clear request, one pclk cycle long, into a two-stage synchronizer and a rising-edge detector on clk; pclk is at most half of clk"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.committed"]
 to = ["u_apb_regs.cfg_next"]

@@ -12,8 +12,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
-RTL = ROOT / "build/eco_rtl/rtl"
-DESIGN = ROOT / "design_eco.json"
+RTL = ROOT / "rtl"
+DESIGN = ROOT / "design.json"
 RUN_TESTS = ("malformed", "apb_traffic", "core_reset", "apb_reset")
 RUN_SECONDS = 120
 BUILD_SECONDS = 1800
@@ -56,8 +56,8 @@ def bench_setup(bench_file, tests):
     bench = design["bench"]
     rtl_files = [Path(name).name for name in design["files"]]
     for name in design["files"]:
-        if not name.startswith("build/eco_rtl/rtl/"):
-            raise CheckError(f"design_eco.json names {name} outside build/eco_rtl/rtl")
+        if not name.startswith("rtl/"):
+            raise CheckError(f"design.json names {name} outside rtl/")
     bench_files = [ROOT / name for name in bench["files"] if not name.endswith("mfnr_tb.sv")]
     bench_files.append(bench_file)
     for path in bench_files:
@@ -65,7 +65,7 @@ def bench_setup(bench_file, tests):
             raise CheckError(f"bench file {path} is missing")
     runs = [args for args in bench["plusargs"] if args.split()[0].removeprefix("+test=") in tests]
     if len(runs) != len(tests):
-        raise CheckError(f"design_eco.json has {len(runs)} of the runs {', '.join(tests)}")
+        raise CheckError(f"design.json has {len(runs)} of the runs {', '.join(tests)}")
     period = design["clocks"][0]["period_ns"]
     return rtl_files, bench_files, bench["top"], runs, f"+period_ns={period}"
 
@@ -133,7 +133,7 @@ def judge(mutant, setup, scratch):
 
 def main():
     parser = argparse.ArgumentParser(description="Mutant check of the TAG_ERR clear")
-    parser.add_argument("--bench", default="build/eco_rtl/tb/mfnr_tb.sv", help="testbench file, from the root")
+    parser.add_argument("--bench", default="tb/mfnr_tb.sv", help="testbench file, from the root")
     parser.add_argument("--mutants", default=str(HERE / "mutants.txt"))
     parser.add_argument("--only", default="", help="comma-separated mutant ids")
     parser.add_argument("--out", default="build/tag_clear_mutants", help="scratch folder, from the root")
