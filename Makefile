@@ -68,7 +68,7 @@ unit-breakdown: $(SYNTH_NETLIST)
 # workload, from the routed database of a whole sign-off run. The table goes
 # beside the run's record, and UNIT_POWER_BASELINE names an earlier release's
 # table to compare with.
-UNIT_POWER_RUN ?= build/signoff/mfnr
+UNIT_POWER_RUN ?= build/signoff/mfnr_g125
 UNIT_POWER_RELEASE ?= 1.1
 UNIT_POWER_BASELINE ?=
 typical_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_TT_nldm_211120.lib.gz \
@@ -154,7 +154,7 @@ picture-spares: $(FINAL_DB)
 	python3 scripts/spare_picture.py $(FINAL_DEF) doc/layout_spares.png --lef $(CELL_LEFS) $(SRAM_LEFS)
 
 # Worst paths of a sign-off run, for its run record
-PATH_EXCERPT_RUN ?= build/signoff/mfnr
+PATH_EXCERPT_RUN ?= build/signoff/mfnr_g125
 PATH_EXCERPT_OUT ?= build/path_excerpt.txt
 path-excerpt:
 	python3 scripts/path_excerpt.py $(PATH_EXCERPT_RUN) -o $(PATH_EXCERPT_OUT)
@@ -181,20 +181,36 @@ bench-lanes1:
 
 # SIGN-OFF
 # Each run writes to its own folder, since a run empties its folder first.
+# The layout is built for the 1.25 GHz grade (signoff/mfnr_g125.toml) and
+# judged unchanged at the 1.125 GHz grade of the locked limits
+# (signoff/mfnr.toml, make signoff-1125).
 SIGNOFF_JOBS ?= 8
+SIGNOFF_CONFIG ?= signoff/mfnr_g125.toml
+SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 bench:
-	signoff run signoff/mfnr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 early: $(PLACE_DB)
-	signoff run signoff/mfnr.toml --early $(PLACE_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # SIGNOFF_ARGS=--release holds the run to the release bars: every check, and
 # nothing may be open.
 SIGNOFF_ARGS ?=
 
 signoff: final backend-checks
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+
+.PHONY: signoff-1125
+signoff-1125: final backend-checks
 	signoff run signoff/mfnr.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/mfnr
+
+# SPEED GRADES
+# The 1.25 GHz grade's limits may differ from the locked ones only in the clk
+# period; the check also refuses three bad copies.
+.PHONY: grade-limits
+grade-limits:
+	bash tests/grade_limits/run.sh
 
 # RELEASE RUN
 # On a clean checkout with build/ empty: the whole sign-off run at the release

@@ -1,4 +1,10 @@
-set clk_period 888.8
+# The layout is built for the 1.25 GHz grade. A sign-off mode of the
+# 1.125 GHz grade sets MFNR_CLK_PERIOD to 888.8 and judges the same layout.
+if {[info exists ::env(MFNR_CLK_PERIOD)]} {
+  set clk_period $::env(MFNR_CLK_PERIOD)
+} else {
+  set clk_period 800.0
+}
 set pclk_period 10000
 source constraints/mfnr_clocks.sdc
 

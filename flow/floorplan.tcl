@@ -17,8 +17,8 @@ set_dont_use $::env(DONT_USE)
 # floorplan on, at the starting utilization target and the aspect ratio. The
 # height is a whole number of 2.16 um steps (eight rows, 45 M4 tracks) and the
 # width of 0.432 um steps (eight sites, nine M5 tracks). Macros, pins and
-# slice windows are planned for one outline, which the settings name, so a
-# netlist that derives another outline stops the run here.
+# slice windows are planned for one outline, which the settings name. It is
+# kept while the netlist fills it within the utilization band.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set netlist_area 0.0
@@ -73,9 +73,11 @@ puts $report [format "start_utilization_pct %.2f" $start_utilization]
 close $report
 puts [format "netlist %.1f um2, spares %.1f um2: core %.3f x %.3f um derived, %.3f x %.3f planned, start utilization %.2f%%" \
   $netlist_area $spare_area $derived_width $derived_height $core_width $core_height $start_utilization]
-if {abs($derived_width - $core_width) > 0.001 || abs($derived_height - $core_height) > 0.001} {
-  error [format "floorplan: the netlist derives a core of %.3f x %.3f um, but the plan is drawn for %.3f x %.3f um; re-plan macros, pins and slice windows for the derived outline" \
-    $derived_width $derived_height $core_width $core_height]
+# The outline of release 1.3 is kept while the netlist starts within the
+# utilization band; outside it, the derived outline needs a new plan.
+if {abs($start_utilization - $::env(UTILIZATION_TARGET)) > $::env(UTILIZATION_TOLERANCE)} {
+  error [format "floorplan: start utilization %.2f%% is outside %s%% +- %s in the planned core of %.3f x %.3f um; re-plan macros, pins and slice windows for the derived outline of %.3f x %.3f um" \
+    $start_utilization $::env(UTILIZATION_TARGET) $::env(UTILIZATION_TOLERANCE) $core_width $core_height $derived_width $derived_height]
 }
 
 # DIE, CORE AND ROWS

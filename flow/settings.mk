@@ -33,10 +33,10 @@ SDC_FILES := $(FUNC_SDC) constraints/mfnr_shift.sdc constraints/mfnr_clocks.sdc 
 THREADS := 6
 
 # FLOORPLAN
-# The floorplan stage derives the core from the netlist's area, the macros and
-# the spare clusters at 53% starting utilization and 1.2:1, and stops if that
-# is not the outline below, for which macros, pins and slice windows are
-# planned (the floorplan document gives the derivation).
+# Macros, pins and slice windows are planned for the outline below, release
+# 1.3's, derived at 53% starting utilization and 1.2:1 (the floorplan document
+# gives the derivation). The floorplan stage stops if the netlist starts
+# outside 53% +- 2 in it.
 CORE_WIDTH := 186.624
 CORE_HEIGHT := 155.52
 CORE_ASPECT := 1.2

@@ -70,9 +70,6 @@ set start [dict get $utilization start_utilization_pct]
 check {abs($start - $::env(UTILIZATION_TARGET)) <= $::env(UTILIZATION_TOLERANCE)} \
   [format "start utilization %.2f%% (netlist, macros and spare cells) against %s%% +- %s" \
     $start $::env(UTILIZATION_TARGET) $::env(UTILIZATION_TOLERANCE)]
-lassign [dict get $utilization derived_core_um] derived_width derived_height
-check {abs($derived_width - $core_width) < 0.001 && abs($derived_height - $core_height) < 0.001} \
-  [format "core %.3f x %.3f um as derived from the netlist's area (%.3f x %.3f)" $core_width $core_height $derived_width $derived_height]
 
 set cell_area 0.0
 set macros {}

@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/mfnr_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mfnr_shift.sdc"]
-
 # CLOCK AND RESET PORTS
 # The locked port budgets cover the data ports. These entries give the clock
 # and reset pins the same driver, so that every input has one in func mode.

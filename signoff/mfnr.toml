@@ -11,3 +11,15 @@ final_dir = "build/final"
 synth = "$synth_dir/mfnr_synth.v"
 def = "$final_dir/mfnr_final.def"
 gds = "$final_dir/mfnr.gds"
+
+# MODES
+# The layout is built for the 1.25 GHz grade and judged here, unchanged, at
+# the 1.125 GHz grade's period.
+[[mode]]
+name = "func"
+sdc = ["constraints/mfnr_func.sdc"]
+vars = { MFNR_CLK_PERIOD = "888.8" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mfnr_shift.sdc"]

@@ -1,5 +1,5 @@
-include = ["signoff/mfnr.limits.toml", "signoff/mfnr.common.toml"]
-design = "design.json"
+include = ["signoff/mfnr_g125.limits.toml", "signoff/mfnr.common.toml"]
+design = "design_g125.json"
 patience = 3
 
 # A metal-only ECO is judged against the release that it starts from, with
@@ -14,6 +14,15 @@ eco_dir = "build/eco_metal"
 synth = "$synth_dir/mfnr_synth.v"
 def = "$eco_dir/mfnr_final.def"
 gds = "$eco_dir/mfnr.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mfnr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mfnr_shift.sdc"]
 
 # METAL-ONLY CHANGE
 [frozen]
