@@ -12,7 +12,10 @@ added R-10 to R-13 and revised R-8, and the spare cells and metal-only ECO
 stage of release 1.2 added R-14 to R-17, and the outline of release 1.3
 revised R-13 and added R-18 and R-19. A reading of the release 1.3.1 change
 (``STATUS.TAG_ERR`` write-1-to-clear) at its limits and mode changes, made
-from the specification before the RTL, added R-20 to R-30. Bench runs are named as in the test plan
+from the specification before the RTL, added R-20 to R-30. A reading of the
+1.25 GHz speed grade of release 1.4 (``clk`` at 800.0 ps, one layout also
+signed off at 888.8 ps) at its limits, with the testbench run at 0.8 ns,
+added R-31 to R-42. Bench runs are named as in the test plan
 (:doc:`verification`).
 
 .. list-table::
@@ -419,3 +422,202 @@ from the specification before the RTL, added R-20 to R-30. Bench runs are named 
      - The interface names each flag's reset, and the ``presetn`` row gives
        the clear in flight.
      - Document only.
+   * - R-31
+     - high
+     - The worst setup path of the all-layer reference of release 1.3.1
+       (+22.5 ps at SS, 888.8 ps) runs from ``s_axis_tvalid`` through
+       ``cfg_take`` into the enable of the APB unit's core-side clock gate
+       (``u_apb_regs.u_clock_gate``), with 317.1 ps of data path after the
+       360 ps input budget. The budget is absolute and the gate's clock
+       arrives ahead of the registers', so at 800 ps the same path is about
+       66 ps short. ``cfg_take`` also enables the 151-bit ``active_q`` of
+       the input unit, whose inferred bank gate has a path of the same kind.
+     - None made. Synthesized and laid out for 800 ps, the path is not among
+       the five worst of ``clk`` at SS in the grade's sign-off, whose worst
+       is +27.5 ps (pipe A's reorder into the split), so the estimate from
+       fixed delays did not hold. The change that the reading proposed stays
+       in reserve: the core-side gate opens on ``cfg_next_valid`` in place of
+       ``cfg_take``, since a take needs a queued set (assertion
+       ``take_from_queue``), and ``active_q`` loads while ``need_cfg_q`` and
+       ``cfg_next_valid`` are both high. The twelve bench runs at
+       ``+period_ns=0.8`` and the three ``strip_ends`` runs passed on a copy
+       of the RTL with it.
+     - The grade's sign-off run (``slack`` at SS in ``func``) and its path
+       excerpt.
+   * - R-32
+     - medium
+     - The next paths of the same reference and of ``signoff-full8`` lie
+       within 3 ps of one another (+29.8 to +32.6 ps at 888.8 ps), so at
+       800 ps each is 56 to 59 ps short. Most run from the head of an FFT
+       stage's delay line to its output register (``u_stage1.head_im`` to
+       ``out_im``), through the butterfly's sum and then a second carry chain
+       for the rounding, with ``count[SPAN_BIT]`` selecting both multiplexers.
+       The rest run from the twiddle product into stage 3, through the
+       window's slice products and from pipe A's reorder into the split.
+     - No RTL change was needed. Synthesis at 800 ps builds these sums
+       with wider carry networks: the netlist of 888.8 ps placed at 800 ps
+       has -8.4 ps, the netlist of 800 ps +22.5 ps, and the grade's sign-off
+       leaves +28.9 ps on the stage 1 path. Any later change keeps the
+       butterfly loop, from the delay line's head through the difference
+       into the slot that it writes, at one cycle with no register in it,
+       and the loop at exactly ``SPAN`` registers (the ring's ``SPAN - 1``
+       slots and the head, or the shift register). The output side may
+       change: the rounding can be the butterfly adder's carry-in, the sum
+       can be registered before the rounding (a lane then takes one cycle
+       more, R-33), and the count bit can be replicated for the select.
+     - ``make unit`` (``mfnr_fft_pipe`` against the model's transform, which
+       a loop of the wrong length fails), the twelve bench runs, and the
+       grade's sign-off run.
+   * - R-33
+     - medium
+     - The schedule counts pipeline depths as constants. The sequencer keeps
+       window blocks and inverse columns apart on a lane of pipe A by
+       ``WINDOW_LEAD`` (5) and ``INVERSE_LEAD`` (7), the cycles from its
+       decision to the lane input, while the lane input is an OR of the two
+       valids with no check. ``FFT_LATENCY`` (39) is written by hand, and
+       the transpose's release count follows from it. ``MERGE_LATENCY`` (12)
+       sets the accumulator's read stage. A register added in the window,
+       in the inverse read and normalisation or in a lane without its
+       constant is not seen at once. On copies of the RTL at 0.8 ns, one
+       more window register with ``WINDOW_LEAD`` unchanged passed all twelve
+       runs (``tile_cycles`` 799.7), and so did one more inverse register.
+       With two more window registers a window block met an inverse column
+       on a lane in the ``noise`` run, seen by a lane assertion added to the
+       copy, and the other eleven runs passed. Without that assertion the
+       transpose's one-access assertion failed 40 cycles later (``noise``,
+       seeds 3 and 21).
+     - Each constant moves in the same change as the register that it
+       counts. An assertion that ``win_valid`` and ``inv_valid`` never meet
+       on a lane goes into the top with the first such change, since the
+       window lead has one cycle of margin and only runs with input gaps
+       reach the tightest case. The merge keeps its assertion that the
+       merged bin meets its replay (``merged_valid == replay_valid[1]``).
+       ``tile_cycles`` is measured again after every change that adds a
+       cycle to pipe B, since pipe B's inverse job is paced by the
+       overlap-add's reservations.
+     - ``noise`` run and the transpose's one-access assertion, indirectly.
+       No check names the lane collision yet.
+   * - R-34
+     - medium
+     - The architecture allows four cycles from the accumulator's read to
+       its write, and the RTL takes three. The hazard checks are written for
+       three: the register file wrapper checks reads from two cycles before
+       a write to one after it, and the accumulator checks three replay
+       stages. Moved to four cycles, a read three cycles before the write of
+       the same word goes unchecked, and the specification's schedule and
+       the microarchitecture's latency table are wrong. The strip buffer's
+       read, add and write of the overlap-add has the same three-cycle window
+       (assertion ``no_pending_write``).
+     - None needed while the replay stays at three. A fourth cycle may be
+       used, with the read data still registered at the macro, only if the
+       replay, both sets of assertions and the two documents move in the
+       same change.
+     - RTL assertions in every bench run (``read_one_before_write``,
+       ``read_two_before_write`` and ``read_after_write`` in the register
+       file wrapper, and the replay checks in the accumulator).
+   * - R-35
+     - medium
+     - Retiming by synthesis, or a register renamed in the RTL, breaks the
+       checks that find registers by name: the sign-off ``equiv`` item and
+       the RTL check's compare points, ``make product-proof`` (which fails on
+       a register that does not pair), the slice windows (found by unit
+       prefix, and stopped when a window's words need more columns than it
+       has), ``make mutant-proof`` (two merge lines by number and a stage
+       table of merge registers), and the scan stitch, which takes every
+       ``stage1_reg`` for a synchronizer's first stage and stops when it has
+       no ``stage2_reg``.
+     - Retiming is written in the RTL, and synthesis keeps registers as it
+       does now. A change to ``mfnr_merge.sv`` or ``mfnr_merge_gain.sv``
+       updates the line numbers and stage table of the mutant proof in the
+       same commit. No new register is named ``stage1_reg`` unless it is a
+       synchronizer's. A sliced unit that gains registers has its window
+       checked for room before layout.
+     - Sign-off ``equiv`` and ``mutants`` of the grade's run, ``make
+       product-proof``, ``make mutant-proof``, and the place and scan stages,
+       which stop on a window without room or an unpaired first stage.
+   * - R-36
+     - low
+     - Bounds stated in ``clk`` periods change in time at 800 ps: the clear
+       of ``TAG_ERR`` lands 1.6 to 3.2 ns after its write (1.78 to 3.56 ns
+       at 888.8 ps), it reads 0 from 34.0 ns (34.4 ns), which is 4 ``pclk``
+       edges at 10 ns in both grades, and the read after a strip's last
+       beat waits 30.8 ns (30.9 ns). The row "at the specified clocks" of
+       release 1.3.1 names 0.8888 ns only. ``rst_n`` and the crossings
+       are held to one ``clk`` period, 800 ps in the grade's constraints,
+       where the integration notes give 888.8 ps.
+     - The specification and the integration notes give each bound in
+       periods and in ns at both grades. No design change is needed.
+     - ``malformed`` run at 0.8 ns: the first read of 0 comes at edge 2
+       (``pclk`` 10 ns, bound 4) and edge 3 (``pclk`` 1.6 ns, bound 6).
+       ``apb_traffic`` at 0.8 ns: breaks up to the second ``clk`` cycle after
+       the write are cleared and from the third on kept, at ``pclk`` 10 ns,
+       1.6 ns and 50 ns.
+   * - R-37
+     - low
+     - The clear of ``TAG_ERR`` needs ``pclk`` at most half of ``clk``, with
+       ``clk`` running (R-26). At 1.25 GHz that allows ``pclk`` up to
+       625 MHz, and at 100 MHz the ratio is 12.5 (11.25 at 888.8 ps). At the
+       limit the request is 1.6 ns long and covers two ``clk`` edges, so one
+       resolves without a race.
+     - None needed. The statement of the ratio names both grades.
+     - ``malformed`` and ``apb_traffic`` runs at 0.8 ns with ``pclk`` at
+       2 ``clk`` (1.6 ns), as above.
+   * - R-38
+     - low
+     - ``rst_n``'s minimum of 8 ``clk`` cycles is 6.4 ns at 800 ps and
+       7.1 ns at 888.8 ps, and up to two beats may be accepted in the 1.6 ns
+       after its fall. A reset generator timed in ns for both grades must
+       hold 7.1 ns. Core reset in the middle of a tile and of a strip, and
+       in each cycle of a configuration transfer, behave at 0.8 ns as at
+       0.8888 ns, since every count is in cycles.
+     - None needed. The integration notes give the minimum in cycles and
+       in ns at both grades.
+     - ``core_reset`` at 0.8 ns (seeds 7, 31, 32 and 33), ``transfer_resets``
+       at 0.8 ns (200 core reset points, 16 APB reset points) and
+       ``both_resets`` from random and all-ones starts.
+   * - R-39
+     - low
+     - At 800 ps the 0.2 s budget allows 1,188 cycles a tile, so the locked
+       bound of 1,152 is the one that binds. Stream cases at the limits are
+       counted in cycles and come out the same at 0.8 ns: output held for
+       15,000 cycles, ``m_axis_tready`` low on 40% of cycles, input idle on
+       25%, strip ends with N = 1 and N = 8 alternating, 48 tiles at N = 1,
+       and a commit while ``BUSY`` is set.
+     - None needed. ``tile_cycles`` is 796.7 at 0.8 ns, so ``burst_ms`` is
+       134.1 (149.0 at 888.8 ps).
+     - ``workload`` (``tile_cycles`` 796.7), ``seam``, ``noise`` (seeds 3, 21,
+       22 and 23), ``nsweep`` and ``apb_traffic`` at 0.8 ns, and the six
+       occupancy stress runs on ``n1_long`` and ``strip_ends``.
+   * - R-40
+     - low
+     - Scan shift keeps 10 ns on both clocks in its own constraints, so the
+       grade changes no shift path. With the clear in the RTL, its
+       synchronizer is an ordinary ``mfnr_sync``, and the stitch keeps its
+       first stage right before its second, so no chain ends on it. The
+       chain lengths and parities of R-25 (2,763 and 352) came from the
+       metal-only change and do not hold for a new netlist.
+     - The integration notes take the chain lengths and parities from the
+       trace of the grade's netlist.
+     - ``make scan-shift-sim`` on the grade's routed netlist, and the scan
+       stitch, which stops on a chain that ends on a first stage.
+   * - R-41
+     - low
+     - Each synchronizer's second stage has one ``clk`` period, less
+       clock-to-output and setup, to let the first stage settle, which is
+       88.8 ps less at 800 ps. The documents give no failure rate for the
+       synchronizers and no rule for where their two stages sit.
+     - The two stages of each synchronizer sit next to each other on the
+       ungated leaf, and the grade's run reports the slack of each
+       first-to-second stage path.
+     - No test covers it yet.
+   * - R-42
+     - low
+     - The standard-cell power target of 39.9 mW (release 1.1, carried in
+       every release since) was set at 888.8 ps. The workload draws about
+       the same energy a cycle at 800 ps, so release 1.3's 38.9 mW becomes
+       about 43.2 mW, and the cells' share of the IR drop grows with it.
+     - The grade has its own target, 39.9 mW scaled by the clock with 5%
+       added (46.5 mW at 800.0 ps), and the figure at 888.8 ps is reported
+       beside the 39.9 mW of earlier releases (:doc:`specification`, release
+       1.4). The IR drop of release 1.3 was 1.25% against 3%.
+     - The power and IR figures of the grade's sign-off run.

@@ -887,11 +887,11 @@ Release 1.3.1 makes ``STATUS.TAG_ERR`` write-1-to-clear, so that firmware can
 clear the flag between strips without resetting the core in the middle of a
 burst. The change goes in as a metal-only ECO on the base layers of release
 1.3, on its spare cells. Ports, the other registers, the data path and the
-stream behaviour are those of release 1.3. The RTL and testbench of release
-1.3 stay in ``rtl/`` and ``tb/``, so that ``make`` rebuilds the base
-database, and the change is the patch ``eco/tag_err_w1c/rtl.patch`` (and
-``tb.patch`` for the testbench), which make applies to a copy in
-``build/eco_rtl``.
+stream behaviour are those of release 1.3. In release 1.3.1 the RTL and
+testbench of release 1.3 stayed in ``rtl/`` and ``tb/``, so that ``make``
+rebuilt the base database, and the change was a patch that make applied to a
+copy. Release 1.4 folds the change into ``rtl/`` and ``tb/``, and declares its
+crossing by RTL names.
 
 Clearing TAG_ERR
 ~~~~~~~~~~~~~~~~
@@ -985,9 +985,9 @@ cycle, taken into ``clk`` by a two-stage synchronizer without reset
 gives one ``clk`` cycle of ``tag_clear`` for each request. No acknowledge is
 returned, which the clock ratio above allows. The request register is on the
 ungated ``pclk`` tree and the synchronizer on the ungated ``clk`` tree. The
-crossing is listed in the ECO's sign-off configuration as a synchronizer, by
-the names of the spare flops that hold it, since a metal-only change keeps
-every instance name. The SDC's bound of one ``clk`` period on every path
+crossing was listed in the ECO's sign-off configuration as a synchronizer, by
+the names of the spare flops that held it, since a metal-only change keeps
+every instance name. From release 1.4 it is listed by its RTL names. The SDC's bound of one ``clk`` period on every path
 from ``pclk`` to ``clk`` covers it, and hold across the domains is not
 checked, as for the other crossings. ATPG treats the first stage like the
 other first stages, since its capture takes a ``pclk`` signal.
@@ -1061,3 +1061,133 @@ The hold of ``tag_err_reg`` is the existing gate's own input, which is moved
 onto ``tag_err_q``; the inverter that fed it is left without a load and is cut
 off with its input tied low. The count of cells used and left is given with
 the ECO's run record.
+
+Release 1.4
+-----------
+
+Release 1.4 is a speed grade of the block at 1.25 GHz, for an ISP that runs
+its core clock at 800.0 ps. It has the function of release 1.3.1, with the
+``TAG_ERR`` clear in the RTL, and the same streams, APB, pins and outline as
+release 1.3. One layout serves both grades. It is built for 800.0 ps and must
+also sign off, unchanged, at the locked 888.8 ps.
+
+Targets
+~~~~~~~
+
+Every target of the locked limits holds at both periods. The grade's own
+limits differ from the locked ones in the ``clk`` period alone, which
+``make grade-limits`` checks. The flow times ``clk`` at 800.0 ps from the
+first synthesis on, at SS 0.63 V 100 C, with 5% OCV derates, 30 ps of setup
+and 8 ps of hold uncertainty, and with the scan flops and clock gates in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3.1
+     - release 1.4
+   * - ``clk`` period
+     - 888.8 ps
+     - 800.0 ps, and 888.8 ps on the same layout
+   * - ``pclk``, scan shift on both clocks
+     - 100 MHz, 100 MHz
+     - 100 MHz, 100 MHz
+   * - port budgets (``s_axis``, ``m_axis``, APB)
+     - 360 ps, 400 ps, 5 ns
+     - unchanged, as times
+   * - setup at SS, hold at FF and every corner
+     - positive, 30 ps and 8 ps uncertainty
+     - positive at 800.0 ps and at 888.8 ps
+   * - clock insertion delay, skew (SS, TT, FF, both modes)
+     - at most 350 ps, 80 ps
+     - at most 350 ps, 80 ps
+   * - clock-pin slew at TT
+     - at most 60 ps
+     - at most 60 ps
+   * - SLVT share of cells
+     - at most 32%
+     - at most 32%
+   * - static IR drop a rail
+     - at most 3%
+     - at most 3%
+   * - standard-cell area with spares
+     - at most 14,447 um2
+     - at most 15,200 um2 (the release 1.1 budget and 5% for the flops and
+       drive of the shorter period)
+   * - standard-cell power on the workload
+     - at most 39.9 mW
+     - at most 46.5 mW at 800.0 ps (39.9 mW scaled by the clock, and 5%),
+       also given at 888.8 ps
+   * - ``tile_cycles``, burst of 12.5 megapixels
+     - at most 1,152, at most 200 ms
+     - at most 1,152, at most 200 ms at 800.0 ps
+   * - coverage, mutants
+     - 90% of lines and branches, 85% of all and 70% of control
+     - unchanged
+   * - spares
+     - about 2% of cell area, every register within 25 um of a cluster with
+       a free flop
+     - unchanged, on the new base layers
+   * - outline
+     - die 190.944 x 159.84 um, core 186.624 x 155.52 um
+     - unchanged while the start stays within 53% +- 2, with every pin at its
+       place and in its order
+
+Latency and bounds in time
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade changes no cycle count. The tile latencies below were counted in
+the testbench at both periods, with ``m_axis_tready`` held high, from the
+edge that accepts the input beat to the edge that accepts the output beat;
+the output block of tile (J, I) leaves once tile (J+1, I+1) is merged, so
+the first block of a strip waits for its second row of tiles. The schedule, ``FFT_LATENCY``,
+``SPLIT_LATENCY``, ``MERGE_LATENCY``, the butterfly feedback of one cycle and
+the accumulator update of three cycles from read to write are those of
+release 1.3.1, so every bound given in ``clk`` cycles holds as it stands and
+shrinks in time by 800.0/888.8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cycles
+     - at 888.8 ps
+     - at 800.0 ps
+   * - ``tile_cycles`` on ``workload``
+     - 796.7
+     - 708.1 ns
+     - 637.4 ns
+   * - first input beat of a tile to the first output beat of its block,
+       steady state on ``workload`` (the last tile of a strip)
+     - 1,301 (1,241)
+     - 1,156.3 ns (1,103.0 ns)
+     - 1,040.8 ns (992.8 ns)
+   * - first input beat of a strip to its first output beat, ``n1_small``
+       (one tile), ``n8_small`` (2 x 2), ``workload`` (15 x 2)
+     - 1,189, 4,284, 14,541
+     - 1.06, 3.81, 12.92 us
+     - 0.95, 3.43, 11.63 us
+   * - burst of 210,432 tiles
+     - 796.7 a tile
+     - 149.0 ms
+     - 134.1 ms
+   * - largest ``tile_cycles`` in the 0.2 s budget
+     - 1,069 at 888.8 ps, 1,188 at 800.0 ps
+     -
+     -
+   * - ``TAG_ERR`` clear takes effect (``clk`` edges after the completing
+       ``pclk`` edge)
+     - 3rd or 4th edge
+     - 1.78 to 3.56 ns
+     - 1.60 to 3.20 ns
+   * - ``TAG_ERR`` reads 0: read setup phase at least 5 ``clk`` and 3
+       ``pclk`` periods after the completing edge
+     - 5 ``clk`` + 3 ``pclk``
+     - 34.44 ns
+     - 34.00 ns
+
+At the specified clocks both grades give the read 4 ``pclk`` edges after the
+completing edge, or later. The clear's request is not acknowledged, so
+``pclk`` must be no faster than half of ``clk``. At 800.0 ps and 10 ns the
+ratio is 12.5.
+

@@ -191,10 +191,59 @@ The 16 more timed endpoints are on the four new flops. The worst setup and
 hold paths are those of release 1.3 (``runs/excerpts/signoff-1.3.1-paths.txt``);
 no path through the patch is among them. The sign-off counts 39 rerouted
 nets, the ECO stage 35 (19 that lost their wires and 16 new ones); the
-difference of four was not traced. The mutant check's draw of
+difference of four is traced under "Rerouted nets" below. The mutant check's draw of
 50 mutants holds none in the change's lines, which the own check
 ``make tag-clear-mutants`` covers (31 of 31 caught, 3 listed as equivalent).
 ``--record`` wrote the ``mfnr_eco`` rows of ``runs/signoff.csv``.
+
+Rerouted nets
+~~~~~~~~~~~~~
+
+The difference between the sign-off's 39 rerouted nets and the stage's 35 was
+traced after the release, by comparing the pins and the routed wiring of
+every net in the NETS sections of the base DEF and the ECO's DEF (the files
+that both runs judged, with equal hashes). 85,804 nets became 85,819: 16 were
+added, one was deleted, and 22 existing nets changed their wiring. Header,
+components, pins, special nets and blockages are unchanged. The frozen
+check gives only the count, so the split below is measured, and the deleted
+net's place in the count is inferred from the exact match.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change in the ECO's DEF
+     - nets
+     - in the stage's touched list
+   * - new net (``eco_*``)
+     - 16
+     - yes
+   * - existing net, pins and wiring changed
+     - 19
+     - yes
+   * - existing net, pins unchanged, wiring changed
+     - 3
+     - no
+   * - net deleted
+     - 1
+     - no
+
+- ``net1556`` (``rebuffer1556/Y`` to ``_110991_/A2``) is deleted by the
+  patch's ``delete_net`` after ``_110991_/A2`` moves to ``_033250_``. The
+  stage drops a deleted net from its touched list, so it is in neither of its
+  counts, while its wire is gone from the layout.
+- ``apb_paddr[2]`` lost its M4 jog and V3 cut to the new wiring of ``net9``
+  (scan enable, now also on the four spare flops), which took the M3 track
+  36 nm away, and of ``eco_clear_last_n`` on M5. The router moved the jog by
+  one track. The worst shift-mode setup from this port goes from 4,456.6 to
+  4,456.8 ps.
+- ``_033310_`` (``_089856_/Y`` to ``committed[15]/D`` and two gates) lost its
+  M4 track to the moved jog of ``apb_paddr[2]`` and was moved by one to two
+  tracks.
+- ``_002745_`` (a scan link, ``shadow[31]/QN`` to ``shadow[7]/SI``) had its M3
+  jog moved one track east by the new M3 wire of ``net9``.
+
+None of the four is a clock or tie net, and no reconnection is unrecorded
+except the patch's own deletion of ``net1556``.
 
 DRC of the rerouted wires
 -------------------------

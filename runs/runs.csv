@@ -64,3 +64,7 @@ reference-1.3.1,signoff,22.5,0.0,8.6,0,0,14215,"the release 1.3.1 RTL through ma
 signoff-1.3.1,signoff,30.7,0.0,6.5,0,0,14213,"signoff run signoff/mfnr_eco.toml --record on the release 1.3.1 patch (layout and testbench of 0b4ef3c): SIGNOFF PASS, 29 checks, frozen 6 of 6 with 4 new sinks excepted, mutants 90%, coverage 100/100; mfnr_eco rows written to runs/signoff.csv"
 eco-drc-1.3.1,drc,,,,,0,,"signoff run signoff/mfnr_eco.toml --only drc --seed 36, 31, 8, 9 on the release 1.3.1 GDS, with signoff-1.3.1's default draw: all 21 windows that hold a rerouted wire judged, 187 of 320 in all, no marker"
 release-1.3.1,signoff,30.7,0.0,6.5,0,0,14213,"make release on a clean clone of 037bc54 with build/ empty: base DEF equal to release 1.3's, ECO applied and checked, signoff run signoff/mfnr_eco.toml --release SIGNOFF PASS, 30 checks, record 17 of 17, mutants 90%; hand-off rerun at 5012971 after a make rule fix: LEF equal to 1.3's, read-back 16 of 16; 67 min"
+grade-trial-888,place,-8.4,-12.1,-6.7,,,,"release 1.3.1 RTL synthesized at 888.8 ps, placed and timed at 800.0 ps (ideal clocks): worst path merge divider into the gain product"
+grade-trial-800,place,22.5,0.0,-7.5,,,,"release 1.3.1 RTL synthesized, placed and timed at 800.0 ps (commit ed071c4): 74,223 cells at synthesis, start 54.12% in the release 1.3 outline"
+grade-trial-800,route,29.8,0.0,9.0,0,0,,"the same build routed: 0 violations, 687,765 um; after leakage recovery +25.1 ps setup, +9.2 ps hold, SLVT 13.1%"
+signoff-1.4,signoff,27.5,0.0,9.3,0,0,14373,"signoff run signoff/mfnr_g125.toml --record on the layout of ed071c4 (clk 800.0 ps): SIGNOFF PASS, 28 checks, mutants 90%, coverage 100/100, standard-cell power 44.36 mW; mfnr_g125 rows written to runs/signoff.csv"
