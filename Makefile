@@ -213,10 +213,12 @@ grade-limits:
 	bash tests/grade_limits/run.sh
 
 # RELEASE RUN
-# On a clean checkout with build/ empty: the whole sign-off run at the release
-# bars, then the hand-off folder, written and read back.
+# On a clean checkout with build/ empty: the whole sign-off run of the 1.25 GHz
+# grade at the release bars, the same layout's run at the locked 888.8 ps at
+# the release bars, then the hand-off folder, written and read back.
 release:
 	$(MAKE) signoff SIGNOFF_ARGS=--release
+	$(MAKE) signoff-1125 SIGNOFF_ARGS=--release
 	$(MAKE) handoff
 	$(MAKE) handoff-readback
 

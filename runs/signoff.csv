@@ -1,19 +1,19 @@
 name,figure,value
 mfnr,bench_tile_cycles,796.7
 mfnr,burst_ms,149.008
-mfnr,cell_area_um2,14212.9
+mfnr,cell_area_um2,14372.6
 mfnr,core_area_um2,29023.8
 mfnr,die_area_um2,30520.5
-mfnr,excepted_endpoints,636
+mfnr,excepted_endpoints,640
 mfnr,exceptions,12
-mfnr,hold_slack_ns,0.006487
+mfnr,hold_slack_ns,0.009265
 mfnr,max_delays_ns,10.8888
 mfnr,period_ns,0.8888
-mfnr,power_mw,92.1849
-mfnr,setup_slack_ns,0.030722
-mfnr,synth_cells,72415
-mfnr,timed_endpoints,81596
-mfnr,wire_length_um,691729
+mfnr,power_mw,93.3406
+mfnr,setup_slack_ns,0.116332
+mfnr,synth_cells,74214
+mfnr,timed_endpoints,81612
+mfnr,wire_length_um,687766
 mfnr_eco,bench_tile_cycles,796.7
 mfnr_eco,burst_ms,149.008
 mfnr_eco,cell_area_um2,14212.9
