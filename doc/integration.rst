@@ -4,8 +4,9 @@ Integration notes
 ``mfnr`` is one flat ASAP7 block with nine SRAM macros. The alignment engine
 feeds it tiles on the west edge, the write DMA takes merged samples on the
 east edge, and software programs it over APB on the south edge. The core runs
-on ``clk`` at 888.8 ps and the registers on ``pclk`` at 10 ns, asynchronous to
-each other. These notes give what the chip top needs to place, connect, time
+on ``clk`` at 800.0 ps in the 1.25 GHz grade of release 1.4, or at 888.8 ps
+in the 1.125 GHz grade, and the registers on ``pclk`` at 10 ns, asynchronous
+to each other. These notes give what the chip top needs to place, connect, time
 and start the block. Ports, registers and their behaviour are specified in
 :doc:`interface`.
 
@@ -76,6 +77,45 @@ the LEF are those of release 1.3 (the LEF of the ECO's views equals release
   inverted, and chain 7 from 351 to 352 and now returns it as shifted in.
   The new first synchronizer stage at the end of chain 0 takes a ``pclk``
   signal in capture, so ATPG masks it like the other first stages.
+
+Release 1.4 (run records "Sign-off of release 1.4" and "Release 1.4") is a
+speed grade: the function of release 1.3.1 with ``clk`` at 800.0 ps
+(1.25 GHz). One layout serves both grades and is signed off at 800.0 ps and,
+unchanged, at 888.8 ps. For the integrator:
+
+- Footprint and pins are unchanged. The die is 190.944 x 159.84 um, every
+  port keeps its edge, order, layer, size and offset, and the LEF of the
+  hand-off equals release 1.3's (and so release 1.3.1's) byte for byte. The
+  supply straps are those of release 1.3.
+- No latency changes in cycles. A tile still takes 796.7 cycles on the
+  workload, and a tile's block leaves 1,301 cycles after the tile's first
+  input beat in steady state, 1,040.8 ns at 800.0 ps against 1,156.3 ns at
+  888.8 ps. The 12.5-megapixel burst takes 134.1 ms at 800.0 ps. The
+  specification (Release 1.4) gives every latency at both periods.
+- Port budgets are unchanged as times: 360 ps on the input stream, 400 ps on
+  the output stream and 5 ns on APB, counted from the mean ``clk`` arrival
+  at the block's registers. At 800.0 ps they leave the top 440 ps and 400 ps
+  of the ``clk`` period for the stream registers on its side, 88.8 ps less
+  than at 888.8 ps.
+- The hand-off SDC of the ``func`` mode sets ``clk`` to 800.0 ps. A top of
+  the 1.125 GHz grade sets its own period and may time the same views at
+  888.8 ps, which the block's own run under the locked limits passed.
+- ``rst_n`` and ``presetn`` are held to one ``clk`` period to their
+  synchronizers, 800.0 ps in the grade's constraints. The minimum low time
+  of ``rst_n`` is 8 ``clk`` cycles, 6.4 ns at 800.0 ps, so a reset generator
+  timed in ns for both grades holds it for 7.1 ns.
+- The ``TAG_ERR`` clear lands 1.6 to 3.2 ns after its write at 800.0 ps, and
+  reads 0 from the same 4 ``pclk`` edges at 10 ns. ``pclk`` must still be at
+  most half of ``clk``, a ratio of 12.5 at 100 MHz.
+- Scan: the chains are stitched again on the new netlist, so their lengths
+  and parities change (table in Scan). Shift stays at 10 ns on both clocks.
+- Clock: the sign-off gives a ``clk`` latency of 282.3 ps and a skew of
+  28.6 ps at SS, and the project's script an insertion delay of 322.5 ps and
+  a skew of 46.7 ps at worst (``pclk`` 110.1 ps and 17.1 ps). The port
+  budgets count from the mean arrival, so a top balances its stream
+  registers to it as before.
+- Power on the workload at 800.0 ps is 102.0 mW, of which 57.6 mW are the
+  macros' estimate and 44.4 mW the standard cells (signoff-1.4).
 
 Outline
 -------
@@ -339,7 +379,7 @@ operation ``scan_en`` and ``scan_mode`` are held at 0.
    * - reset
      - minimum low time
    * - ``rst_n`` alone
-     - 8 ``clk`` cycles (7.1 ns)
+     - 8 ``clk`` cycles (7.1 ns at 888.8 ps, 6.4 ns at 800.0 ps)
    * - ``presetn`` alone
      - 4 ``pclk`` cycles (40 ns)
    * - both, at power-up
@@ -427,8 +467,8 @@ the mean clock arrival at the block's registers:
      - 0
 
 - ``rst_n`` and ``presetn`` have no budget. Each is held to one ``clk`` period
-  (888.8 ps) to its synchronizer, without clock latency, and has no hold
-  check.
+  (800.0 ps in release 1.4, 888.8 ps before) to its synchronizer, without
+  clock latency, and has no hold check.
 - ``scan_en`` and ``scan_mode`` are constant 0 in ``func`` and are not timed
   there.
 - In ``shift`` both clocks run at 10 ns, every port has 5,000 ps input or
@@ -494,30 +534,40 @@ Timing and power results
      - release 1.1 (``signoff-full6``)
      - release 1.2 (``signoff-full7``)
      - release 1.3 (``signoff-full8``)
+     - release 1.4 at 800.0 ps (``signoff-1.4``)
+     - release 1.4 at 888.8 ps (``signoff-1.4-1125``)
      - limit
    * - setup slack at SS, ``func``
      - +46.2 ps
      - +32.1 ps
      - +23.6 ps
      - +30.7 ps
-     - 0 at 888.8 ps
+     - +27.5 ps
+     - +116.3 ps
+     - 0 at 888.8 ps (800.0 ps for the grade)
    * - setup slack at SS, ``shift``
      - +4,262.6 ps
      - +4,444.0 ps
      - +4,435.5 ps
      - +4,456.6 ps
+     - +4,423.0 ps
+     - +4,423.0 ps
      - 0 at 10 ns
    * - hold slack at FF
      - +8.6 ps
      - +7.1 ps
      - +8.7 ps
      - +6.5 ps
+     - +9.3 ps
+     - +9.3 ps
      - 0 with 8 ps uncertainty
    * - clock pin slew at TT
      - 38.3 ps
      - 36.2 ps
      - 35.7 ps
      - 39.4 ps
+     - 35.3 ps
+     - 35.3 ps
      - 60 ps
    * - power on the workload run (estimate)
      - 103.2 mW
@@ -525,10 +575,14 @@ Timing and power results
      - 92.4 mW (53.3 mW in the macros)
      - 92.2 mW (53.2 mW in the macros)
      -
-   * - static IR drop
+
+     - 102.0 mW (57.6 mW in the macros)
+     - 93.3 mW (53.3 mW in the macros)   * - static IR drop
      - 1.83%
      - 1.84%
      - 1.84%
+     - 1.25%
+     - 1.36%
      - 1.25%
      - 3%
 
@@ -579,29 +633,41 @@ so no chain crosses domains.
      - flops, release 1.3
      - flops, release 1.3.1
      - pattern at ``scan_out``, release 1.3.1
+     - flops, release 1.4
+     - pattern at ``scan_out``, release 1.4
    * - 0
      - ``clk``
      - 2,760
      - 2,763
      - inverted
+     - 2,760
+     - as shifted in
    * - 1
      - ``clk``
      - 2,773
      - 2,773
+     - inverted
+     - 2,765
      - inverted
    * - 2
      - ``clk``
      - 2,747
      - 2,747
      - inverted
+     - 2,766
+     - as shifted in
    * - 3
      - ``clk``
      - 2,760
      - 2,760
      - as shifted in
+     - 2,751
+     - inverted
    * - 4
      - ``clk``
      - 2,760
+     - 2,760
+     - as shifted in
      - 2,760
      - as shifted in
    * - 5
@@ -609,14 +675,20 @@ so no chain crosses domains.
      - 2,762
      - 2,762
      - as shifted in
+     - 2,766
+     - as shifted in
    * - 6
      - ``clk``
      - 2,758
      - 2,758
      - as shifted in
+     - 2,755
+     - inverted
    * - 7
      - ``pclk``
      - 351
+     - 352
+     - as shifted in
      - 352
      - as shifted in
 
@@ -625,15 +697,17 @@ returns its pattern inverted. A synchronizer's two stages move together
 through the ordering, so chain lengths can change by a few flops from one
 layout to the next. Release 1.3's lengths are those of its scan stitching,
 and release 1.3.1's are traced from the ECO's netlist by ``make eco-checks``,
-whose shift simulation passed all eight chains.
+whose shift simulation passed all eight chains. Release 1.4's are those of
+its scan stitching, and ``make scan-shift-sim`` on its routed netlist passed
+all eight chains.
 
 To shift:
 
 - ``scan_mode`` = 1, which bypasses both reset synchronizers.
 - ``rst_n`` = ``presetn`` = 1, so that every flop takes its scan input.
 - ``scan_en`` = 1, which also opens every unit clock gate.
-- ``clk`` and ``pclk`` at 10 ns or slower. The longest chain (2,773 flops) then
-  loads in about 27.7 us.
+- ``clk`` and ``pclk`` at 10 ns or slower. The longest chain (2,766 flops in
+  release 1.4) then loads in about 27.7 us.
 
 ``scan_out`` reads 0 while ``scan_en`` is 0. The constraints time the shift
 mode only, and the sign-off equivalence check compared the netlist with

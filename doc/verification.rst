@@ -245,9 +245,11 @@ The bench takes these readings where the interface leaves room:
 Clearing TAG_ERR (release 1.3.1)
 --------------------------------
 
-The testbench of release 1.3.1 is ``tb/mfnr_tb.sv`` with
-``eco/tag_err_w1c/tb.patch`` applied (``make eco-rtl``), and
-``signoff/mfnr_eco.toml`` runs it on the patched RTL. It keeps the twelve
+The testbench of release 1.3.1 was release 1.3's with a patch applied, run
+on the patched RTL. From release 1.4 it is ``tb/mfnr_tb.sv`` itself, the
+locked testbench, and every configuration runs it on ``rtl/``. At release
+1.4 it runs at the ``clk`` period of each configuration (800.0 ps and
+888.8 ps), and its bounds follow, since they are counted in periods. It keeps the twelve
 runs and every check of release 1.3, except the one assertion that a write to
 ``STATUS`` never clears ``TAG_ERR``, which the new rule replaces. A break is
 a beat with a reserved bit set, which the block processes as if it were
