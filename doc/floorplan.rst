@@ -31,31 +31,44 @@ die adds a 2.16 um margin on every side for the pins.
    * - quantity
      - release 1.0 to 1.2
      - release 1.3
+     - release 1.4
    * - sized from
      - trial synthesis of the first RTL (run ``p02``)
      - the netlist of the flow, each run
+     - release 1.3's outline, kept
    * - synthesized cells and macros
      - 17,513 um2
      - 15,256 um2
+     - 15,427 um2 (synthesis at 800 ps)
    * - spare cells
      - not counted
+     - 282.0 um2 (63 clusters)
      - 282.0 um2 (63 clusters)
    * - core area at 53%
      - 33,043 um2
      - 29,318 um2
+     - 29,640 um2 (189.216 x 157.68 um derived)
    * - core as built
      - 199.584 x 166.32 um
+     - 186.624 x 155.52 um
      - 186.624 x 155.52 um
    * - die
      - 203.904 x 170.64 um, 34,794 um2
      - 190.944 x 159.84 um, 30,521 um2
+     - 190.944 x 159.84 um, 30,521 um2
    * - starting utilization as built
      - 52.8% (release 1.0), 46.0% (release 1.2)
      - 53.5%
+     - 54.1%
 
 The flow's settings name the outline that macros, pins and slice windows are
-planned for. The floorplan stage stops when the netlist derives another one,
-since the plan then has to be drawn again. Release 1.0 sized its core from a
+planned for. Up to release 1.3 the floorplan stage stopped when the netlist
+derived another one, since the plan then has to be drawn again. Release 1.4
+is a speed grade in release 1.3's footprint, so the stage keeps the planned
+outline while the netlist starts within 53% +- 2 in it, and stops outside
+that band. The netlist of 800 ps derives a core one step larger each way,
+and starts at 54.1% in the planned one, so macros, pins, regions, slice
+windows and spare grid are those of release 1.3. Release 1.0 sized its core from a
 trial synthesis of 95,593 cells. Releases 1.1 and 1.2 removed registers
 without function and moved clock gating into synthesis, and kept that
 outline, so their start fell to 46%.
