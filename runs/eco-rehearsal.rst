@@ -6,6 +6,127 @@ that leaves the function unchanged. It is a rehearsal, not a release, and
 nothing of it is handed off. The stage itself is described in the
 specification (metal-only ECO).
 
+Release 1.4
+-----------
+
+Release 1.4 has new base layers, built for 800.0 ps, so the stage was
+qualified again on the layout of signoff-1.4:
+
+- ``make eco-metal`` with ``eco/rehearsal.patch`` on the build of
+  signoff-1.4, at two threads beside the whole sign-off run signoff-1.4
+  (about 2.5 minutes: the patch, the incremental routes and the final
+  stage's views).
+- ``signoff run signoff/mfnr_eco.toml --only`` with every check but
+  ``mutants`` and ``record``, ``-j 6``, with ``[frozen]`` holding
+  ``base_layers``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree`` to
+  the release's routed DEF (47.1 minutes, beside the clean clone's
+  flow and three DRC draws). The mutant check judges the RTL and testbench
+  alone, which the patch does not change, and signoff-1.4 and
+  signoff-1.4-1125 passed it on the same RTL; it was left out so that the DRC
+  draws could run beside this run. The configuration now takes the grade's
+  limits, so the rehearsal is judged at 800.0 ps.
+
+Patch of release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+The same two places as before: pipe B's lane 1 reorder control and the
+output stream control. Synthesis at 800 ps renumbered every gate and
+changed the shape of several, so ``scripts/eco_gate_map.py`` was run from
+release 1.3's netlist to release 1.4's (both the synthesized and the final
+netlists gave the same map). 10 gates mapped uniquely. The other five were
+taken from the near misses that the script names, by reading the logic:
+
+- ``_080268_`` (OR2 of ``count[0]`` and ``count[1]``), the same inputs and
+  load as release 1.3's ``_084570_``, with one new load;
+- ``_080313_``, an OR2 that is the complement of release 1.3's NOR2
+  ``_084612_``, since synthesis moved the inversion into the next gates;
+- ``_080314_`` and ``_080318_``, NOR2 gates of the same function as release
+  1.3's AND2 ``_084613_`` and ``_084617_``, on the same clock gates;
+- ``_080014_``, an AND2 and inverter that synthesis made of release 1.3's
+  NAND2 ``_088093_`` (release 1.2's form).
+
+The pipe B group needs five NOR2 for its count decode and a cluster holds
+four, so the decode takes ``spare14`` and one NOR2 of ``spare13``, and the
+slot map gates, 40 um away, take ``spare31``, their nearest cluster. The
+output stream gates take ``spare35``.
+
+Two gates of the output stream group were left out:
+``_109256_`` and ``_109258_``, the AND2 gates of the next state of
+``u_axis_out.count[0]`` and ``count[1]``. In a first trial with all 15 gates
+the worst setup through the patch was -25.8 ps, and -6.7 ps with the nearest
+NAND2 and the SLVT inverters: the path starts at ``m_axis_tready`` with its
+400 ps budget and kept 71.4 ps before the patch, and the full adder that
+drives the gate then drives a 10 um wire to the cluster (109 ps of slew,
+112 ps of delay). ``spare26`` is as far. A metal-only change of that beat
+count needs a stronger spare or a closer cluster, which is listed as open.
+
+``scripts/eco_patch.py`` wrote 102 edits on 30 cells and 54 nets with 17
+spare cells of four clusters.
+
+.. code-block:: text
+
+   eco_metal: 102 edits on 30 cells and 54 nets
+   eco_metal: 50 wired nets lose their wires
+   router_violations 0
+   antenna_violations 0
+
+Every net that the patch touches keeps at least 78.0 ps of setup and
+21.1 ps of hold in the flow's extraction
+(``runs/excerpts/eco-rehearsal-1.4-nets.txt``), and ``make eco-paths`` gives
++111.7 ps of setup and +37.7 ps of hold at worst through the patch's input
+pins. The design's worst slack is unchanged in the flow's extraction (+25.1
+ps setup at SS, +9.2 ps hold at FF). Wire length went from 687,766 to
+688,161 um.
+
+Sign-off of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The run ended in ``SIGNOFF PARTIAL`` with 28 checks passed and none failed,
+``mutants`` and ``record`` not run (verdict lines in
+``runs/excerpts/eco-rehearsal-1.4.txt``):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 431 s
+   PASS  equiv        6 of 6 items passed, 568 s
+   PASS  lvs          7 of 7 items passed, 607 s
+   PASS  slack        36 of 36 items passed, 705 s
+   PASS  rtl          7 of 7 items passed, 1950 s
+   PASS  drc          3 of 3 items passed, 2672 s
+   PASS  gatesim      24 of 24 items passed, 2804 s
+   SIGNOFF PARTIAL mfnr_eco (not signed off): 28 passed; not applicable: antenna, rebuilt, levels, faults; not run: mutants, record
+
+The frozen check found no change to the base layers, pins, pin order,
+outline or clock tree against the release's routed DEF: 0 cells added,
+removed, resized or moved, and 54 nets rerouted by its count (the stage
+destroyed the wires of 50). Equivalence with the synthesized netlist and the
+RTL check passed on the patched netlist, so the patch leaves the function
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release (signoff-1.4)
+     - rehearsal
+   * - setup slack at SS, hold slack at FF (800.0 ps)
+     - +27.5 ps, +9.3 ps
+     - +27.5 ps, +9.3 ps
+   * - power on the workload
+     - 101.98 mW
+     - 101.99 mW
+   * - wire length
+     - 687,766 um
+     - 688,160 um
+   * - DRC, default draw
+     - no marker
+     - no marker
+
+Because the run was partial, no ``mfnr_eco`` row of ``runs/signoff.csv`` was
+written for this layout; the rows there are still those of release 1.3.1's
+ECO.
+
+
 Release 1.3
 -----------
 
