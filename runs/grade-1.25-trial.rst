@@ -57,6 +57,14 @@ recover the rest, as the stage table below shows. The RTL changes that the
 reading of the grade held in reserve (review rows R-31 and R-32) are not
 needed at these figures.
 
+The floorplan stage now keeps release 1.3's outline while the netlist
+starts within 53% +- 2 in it. The netlist of 800 ps derives a core of
+189.216 x 157.68 um and starts at 54.12% in the planned 186.624 x 155.52 um.
+The stage was seen to stop on a bad input: with the target set to 50%
+(``make floorplan FLOORPLAN_DIR=build/fp_bad UTILIZATION_TARGET=50``) it
+ends with "start utilization 54.12% is outside 50% +- 2 in the planned
+core".
+
 Stages against release 1.3
 --------------------------
 
