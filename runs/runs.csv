@@ -70,3 +70,4 @@ grade-trial-800,route,29.8,0.0,9.0,0,0,,"the same build routed: 0 violations, 68
 signoff-1.4,signoff,27.5,0.0,9.3,0,0,14373,"signoff run signoff/mfnr_g125.toml --record on the layout of ed071c4 (clk 800.0 ps): SIGNOFF PASS, 28 checks, mutants 90%, coverage 100/100, standard-cell power 44.36 mW; mfnr_g125 rows written to runs/signoff.csv"
 signoff-1.4-1125,signoff,116.3,0.0,9.3,0,0,14373,"signoff run signoff/mfnr.toml --record on the layout of signoff-1.4 (ed071c4) at the locked 888.8 ps: SIGNOFF PASS, 28 checks, mutants 90%, standard-cell power 40.08 mW; mfnr rows of runs/signoff.csv renewed"
 eco-rehearsal-1.4,signoff,27.5,0.0,9.3,0,0,14373,"make eco-metal with eco/rehearsal.patch (13 gates, 17 spares, 102 edits, 50 nets rerouted by the stage) on the layout of ed071c4, then signoff run signoff/mfnr_eco.toml --only every check but mutants and record: SIGNOFF PARTIAL, 28 passed, frozen 5 of 5 with 54 nets rerouted, 47.1 min beside DRC draws"
+release-1.4,signoff,27.5,0.0,9.3,0,0,14373,"make final backend-checks then make release on a clean clone of bdafa48 with build/ empty: routed DEF equal to signoff-1.4's; signoff/mfnr_g125.toml --release and signoff/mfnr.toml --release both SIGNOFF PASS, 29 checks, record 17 of 17; hand-off read-back 16 of 16, LEF equal to release 1.3's; 18.9 + 76.0 min"
