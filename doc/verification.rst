@@ -249,7 +249,17 @@ The testbench of release 1.3.1 was release 1.3's with a patch applied, run
 on the patched RTL. From release 1.4 it is ``tb/mfnr_tb.sv`` itself, the
 locked testbench, and every configuration runs it on ``rtl/``. At release
 1.4 it runs at the ``clk`` period of each configuration (800.0 ps and
-888.8 ps), and its bounds follow, since they are counted in periods. It keeps the twelve
+888.8 ps), and its bounds follow, since they are counted in periods.
+
+The unit bench of the APB registers (``make unit``) drove ``tag_err`` as a
+one-cycle pulse, as the input unit did before release 1.3.1, when the APB
+unit held the flag itself. With the change in ``rtl/`` the flag is held by
+the input unit, so the bench failed two checks in both of its runs. It now
+models the input unit's flag as a register that a break sets and
+``tag_clear`` or the core reset clears, checks that a write of 0 to bit 8
+leaves the flag and a write of 1 clears it, and skips the clear in its run
+with ``pclk`` faster than half of ``clk``, which the clear does not support.
+With ``tag_clear`` held at 0 in a copy of the RTL it fails. It keeps the twelve
 runs and every check of release 1.3, except the one assertion that a write to
 ``STATUS`` never clears ``TAG_ERR``, which the new rule replaces. A break is
 a beat with a reserved bit set, which the block processes as if it were

@@ -74,7 +74,9 @@ module mfnr_apb_regs_tb;
   logic        cfg_next_valid;
   logic        cfg_take = 1'b0;
   logic        cfg_active;
+  logic        tag_break = 1'b0;
   logic        tag_err = 1'b0;
+  logic        tag_clear;
 
   mfnr_apb_regs dut (
     .pclk           (pclk),
@@ -95,8 +97,22 @@ module mfnr_apb_regs_tb;
     .cfg_next_valid (cfg_next_valid),
     .cfg_take       (cfg_take),
     .cfg_active     (cfg_active),
-    .tag_err        (tag_err)
+    .tag_err        (tag_err),
+    .tag_clear      (tag_clear)
   );
+
+  // INPUT UNIT'S FLAG
+  // The input unit holds TAG_ERR from a broken rule until tag_clear or the
+  // core reset; a break in the clearing cycle wins.
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      tag_err <= 1'b0;
+    end else if (tag_break) begin
+      tag_err <= 1'b1;
+    end else if (tag_clear) begin
+      tag_err <= 1'b0;
+    end
+  end
 
   int errors = 0;
 
@@ -452,14 +468,32 @@ module mfnr_apb_regs_tb;
     wait_status(BUSY | QUEUED, QUEUED);
     take_set(set_a, "commit after both resets");
 
-    // TAG_ERR until the core reset
+    // TAG_ERR: a write of 0 to bit 8 leaves it, a write of 1 clears it
     @(negedge clk);
-    tag_err = 1'b1;
+    tag_break = 1'b1;
     @(negedge clk);
-    tag_err = 1'b0;
+    tag_break = 1'b0;
     wait_status(TAG_ERR, TAG_ERR);
     repeat (5) @(negedge pclk);
     check_reg(ADDR_STATUS, TAG_ERR, TAG_ERR);
+    write_reg(ADDR_STATUS, ~TAG_ERR);
+    repeat (5) @(negedge pclk);
+    check_reg(ADDR_STATUS, TAG_ERR, TAG_ERR);
+
+    // The clear is not acknowledged, so it needs pclk at most half of clk.
+    if (pclk_ns >= 2 * clk_ns) begin
+      write_reg(ADDR_STATUS, TAG_ERR);
+      wait_status(TAG_ERR, '0);
+      @(negedge clk);
+      tag_break = 1'b1;
+      @(negedge clk);
+      tag_break = 1'b0;
+      wait_status(TAG_ERR, TAG_ERR);
+    end else begin
+      $display("pclk %.1f ns is faster than half of clk %.1f ns: the clear by a write is not run", pclk_ns, clk_ns);
+    end
+
+    // TAG_ERR until the core reset
     core_reset(8);
     wait_status(TAG_ERR, '0);
     take_set(set_a, "after the TAG_ERR test");
