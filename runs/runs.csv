@@ -71,3 +71,5 @@ signoff-1.4,signoff,27.5,0.0,9.3,0,0,14373,"signoff run signoff/mfnr_g125.toml -
 signoff-1.4-1125,signoff,116.3,0.0,9.3,0,0,14373,"signoff run signoff/mfnr.toml --record on the layout of signoff-1.4 (ed071c4) at the locked 888.8 ps: SIGNOFF PASS, 28 checks, mutants 90%, standard-cell power 40.08 mW; mfnr rows of runs/signoff.csv renewed"
 eco-rehearsal-1.4,signoff,27.5,0.0,9.3,0,0,14373,"make eco-metal with eco/rehearsal.patch (13 gates, 17 spares, 102 edits, 50 nets rerouted by the stage) on the layout of ed071c4, then signoff run signoff/mfnr_eco.toml --only every check but mutants and record: SIGNOFF PARTIAL, 28 passed, frozen 5 of 5 with 54 nets rerouted, 47.1 min beside DRC draws"
 release-1.4,signoff,27.5,0.0,9.3,0,0,14373,"make final backend-checks then make release on a clean clone of bdafa48 with build/ empty: routed DEF equal to signoff-1.4's; signoff/mfnr_g125.toml --release and signoff/mfnr.toml --release both SIGNOFF PASS, 29 checks, record 17 of 17; hand-off read-back 16 of 16, LEF equal to release 1.3's; 18.9 + 76.0 min"
+tag-clear-mutants-1.4,mutants,,,,,,,"make tag-clear-mutants on rtl/ after the fold of release 1.3.1 (commit 471d92a): 31 of 31 caught, 3 listed as equivalent, MUTANTS PASS, 1609 s at six jobs"
+drc-draws-1.4,drc,,,,,0,,"signoff run signoff/mfnr_g125.toml --only drc --seed 4, 40, 29, 33, 30, 2, 19, 14, 21 on the release 1.4 GDS, with signoff-1.4's default draw: 251 of 320 windows judged, no marker, 69 never judged"

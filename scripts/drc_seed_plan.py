@@ -27,6 +27,7 @@ def parse_arguments():
     parser.add_argument("--done", type=lambda text: [draw_name(name) for name in text.split(",")], default=[],
                         help="seeded draws already run, taken first in this order, e.g. s12,s7")
     parser.add_argument("--target", type=int, default=0, help="windows the plan must cover")
+    parser.add_argument("--list-unjudged", action="store_true", help="list the windows that no draw judges")
     return parser.parse_intermixed_args()
 
 
@@ -181,6 +182,9 @@ def main():
               lambda window: marks.get(window, "."))
     print("seeds in order: " + " ".join(name[1:] for name, _ in order))
     print(f"covered {len(covered)} of {len(every_window)}; no draw judges {len(every_window - covered)}")
+    if arguments.list_unjudged:
+        left = sorted(every_window - covered, key=lambda window: (window[1], window[0]))
+        print("never judged (column,row; row 0 at the south edge): " + " ".join(f"{x},{y}" for x, y in left))
     if arguments.target and len(covered) < arguments.target:
         print(f"FAIL the previewed seeds cover {len(covered)} windows, short of {arguments.target}")
         sys.exit(1)

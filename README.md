@@ -7,185 +7,181 @@ alternate spectrum toward the reference by a Wiener gain, sums and normalises
 the spectra, and writes the inverse transform back through a half-overlapped
 overlap-add on a 32-bit AXI4-Stream. APB on its own clock sets the noise model,
 the shrink factor, the frame count and the strip geometry. The block is one flat
-ASAP7 level, `mfnr`, with nine SRAM macros, built for 888.8 ps (1.125 GHz) at
-SS, 0.63 V, 100 C.
+ASAP7 level, `mfnr`, with nine SRAM macros. Release 1.4 is built for 800.0 ps
+(1.25 GHz) at SS, 0.63 V, 100 C, and the same layout is signed off at the
+locked 888.8 ps (1.125 GHz).
 
 ![routed layout](doc/layout_final.png)
 
 ## Status
 
-Release **1.3.1** makes `STATUS.TAG_ERR` write-1-to-clear, so that firmware
-can clear the flag between strips without resetting the core. It goes in as
-a metal-only ECO on the base layers of release 1.3: the base is rebuilt from
-the unchanged RTL and scripts and its routed DEF equals that of the release
-1.3 run byte for byte, the change's RTL and testbench are patches in
-[eco/tag_err_w1c](eco/tag_err_w1c) applied to a copy, and a metal patch
-rewires 16 spare cells of two clusters. The whole sign-off run of
-`signoff/mfnr_eco.toml` with `--record` (signoff-1.3.1) ended in `SIGNOFF PASS`
-with the base layers, pins, pin order, outline and clock tree frozen, and
-the release run (`make release` on a clean clone of 037bc54 with build/
-empty) ended in `SIGNOFF PASS` at the release bars, 30 checks with record
-17 of 17, its base's routed DEF equal to release 1.3's and its hand-off read
-back 16 of 16. The hand-off step first stopped on a make rule and ran again
-at commit 5012971, which changed only the default of `PATCH`; 5012971 is the
-release commit
-([runs/release-1.3.1.rst](runs/release-1.3.1.rst)). The changed RTL was also
-taken once through the normal flow and `signoff/mfnr.toml`, and closes at
-every target there ([runs/reference-1.3.1.rst](runs/reference-1.3.1.rst)).
-Release 1.3 (commit 1c32650) stays as it was released and is built from its
-own commit. Figures of the 1.3.1 column come from signoff-1.3.1, on the
-layout and testbench of commit 0b4ef3c, and the release run's are the same.
-The commits from 0b4ef3c to 5012971 changed documents, run records, the
-tools notes, the reference's signoff.patch and two make rules only. Those of
-release 1.3 come from signoff-full8, and those of the
-reference from its own run.
+Release **1.4** is a 1.25 GHz speed grade of the block in the footprint of
+release 1.3, with the function of release 1.3.1. The `TAG_ERR` clear of
+release 1.3.1 is folded into `rtl/` and `tb/` (commit 471d92a), and the flow
+times `clk` at 800.0 ps from synthesis on (commit ed071c4). No RTL changed
+for the grade: synthesized for 800 ps, the RTL of release 1.3.1 meets it
+([runs/grade-1.25-trial.rst](runs/grade-1.25-trial.rst)). The whole sign-off
+run of `signoff/mfnr_g125.toml` with `--record` (signoff-1.4) ended in
+`SIGNOFF PASS` at 800.0 ps, and the same routed layout under the locked
+`signoff/mfnr.toml` at 888.8 ps (signoff-1.4-1125) ended in `SIGNOFF PASS`
+too ([runs/signoff-1.4.rst](runs/signoff-1.4.rst)). The release
+run, `make final backend-checks` and `make release` on a clean clone of
+commit bdafa48 with build/ empty, rebuilt the same routed DEF and ended in
+`SIGNOFF PASS` at the release bars under both configurations, 29 checks each
+with record 17 of 17, and its hand-off read back 16 of 16
+([runs/release-1.4.rst](runs/release-1.4.rst)). bdafa48 is the release
+commit.
+Figures of the release 1.4 columns come from signoff-1.4 and
+signoff-1.4-1125, on the layout of commit ed071c4; the commits after it
+change documents, run records, the release target, the rehearsal patch,
+the unit bench of the APB registers and a listing option of the DRC
+planning script only. Those of release 1.3.1 come from signoff-1.3.1.
 
-| target | limit | release 1.3 | release 1.3.1 (metal-only ECO) | 1.3.1 all-layer reference | run (1.3.1) |
+| target | limit | release 1.3.1 (888.8 ps) | release 1.4 at 800.0 ps | release 1.4 at 888.8 ps | run (1.4) |
 |---|---|---|---|---|---|
-| die outline | at most 31,000 um2 | 30,521 um2, 190.944 x 159.84 um | 30,521 um2, unchanged | 30,521 um2 | signoff-1.3.1 (goal `die_area_um2`) |
-| starting utilization, aspect | 53% +- 2, 1.2:1 | 53.5% with the spares, 1.20:1 | 53.5%, base layers frozen | 53.5% | own floorplan check |
-| standard-cell area `cell_area_um2`, spares in it | at most 14,447 um2 | 14,213, of it 282 spare | 14,213, unchanged cells | 14,215, of it 282 spare | signoff-1.3.1 |
-| standard-cell power, `power_mw` less `macro_power_mw` | at most 39.9 mW | 38.9 | 38.9 mW | 39.5 | signoff-1.3.1 |
-| total power on the workload, macros | none | 92.2, 53.2 mW | 92.2, 53.2 mW | 92.7, 53.3 mW | signoff-1.3.1 |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 888.8 ps | setup slack +30.7 ps | +30.7 ps | +22.5 ps | signoff-1.3.1 |
-| hold at every corner | met, 8 ps uncertainty | +6.5 ps at FF | +6.5 ps at FF; through the patch +15.4 ps at worst | +8.6 ps at FF | signoff-1.3.1, `make eco-paths` |
-| scan shift mode, both clocks | 10 ns | setup slack +4,456.6 ps | +4,456.8 ps | +4,484.8 ps | signoff-1.3.1 |
-| port budgets | locked input and output delays | met | met | met | signoff-1.3.1 (slack, constrained) |
-| cycles per eight-frame tile | at most 1,152 | 796.7 | 796.7 | 796.7 | signoff-1.3.1 (bench, workload run) |
-| 12.5-megapixel eight-frame burst | at most 200 ms | 149.0 ms | 149.0 ms | 149.0 ms | signoff-1.3.1 (goal `burst_ms`) |
-| clock insertion delay, worst of SS, TT, FF and both modes | at most 350 ps | 318.5 ps (SS) | 318.5 ps with the 3 new `clk` sinks; `pclk` 109.3 ps | 320.8 ps | own script (`make eco-checks`) |
-| clock skew, worst of SS, TT, FF and both modes | at most 80 ps | 47.3 ps (SS) | 47.3 ps; `pclk` 15.6 ps | 43.8 ps | own script (`make eco-checks`) |
-| clock-pin slew at TT | at most 60 ps | 39.4 ps | 39.4 ps | 37.3 ps | signoff-1.3.1 |
-| SLVT share of cells | at most 32% | 8.21% | 8.21% | 9.24% | own script (`make eco-checks`) |
-| static IR drop | at most 3% a rail | 1.25% | 1.25% | 1.25% | signoff-1.3.1 |
-| signal layers | M1 to M7, power M8 and M9 | held | held | held | signoff-1.3.1 (routing) |
-| pin order | every port at its place in `flow/pin_order.txt` | 209 of 209 | 209 of 209, frozen | 209 of 209 | own floorplan check, frozen `pin_order` |
-| sliced registers on the routed database | in window and bit order, targets met | 26 of 26 | 26 of 26, worst +25.1 ps setup, +10.1 ps hold | 26 of 26 | own scripts (`make eco-checks`) |
-| spare cells | about 2%, every register within 25 um of a cluster | 63 clusters, 282.0 um2, 21.7 um | 16 cells of spare00 and spare27 in use, 2,189 left in 63 clusters; 21.7 um to any cluster, 28.7 um to one with a free flop | 21.7 um before the change; 23.3 um | own floorplan check |
-| scan chains | eight, shift through every chain | 8 chains pass | 8 chains pass, traced again: chain 0 2,763 and chain 7 352 flops | 8 chains pass | own shift simulation (`make eco-checks`) |
-| control outputs after reset | none unknown | none unknown | none unknown, with held and unknown macro read data | none unknown | own four-state simulation |
-| coverage | 90% of lines and branches | 100%, 100% | 100%, 100% with the new lines | 100%, 100% | signoff-1.3.1 |
-| mutants caught | 85% of all, 70% of control | 86.7%, 85% (release run) | 90%, 85%; own mutants of the change 31 of 31 | 90%, 85% | signoff-1.3.1, `make tag-clear-mutants` |
-| structure, equivalence, RTL check, gate-level simulation | pass | pass | pass: equivalence of the new RTL against the patched netlist | pass | signoff-1.3.1 |
-| LVS | clean | every item passes | every item passes | every item passes | signoff-1.3.1 |
-| DRC | clean | 0 markers in 254 of 320 windows | 0 markers in the default draw and in seeds 36, 31, 8 and 9, which judge all 21 windows that hold a rerouted wire | 0 markers, default draw | signoff-1.3.1, eco-drc-1.3.1 |
-| metal-only change | base layers, pins, pin order, outline and clock tree frozen | | frozen 6 of 6, 0 cells changed, 4 new sinks named under `except` | | signoff-1.3.1 (frozen) |
-| cells at synthesis | ceiling 100,000 | 72,415 | 72,363 (the change's RTL) | 72,363 | signoff-1.3.1 (size) |
+| die outline | at most 31,000 um2, the release 1.3 footprint | 30,521 um2, 190.944 x 159.84 um | 30,521 um2, unchanged | the same layout | signoff-1.4 (goal `die_area_um2`) |
+| starting utilization, aspect | 53% +- 2, 1.2:1 | 53.5%, 1.20:1 | 54.1%, 1.20:1 | the same layout | own floorplan check |
+| standard-cell area `cell_area_um2`, spares in it | at most 15,200 um2 (14,447 before) | 14,213, of it 282 spare | 14,373, of it 282 spare | the same layout | signoff-1.4 |
+| standard-cell power, `power_mw` less `macro_power_mw` | at most 46.5 mW at 800.0 ps (39.9 mW at 888.8 ps before) | 38.94 mW | 44.36 mW | 40.08 mW | signoff-1.4, signoff-1.4-1125 |
+| total power on the workload, macros | none | 92.19, 53.25 mW | 101.98, 57.62 mW | 93.34, 53.26 mW | signoff-1.4, signoff-1.4-1125 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 800.0 ps (888.8 ps locked) | +30.7 ps at 888.8 ps | +27.5 ps | +116.3 ps | signoff-1.4, signoff-1.4-1125 |
+| hold at every corner | met, 8 ps uncertainty | +6.5 ps at FF | +9.3 ps at FF, +16.7 at TT, +29.7 at SS | +9.3 ps at FF | signoff-1.4, signoff-1.4-1125 |
+| scan shift mode, both clocks | 10 ns | +4,456.8 ps | +4,423.0 ps | +4,423.0 ps | signoff-1.4 |
+| `pclk` | 100 MHz | 100 MHz | 100 MHz | 100 MHz | signoff-1.4 (clocks) |
+| port budgets | s_axis 360 ps, m_axis 400 ps, APB 5 ns | met | met | met | signoff-1.4 (slack, constrained) |
+| cycles per eight-frame tile | at most 1,152 | 796.7 | 796.7 | 796.7 | signoff-1.4 (bench, workload run) |
+| 12.5-megapixel eight-frame burst | at most 200 ms | 149.0 ms | 134.1 ms | 149.0 ms | signoff-1.4 (goal `burst_ms`) |
+| clock insertion delay, worst of SS, TT, FF and both modes | at most 350 ps | 318.5 ps; `pclk` 109.3 ps | 322.5 ps (SS); `pclk` 110.1 ps | the same tree | own script (`make check-clock-tree`) |
+| clock skew, worst of SS, TT, FF and both modes | at most 80 ps | 47.3 ps; `pclk` 15.6 ps | 46.7 ps (SS); `pclk` 17.1 ps | the same tree | own script (`make check-clock-tree`) |
+| clock-pin slew at TT | at most 60 ps | 39.4 ps | 35.3 ps | 35.3 ps | signoff-1.4 |
+| SLVT share of cells | at most 32% | 8.21% | 12.99% | the same layout | own script (`make check-slvt`) |
+| static IR drop | at most 3% a rail | 1.25% | 1.36% | 1.25% | signoff-1.4, signoff-1.4-1125 |
+| signal layers | M1 to M7, power M8 and M9 | held | held | held | signoff-1.4 (routing) |
+| pin order, LEF | every port at its place in `flow/pin_order.txt`; LEF as release 1.3's | 209 of 209; LEF equal | 209 of 209; hand-off LEF equal to release 1.3's byte for byte | the same layout | own floorplan check, `make handoff` |
+| sliced registers on the routed database | in window and bit order, targets met | 26 of 26 | 26 of 26, worst +25.1 ps setup, +9.3 ps hold (flow's extraction) | | own scripts (`make slice-slack`) |
+| spare cells | about 2%, every register within 25 um of a cluster with a free flop | 2,189 left, 28.7 um to a free flop | 63 clusters, 282.0 um2 (1.96%), all free, 23.0 um | the same layout | own floorplan check |
+| metal-only rehearsal on the base layers | base layers, pins, pin order, outline and clock tree frozen | | 13 gates on 17 spares of 4 clusters, 102 edits; frozen 5 of 5 (0 cells changed, 54 nets rerouted), equivalence and RTL check pass, 28 checks passed with mutants and record not run | | eco-rehearsal-1.4 |
+| scan chains | eight, shift through every chain | 8 chains pass | 8 chains pass (2,751 to 2,766 and 352 flops) | | own shift simulation (`make scan-shift-sim`) |
+| control outputs after reset | none unknown | none unknown | none unknown, with held and unknown macro read data | | own four-state simulation |
+| coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | signoff-1.4 |
+| mutants caught | 85% of all, 70% of control | 90%, 85% | 90%, 85% | 90%, 85% | signoff-1.4, signoff-1.4-1125 |
+| structure, equivalence, RTL check, gate-level simulation | pass | pass | pass | pass | signoff-1.4 |
+| LVS | clean | every item passes | every item passes | every item passes | signoff-1.4 |
+| DRC | judged in draws across the die | default draw and four seeds on the rerouted wires; 64 windows never judged | 0 markers in the default draw and nine seeded draws, 251 of 320 windows judged; 69 never judged, listed | the default draw, 0 markers | signoff-1.4, drc-draws-1.4 |
+| cells at synthesis | ceiling 100,000 | 72,363 | 74,214 | 74,214 | signoff-1.4 (size) |
 
 Figures come from the run named in the last column (see
 [runs/runs.csv](runs/runs.csv)). Paths that touch the SRAM macros, and macro
 power and drop, rest on typical-only views and are estimates. The five worst
-setup and hold paths of signoff-1.3.1 are in
-[runs/excerpts/signoff-1.3.1-paths.txt](runs/excerpts/signoff-1.3.1-paths.txt), those of
-signoff-full8 in
-[runs/excerpts/signoff-full8-paths.txt](runs/excerpts/signoff-full8-paths.txt).
-Release 1.2's figures are in its record and in the releases table below.
+setup and hold paths are in
+[runs/excerpts/signoff-1.4-paths.txt](runs/excerpts/signoff-1.4-paths.txt)
+(800.0 ps) and
+[runs/excerpts/signoff-1.4-1125-paths.txt](runs/excerpts/signoff-1.4-1125-paths.txt)
+(888.8 ps). The worst setup path at 800.0 ps runs from pipe A lane 1's
+reorder output into the split's output word (+27.5 ps, 22 stages); the worst
+hold paths at FF are scan links between flops of one bank (+9.3 to +9.7 ps).
 
-Release 1.2 against release 1.3, at the same stages of the flow (the flow's
-own timing, setup at SS and hold at FF; wire length from the sign-off):
+Release 1.3 against release 1.4, at the same stages of the flow (the flow's
+own timing, setup at SS and hold at FF, each at its own period; wire length
+from the router):
 
-| figure | release 1.2 | release 1.3 |
+| figure | release 1.3 at 888.8 ps | release 1.4 at 800.0 ps |
 |---|---|---|
-| die, core | 203.904 x 170.64 um, 199.584 x 166.32 um | 190.944 x 159.84 um, 186.624 x 155.52 um |
-| starting utilization, placed utilization (routed, fill excluded) | 46.0%, 54.2% | 53.5%, 61.8% |
-| setup after placement, clock tree, global route, detailed route | +24.7, +33.6, +16.7, +37.7 ps | +30.6, +20.6, +18.8, +30.3 ps |
-| latest register clock arrival at SS after the clock tree (placed) | 340.6 ps | 328.2 ps |
-| global routes: overflow, gcell edges over the adjusted capacity | 0, 18 (all with free tracks) | 0, 40 (all with free tracks) |
-| congestion map: mean usage outside macros, gcells over 90% | 58.3%, 1,426 | 62.4%, 1,703 |
-| wire length, routed | 676,798 um | 691,729 um |
-| standard-cell power, total power | 39.08, 92.37 mW | 38.94, 92.18 mW |
-| setup at SS, hold at FF (sign-off) | +23.6 ps, +8.7 ps | +30.7 ps, +6.5 ps |
-| clock insertion delay, skew (own script) | 320.7 ps, 41.3 ps | 318.5 ps, 47.3 ps |
+| setup after placement (ideal clocks) | +30.6 ps | +22.5 ps (-8.4 ps with the netlist of 888.8 ps) |
+| clock tree: setup, hold, SLVT share | +20.6, +10.0 ps, 10.9% | +24.1, +10.0 ps, 18.2% |
+| global route after repair: setup, hold, gcell edges over the adjusted capacity, overflow | +25.5, +10.0 ps, 40, 0 | +20.7, +10.2 ps, 67, 0 |
+| detailed route: setup, hold, violations, wire length | +30.3, +6.3 ps, 0, 691,729 um | +29.8, +9.0 ps, 0, 687,765 um |
+| after leakage recovery: setup, hold, SLVT share | +25.1, +6.3 ps, 8.3% | +25.1, +9.2 ps, 13.1% |
+| congestion map: mean usage outside macros, gcells over 80% and 90% | 62.4%, 12,558, 1,703 | 62.3%, 10,434, 1,384 |
+| standard-cell power, total power (sign-off) | 38.94, 92.18 mW | 44.36, 101.98 mW |
 
-Placement of release 1.2 and of release 1.3 (`make picture`), and the
-congestion maps of their clock tree stages' global routes (`make
+The congestion maps of the two clock tree stages' global routes (`make
 congestion-map`: usage against capacity per gcell, blocked tracks counted as
-used, macros outlined):
+used, macros outlined), the spare clusters (orange) on the routed layout of
+signoff-1.4 (`make picture-spares`), and its routed signal layers:
 
-![placement, release 1.2](doc/layout_place_1.2.png)
-![placement, release 1.3](doc/layout.png)
-
-![congestion, release 1.2](doc/congestion_1.2.png)
 ![congestion, release 1.3](doc/congestion_1.3.png)
-
-The spare clusters (orange) beside the design's cells (grey), the fill
-(dark grey) and the macros (blue), on the routed layout of signoff-full8
-(`make picture-spares`):
+![congestion, release 1.4](doc/congestion_1.4.png)
 
 ![spare cells](doc/layout_spares.png)
 
 ![routed signal layers](doc/layout_route.png)
 
-Area at synthesis and power on the workload by unit. Registers and area are
-those of the synthesized netlist of release 1.3 before the scan swap (`make
-unit-breakdown`). Power is `make unit-power` on the routed database of each
-release's sign-off run (signoff-full7 and signoff-full8). A
-unit's power leaves out its flops' clock pins, which the last two columns give
-and the row of flip-flop clock pins sums into the clock network. Release 1.0's
-figures are in [runs/unit-power-1.0.tsv](runs/unit-power-1.0.tsv) and release 1.1's in
-[runs/unit-power-1.1.tsv](runs/unit-power-1.1.tsv).
+Power on the workload by unit (`make unit-power` on the routed database of
+release 1.3, signoff-full8, and of signoff-1.4; release 1.3.1's
+standard cells are release 1.3's). A unit's power leaves out its flops'
+clock pins, which the last two columns give and the row of flip-flop clock
+pins sums into the clock network. The tables of every release are in
+[runs/](runs/) (`unit-power-*.tsv`) and release 1.4's in full in
+[doc/unit_power.rst](doc/unit_power.rst).
 
-| unit | registers | area at synthesis (um2) | power 1.2 (mW) | power 1.3 (mW) | clock pins 1.2 (mW) | clock pins 1.3 (mW) |
-|---|---|---|---|---|---|---|
-| input stream | 352 | 146.8 | 0.114 | 0.127 | 0.087 | 0.087 |
-| window | 1,958 | 1,101.3 | 1.753 | 1.806 | 0.582 | 0.575 |
-| FFT pipe A | 3,156 | 2,155.9 | 4.482 | 4.434 | 1.934 | 1.940 |
-| pipe A block tags | 68 | 36.7 | 0.007 | 0.009 | 0.077 | 0.078 |
-| split (pipe A forward output) | 210 | 138.0 | 0.284 | 0.289 | 0.097 | 0.097 |
-| transpose control | 1,709 | 725.0 | 1.113 | 1.125 | 0.596 | 0.599 |
-| FFT pipe B | 3,110 | 2,138.1 | 5.545 | 5.560 | 1.967 | 1.964 |
-| pipe B block tags | 83 | 44.7 | 0.008 | 0.017 | 0.101 | 0.101 |
-| merge | 2,766 | 1,989.7 | 5.324 | 5.173 | 2.849 | 2.838 |
-| accumulators | 1,560 | 1,038.1 | 2.194 | 2.105 | 1.705 | 1.709 |
-| sequencer | 198 | 88.6 | 0.029 | 0.031 | 0.109 | 0.109 |
-| row pack (pipe B inverse output) | 268 | 92.3 | 0.068 | 0.074 | 0.029 | 0.029 |
-| overlap-add | 3,612 | 1,692.6 | 0.246 | 0.242 | 0.062 | 0.062 |
-| output stream | 110 | 45.9 | 0.004 | 0.005 | 0.002 | 0.002 |
-| APB registers and crossing | 507 | 204.5 | 0.002 | 0.003 | 0.028 | 0.028 |
-| clock tree buffers and inverters |  |  | 6.862 | 6.877 |  |  |
-| clock gates |  | 4.4 (unit gates; bank gates in their units) | 0.811 | 0.829 |  |  |
-| flip-flop clock pins, all units |  |  | 10.229 | 10.222 |  |  |
-| macros |  | 3,508.6 | 53.288 | 53.250 |  |  |
-| spare cells |  | 282.0 (placed) | 0.006 | 0.006 |  |  |
-| design total | 19,671 | 15,154 | 92.368 | 92.185 |  |  |
+| unit | cells 1.4 | power 1.3 at 888.8 ps (mW) | power 1.4 at 800.0 ps (mW) | clock pins 1.3 (mW) | clock pins 1.4 (mW) |
+|---|---|---|---|---|---|
+| input stream | 1,102 | 0.127 | 0.141 | 0.087 | 0.097 |
+| window | 6,994 | 1.806 | 1.979 | 0.575 | 0.637 |
+| FFT pipe A | 14,790 | 4.434 | 5.116 | 1.940 | 2.143 |
+| pipe A block tags | 265 | 0.009 | 0.010 | 0.078 | 0.086 |
+| split (pipe A forward output) | 1,045 | 0.289 | 0.325 | 0.097 | 0.107 |
+| transpose control | 4,447 | 1.125 | 1.230 | 0.599 | 0.660 |
+| FFT pipe B | 14,847 | 5.560 | 6.329 | 1.964 | 2.170 |
+| pipe B block tags | 353 | 0.017 | 0.022 | 0.101 | 0.111 |
+| merge | 14,955 | 5.173 | 5.797 | 2.838 | 3.139 |
+| accumulators | 8,295 | 2.105 | 2.326 | 1.709 | 1.894 |
+| sequencer | 574 | 0.031 | 0.035 | 0.109 | 0.121 |
+| row pack (pipe B inverse output) | 512 | 0.074 | 0.075 | 0.029 | 0.032 |
+| overlap-add | 9,415 | 0.242 | 0.275 | 0.062 | 0.068 |
+| output stream | 324 | 0.005 | 0.005 | 0.002 | 0.003 |
+| APB registers and crossing | 1,357 | 0.003 | 0.003 | 0.028 | 0.033 |
+| reset synchronizers | 10 | 0.000 | 0.000 | 0.003 | 0.003 |
+| scan outputs | 26 | 0.000 | 0.000 | | |
+| cells that reach no unit | 0 | 0.000 | 0.000 | | |
+| standard cells in the units | 79,311 | 21.001 | 23.668 | | |
+| clock tree buffers and inverters | 1,643 | 6.877 | 8.535 | | |
+| clock gates (ICG) | 790 | 0.829 | 0.846 | | |
+| flip-flop clock pins | 19,675 | 10.222 | 11.305 | | |
+| clock network | 2,433 | 17.928 | 20.686 | | |
+| macros | 9 | 53.250 | 57.623 | | |
+| spare cells | 2,205 | 0.006 | 0.006 | | |
+| design total | 431,004 | 92.185 | 101.983 | | |
 
 Worst slack of the paths that start or end at the registers of each slice
-window, on the routed database of release 1.3 (func mode, the flow's
-extraction; `make slice-slack` on signoff-full8's layout):
+window, on the routed database of release 1.4 at 800.0 ps (func mode, the
+flow's extraction; `make slice-slack`):
 
 | window | registers | setup at SS (ps) | hold at FF (ps) |
 |---|---|---|---|
-| pipe_a_lane0_stage1 | 392 | 29.0 | 11.6 |
-| pipe_a_lane0_stage2 | 201 | 26.1 | 11.6 |
-| pipe_a_lane0_twiddle | 153 | 29.6 | 13.5 |
-| pipe_a_lane0_stage3 | 123 | 27.7 | 11.2 |
-| pipe_a_lane0_stage4 | 84 | 25.1 | 11.4 |
-| pipe_a_lane0_reorder | 619 | 29.4 | 11.1 |
-| pipe_a_lane1_stage1 | 392 | 27.1 | 11.7 |
-| pipe_a_lane1_stage2 | 201 | 28.6 | 13.4 |
-| pipe_a_lane1_twiddle | 153 | 26.8 | 13.4 |
-| pipe_a_lane1_stage3 | 123 | 26.1 | 10.8 |
-| pipe_a_lane1_stage4 | 84 | 26.1 | 10.8 |
-| pipe_a_lane1_reorder | 619 | 27.1 | 11.8 |
-| pipe_b_lane0_stage1 | 382 | 25.2 | 10.3 |
-| pipe_b_lane0_stage2 | 196 | 25.6 | 12.6 |
-| pipe_b_lane0_twiddle | 151 | 26.3 | 10.1 |
-| pipe_b_lane0_stage3 | 120 | 25.6 | 10.1 |
-| pipe_b_lane0_stage4 | 82 | 27.8 | 10.9 |
-| pipe_b_lane0_reorder | 619 | 29.0 | 11.6 |
-| pipe_b_lane1_stage1 | 382 | 26.3 | 10.7 |
-| pipe_b_lane1_stage2 | 196 | 26.3 | 13.4 |
-| pipe_b_lane1_twiddle | 151 | 25.7 | 11.1 |
-| pipe_b_lane1_stage3 | 120 | 26.3 | 11.9 |
-| pipe_b_lane1_stage4 | 82 | 28.8 | 12.2 |
-| pipe_b_lane1_reorder | 619 | 51.1 | 11.2 |
-| merge_lane0 | 1,319 | 25.3 | 10.6 |
-| merge_lane1 | 1,319 | 25.2 | 10.5 |
+| pipe_a_lane0_stage1 | 392 | 28.1 | 11.3 |
+| pipe_a_lane0_stage2 | 201 | 25.6 | 13.0 |
+| pipe_a_lane0_twiddle | 153 | 25.6 | 11.9 |
+| pipe_a_lane0_stage3 | 123 | 25.7 | 11.3 |
+| pipe_a_lane0_stage4 | 84 | 27.0 | 11.6 |
+| pipe_a_lane0_reorder | 619 | 25.4 | 11.7 |
+| pipe_a_lane1_stage1 | 392 | 26.1 | 11.6 |
+| pipe_a_lane1_stage2 | 201 | 25.9 | 10.4 |
+| pipe_a_lane1_twiddle | 153 | 25.9 | 13.9 |
+| pipe_a_lane1_stage3 | 123 | 26.6 | 13.2 |
+| pipe_a_lane1_stage4 | 84 | 34.3 | 13.2 |
+| pipe_a_lane1_reorder | 619 | 25.7 | 11.5 |
+| pipe_b_lane0_stage1 | 382 | 25.5 | 10.9 |
+| pipe_b_lane0_stage2 | 196 | 25.2 | 11.2 |
+| pipe_b_lane0_twiddle | 151 | 26.2 | 12.4 |
+| pipe_b_lane0_stage3 | 120 | 26.2 | 11.7 |
+| pipe_b_lane0_stage4 | 82 | 28.1 | 11.7 |
+| pipe_b_lane0_reorder | 619 | 29.1 | 11.8 |
+| pipe_b_lane1_stage1 | 382 | 26.8 | 10.9 |
+| pipe_b_lane1_stage2 | 196 | 31.7 | 10.6 |
+| pipe_b_lane1_twiddle | 151 | 25.2 | 9.3 |
+| pipe_b_lane1_stage3 | 120 | 27.4 | 10.8 |
+| pipe_b_lane1_stage4 | 82 | 27.4 | 10.9 |
+| pipe_b_lane1_reorder | 619 | 33.1 | 10.9 |
+| merge_lane0 | 1,319 | 25.1 | 10.1 |
+| merge_lane1 | 1,319 | 25.8 | 10.5 |
 
 ## Releases
 
 | release | commit | die | standard-cell area | standard-cell power | setup at SS | hold at FF | run |
 |---|---|---|---|---|---|---|---|
+| 1.4 | bdafa48 (layout of ed071c4, RTL 471d92a) | 30,521 um2 | 14,373 um2, 282 of it spares | 44.36 mW at 800.0 ps, 40.08 mW at 888.8 ps | +27.5 ps at 800.0 ps, +116.3 ps at 888.8 ps | +9.3 ps | release-1.4, signoff-1.4, signoff-1.4-1125 |
 | 1.3.1 | 5012971 (base 1c32650, RTL ec093cc with eco/tag_err_w1c) | 30,521 um2 | 14,213 um2, the cells of 1.3 | 38.9 mW | +30.7 ps | +6.5 ps | release-1.3.1, signoff-1.3.1 |
 | 1.3 | 1c32650 (RTL ec093cc) | 30,521 um2 | 14,213 um2, 282 of it spares | 38.9 mW | +30.7 ps | +6.5 ps | release-1.3, signoff-full8 |
 | 1.2 | 27afe37 (RTL 46abc6b) | 34,794 um2 | 14,233 um2, 282 of it spares | 39.1 mW | +23.6 ps | +8.7 ps | release-1.2, signoff-full7 |
@@ -194,10 +190,91 @@ extraction; `make slice-slack` on signoff-full8's layout):
 
 Each release was built from its commit by its release run on a clean
 checkout with build/ empty: `make final backend-checks` and `make release`
-for releases 1.0 to 1.3, and `make release` for release 1.3.1, which rebuilds
-the base of release 1.3 and applies the ECO. Each commit carries the locked
-limits of its own release, so releases 1.0 to 1.2 are judged against their
-own outline goal of 34,795 um2.
+for releases 1.0 to 1.3 and 1.4, and `make release` for release 1.3.1, which
+rebuilds the base of release 1.3 and applies the ECO. Each commit carries
+the locked limits of its own release, so releases 1.0 to 1.2 are judged
+against their own outline goal of 34,795 um2. A release is rebuilt from a
+worktree of its commit, for example
+`git worktree add ../mfnr-1.3.1 5012971 && cd ../mfnr-1.3.1 && make release`
+for release 1.3.1 or `git worktree add ../mfnr-1.3 1c32650` and
+`make final backend-checks release` for release 1.3; main builds release 1.4.
+
+### Release 1.4
+
+- What changed and why: a speed grade of the block for an ISP whose core
+  clock runs at 1.25 GHz. The function, streams, APB, pins and footprint are
+  those of release 1.3.1; `clk` is 800.0 ps. One layout serves both grades:
+  it is built for 800.0 ps and signed off there (`signoff/mfnr_g125.toml`)
+  and, unchanged, at the locked 888.8 ps (`signoff/mfnr.toml`). The
+  grade's limits file differs from the locked one in the `clk` period alone,
+  which `make grade-limits` checks in the landing checks; the check was seen
+  to refuse three bad copies. The specification (release 1.4) gives the
+  targets, the latencies at both periods and the `TAG_ERR` bounds at 800 ps;
+  review rows R-31 to R-42 came from a reading of the grade at its limits.
+- Release 1.3.1 folded into the source (commit 471d92a): `rtl/` is release
+  1.3's RTL with the `TAG_ERR` clear applied, `tb/mfnr_tb.sv` is the locked
+  testbench of release 1.3.1, and the clear's crossing is declared by RTL
+  names in `signoff/mfnr.common.toml`. The ECO machinery of that change
+  (its patches, `eco-rtl`, `eco-synth`, `eco-base-check`) left main; the
+  patches stay in the release 1.3.1 commit.
+- RTL changes: none. The worst paths of signoff-1.3.1 were carry chains of
+  full adders in the FFT butterflies and the window's selects, which
+  synthesis had built as ripple chains for 888.8 ps. Synthesized for
+  800.0 ps (the flow's clock from the first run), the same RTL builds wider
+  carry networks for 1.1% more area at synthesis: placed at 800 ps, the
+  888.8 ps netlist misses by 8.4 ps and the 800 ps netlist keeps +22.5 ps,
+  and the routed layout +27.5 ps at sign-off
+  ([runs/grade-1.25-trial.rst](runs/grade-1.25-trial.rst)). The RTL changes
+  that the reading of the grade held in reserve (R-31: the core-side gate
+  enable through `cfg_take`; R-32: the butterfly's rounding) were not needed.
+- Flow changes: the SDC sets `clk` to 800.0 ps unless `MFNR_CLK_PERIOD`
+  names another, and `signoff/mfnr.toml` sets 888.8 in its mode. The
+  floorplan keeps release 1.3's outline while the start lies within 53% +-
+  2 (54.12% for this netlist) and stops outside it. Nothing else changed:
+  placement, clock tree, repair margins, leakage recovery and routing
+  settings are release 1.3's.
+- Figures against release 1.3.1: the status table above. Setup +27.5 ps at
+  800.0 ps against +30.7 ps at 888.8 ps, hold +9.3 ps against +6.5 ps,
+  standard-cell power 44.36 mW at 800.0 ps (46.5 mW target), cell area
+  14,373 um2 (+160 um2), SLVT 12.99% (8.21%).
+- Hand-off: `make handoff` writes the views of the grade (GDS, LEF, netlist,
+  SPEF, Liberty at SS and FF, the SDC of both modes at 800.0 ps, the pin
+  order and the manifest), and the read-back passes 16 of 16 rows. The LEF
+  equals release 1.3's byte for byte, so footprint, pins and obstructions
+  are unchanged ([doc/integration.rst](doc/integration.rst)).
+- Metal-only rehearsal on the release 1.4 base layers: 13 gates on 17 spares
+  of four clusters ([runs/eco-rehearsal.rst](runs/eco-rehearsal.rst)).
+  The patched layout passed every check of `signoff/mfnr_eco.toml` but
+  `mutants` and `record`, which were left out of the run (28 passed, frozen
+  5 of 5 with 0 cells changed); the mutant check judges the unchanged RTL,
+  which signoff-1.4 passed.
+
+Open in this release:
+
+- The standard cells draw 40.08 mW at 888.8 ps, 0.18 mW over the 39.9 mW
+  that releases 1.1 to 1.3.1 kept at that period; the grade's own target is
+  46.5 mW at 800.0 ps, which it meets with 44.36 mW. The faster netlist and
+  its SLVT share (12.99% against 8.21%) cost the difference.
+- DRC: ten draws judged 251 of the die's 320 windows with no marker; 69 were
+  never judged, 53 of them in the macro rows and the eastern columns
+  ([runs/drc-draws-1.4.rst](runs/drc-draws-1.4.rst) lists them all). The
+  layout is new, so no window judged on release 1.3 or 1.3.1 counts.
+- Two gates of the rehearsal's output stream group were left out: they end a
+  path from `m_axis_tready` with 71 ps of setup, and reaching a spare cluster
+  10 um away cost 78 ps in a trial (-6.7 ps). A metal-only change of the
+  output stream's beat count would need a stronger spare or a cluster closer
+  to it.
+- The mutant check's draw holds no mutant in the lines of the `TAG_ERR`
+  clear, which `make tag-clear-mutants` covers: run on `rtl/` after the
+  fold, 31 of 31 caught and 3 listed as equivalent (27 minutes at six
+  jobs).
+- Left from earlier releases: the mutant check's verdict depends on load
+  (known weaknesses), the next state of 1,016 product registers rests on the
+  RTL check's random runs (`make product-proof`, which proved 645 compare
+  points on release 1.3, was not run on the release 1.4 netlist), the 26 constant bits of pipe B's reorder map stay, and macro
+  figures are typical-only estimates. The reading of the grade (R-41) found
+  no failure rate or placement rule for the synchronizers at the shorter
+  period, and no test covers it.
 
 ### Release 1.3.1
 
@@ -213,7 +290,7 @@ own outline goal of 34,795 um2.
 - Base and patch: the base is release 1.3 (commit 1c32650, RTL ec093cc),
   which `make` rebuilds from the unchanged `rtl/`, `tb/` and flow; `make
   eco-base-check` holds its routed DEF to the SHA-256 of the release 1.3
-  run's. The change is [eco/tag_err_w1c](eco/tag_err_w1c): `rtl.patch` (the
+  run's. The change was `eco/tag_err_w1c` of commit 5012971: `rtl.patch` (the
   RTL change alone), `tb.patch` (the testbench change), `metal.patch` (120
   edits on the routed database) and `signoff.patch` (the crossing for an
   all-layer build). The RTL adds `tag_clear_req` on `pclk`, a two-stage
@@ -249,6 +326,16 @@ own outline goal of 34,795 um2.
   the LEF equals release 1.3's byte for byte and the read-back passes 16 of
   16 rows ([doc/integration.rst](doc/integration.rst) gives what changed for
   the integrator).
+- Where the change went: from release 1.4 on, the change is part of the
+  source. Commit 471d92a applied `rtl.patch` to `rtl/` and `tb.patch` to
+  `tb/mfnr_tb.sv` (which equals the locked testbench of release 1.3.1), and
+  declared the crossing of `signoff.patch` by RTL names in
+  `signoff/mfnr.common.toml`. The patches, `design_eco.json` and the ECO
+  targets of the change stay in the release commit 5012971, from which
+  release 1.3.1 is rebuilt. The record's count of 39 rerouted nets against
+  the stage's 35 is traced in
+  [runs/release-1.3.1.rst](runs/release-1.3.1.rst): the patch deleted one
+  net, and the router moved three neighbours by a track.
 
 Open in this release:
 
@@ -483,13 +570,14 @@ change after a freeze. Release 1.3 changed one RTL line group, the input
 unit's clock gate enable, with the worst path of signoff-full7 as its reason
 (commit ec093cc, review row R-18), and derives its outline from the
 netlist; its ports are those of release 1.0, and only the pin offsets moved.
-Release 1.3.1 leaves `rtl/` at ec093cc, so that make rebuilds the base, and
-its functional change is `eco/tag_err_w1c/rtl.patch`, applied to a copy.
+Release 1.3.1 left `rtl/` at ec093cc, so that make rebuilt the base, and
+its functional change was a patch applied to a copy. Release 1.4 folds that
+patch into `rtl/` (commit 471d92a) and changes no other line of RTL.
 
 ## Known weaknesses
 
-- The design is about 72,000 cells at synthesis in releases 1.1 to 1.3
-  (93,000 in 1.0), not the 50,000 of the plan. The specification gives the
+- The design is about 72,000 cells at synthesis in releases 1.1 to 1.3.1
+  and 74,214 in release 1.4 (93,000 in 1.0), not the 50,000 of the plan. The specification gives the
   cells, registers, area and power of every unit. One lane would give 62,483
   cells but misses the throughput bound ([runs/lanes-one.rst](runs/lanes-one.rst)).
 - Rounding half up at every step gathers a positive bias into sample (0, 0)
@@ -500,36 +588,39 @@ its functional change is `eco/tag_err_w1c/rtl.patch`, applied to a copy.
   proof ends within a fixed 22 s of CPU time, so its verdict on the same RTL
   changes with the machine's load: signoff-full7 and signoff-full8, beside
   other jobs, left both undecided (83.3%, bar 85%), while the release runs of
-  1.2 and 1.3 decided them (90% and 86.7%). The item stands in [tb/pending](tb/pending) with a
-  'tool:' reason. `make mutant-proof` stands in for it: it proves with no CPU
+  1.2 and 1.3 decided them (90% and 86.7%), and so did signoff-1.4 and
+  signoff-1.4-1125 (90%), run with nothing else beside their mutant check.
+  The item stands in [tb/pending](tb/pending) with a 'tool:' reason for each
+  configuration. `make mutant-proof` stands in for it: it proves with no CPU
   limit that neither mutant changes the merge's outputs from reset, and
   refutes a mutant of the same line that does; it runs in the landing checks
   (test plan, clock-gate mutants of the merge). The other survivors keep a
   unit's clock gate open, reload flags with the value they hold, or write
   dead words of the strip buffer, and change no port (test plan). The history
   of the verdict is in [runs/mutant-proof-time.rst](runs/mutant-proof-time.rst).
-- The RTL check leaves 1,057 of 60,040 compare points (1,062 in release
-  1.2), the product registers of the accumulators, merge, twiddles and
-  window, to 20,000 random cycles, because synthesis builds the products
+- The RTL check leaves product registers of the accumulators, merge,
+  twiddles and window to random cycles: on release 1.4 it proves the next
+  state of 18,659 of 19,675 registers and runs the other 1,016 through 64
+  random runs of 20,000 cycles with no difference (signoff-1.4); on release
+  1.3 it left 1,057 of 60,040 compare points (1,062 in release 1.2), because synthesis builds the products
   differently from the RTL. `make product-proof` proves 645 of them register
-  by register on the release 1.3 netlist (650 of 1,062 on release 1.2's).
+  by register on the release 1.3 netlist (650 of 1,062 on release 1.2's); it
+  was not run on the release 1.4 netlist.
   The other 412, the twiddle products and the merge power stage's partial
   squares, are sums of two products that no proof we
   ran closed in 20 minutes, and rest on the random runs and on the
   sequential equivalence proof of `make equiv` (specification, register
   proof of the product stages).
-- DRC judges a fifth of the die's windows a run (64 of 320 on release 1.3).
-  On release 1.3 ten draws judged 254 windows with no marker, above the
-  three quarters asked for; 66 windows, 43 of them over a macro and most in
+- DRC judges a fifth of the die's windows a run (64 of 320). On release 1.4
+  ten draws judged 251 windows with no marker, and 69 stay unjudged, most in
   the two northern and two southern rows of macros and the two eastern
-  columns, were never drawn and stay unjudged. Seeds 1 to 40 never draw 41
-  of them ([runs/drc-draws-1.3.rst](runs/drc-draws-1.3.rst)). On release
-  1.3.1 five draws judged the 21 windows that hold a rerouted wire and two
-  of the 66, so 64 remain ([runs/eco-drc-1.3.1.rst](runs/eco-drc-1.3.1.rst)).
-- Release 1.3.1's clear request is not acknowledged, so it needs `pclk` at
+  columns ([runs/drc-draws-1.4.rst](runs/drc-draws-1.4.rst)). On release 1.3
+  ten draws judged 254 ([runs/drc-draws-1.3.rst](runs/drc-draws-1.3.rst)).
+- The `TAG_ERR` clear request is not acknowledged, so it needs `pclk` at
   no more than half of `clk` and `clk` running when it is written (review
-  row R-26), and spare cluster `spare00` has no flop or inverter left for
-  the next change at the south pins.
+  rows R-26 and R-37).
+- The standard cells of release 1.4 draw 40.08 mW at 888.8 ps, over the
+  39.9 mW that earlier releases met at that period.
 - Macro timing and power rest on typical-only views and are estimates.
 - Of the 271 register bits without function found for release 1.1, the 26
   constant bits of pipe B's reorder map stay (review row R-8).
@@ -568,26 +659,24 @@ command `signoff`, which is the project's sign-off.
 | `make equiv` | proves the placed netlist equal to the RTL |
 | `make early` | early sign-off on the placed layout |
 | `make final` | scan stitching, clock tree, routing, GDS and views |
-| `make signoff` | the whole sign-off run of the base and the project's own post-layout checks (floorplan and pins on the routed DEF, clock tree, SLVT share, slice slack, scan shift, four-state simulation with both macro model sets); each check reruns only when what it reads changed |
-| `make release` | the release run of release 1.3.1: `eco-base-check`, `eco-synth`, `eco-metal` with `eco/tag_err_w1c/metal.patch`, `eco-checks`, `eco-paths`, the whole sign-off of `signoff/mfnr_eco.toml` at the release bars, then `eco-handoff` |
-| `make release-base` | the release run of the base alone, as release 1.3 made it |
-| `make eco-rtl`, `make eco-synth` | the change's RTL and testbench patched onto a copy in build/eco_rtl, and its synthesis in build/eco_synth |
-| `make eco-base-check` | holds the rebuilt base's routed DEF to release 1.3's |
-| `make eco-checks`, `make eco-paths` | the own post-layout checks on the ECO's layout (spares in use, new sinks, chains traced again), and the worst setup and hold through every pin that the patch connects |
+| `make signoff` | the whole sign-off run of the 1.25 GHz grade (`signoff/mfnr_g125.toml`) and the project's own post-layout checks (floorplan and pins on the routed DEF, clock tree, SLVT share, slice slack, scan shift, four-state simulation with both macro model sets); each check reruns only when what it reads changed |
+| `make signoff-1125` | the whole sign-off run of the same layout under the locked limits at 888.8 ps (`signoff/mfnr.toml`) |
+| `make release` | the release run of release 1.4: the whole sign-off runs of both grades at the release bars, then `make handoff` and `make handoff-readback` |
+| `make grade-limits` | compares the grade's limits with the locked ones (only the `clk` period may differ) and refuses three bad copies |
+| `make eco-checks`, `make eco-paths` | the own post-layout checks on a metal-only ECO's layout, and the worst setup and hold through every pin that its patch connects |
 | `make eco-views`, `make eco-handoff` | the ECO's views (LEF held equal to the base's) and its hand-off folder with read-back |
-| `make tag-clear-mutants` | builds and runs 34 mutants of the change's own lines (about 25 minutes at seven jobs) |
+| `make tag-clear-mutants` | builds and runs 34 mutants of the `TAG_ERR` clear's own lines in `rtl/` (about 25 minutes at seven jobs) |
 | `make handoff`, `make handoff-readback` | the hand-off folder (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order, manifest) and its read-back against the flat layout |
 | `make bench-unknown-read` | the twelve testbench runs with macro read data unknown after a cycle without a read |
 | `make unit-breakdown` | cells, registers and area of every unit of the synthesized netlist |
 | `make synth-lanes1`, `make bench-lanes1` | synthesis and the testbench runs of the one-lane build |
-| `make eco-metal PATCH=FILE` | the metal-only ECO stage on the release's routed database, into build/eco_metal; `signoff run signoff/mfnr_eco.toml` judges it with the base layers frozen (edits: `create_net`, `disconnect`, `connect`, `delete_net`) |
+| `make eco-metal PATCH=FILE` | the metal-only ECO stage on the release's routed database, into build/eco_metal (the rehearsal patch `eco/rehearsal.patch` by default); `signoff run signoff/mfnr_eco.toml` judges it with the base layers frozen (edits: `create_net`, `disconnect`, `connect`, `delete_net`) |
 | `make picture-spares` | the routed placement with the spare clusters in their own colour |
 | `make congestion-map` | the global routes' usage per gcell of a clock tree stage's DEF (`CONGESTION_DEF`), as a picture and a few figures |
 | `make mutant-proof` | proves the two equivalent clock-gate mutants of the merge and refutes a mutant of the same line that changes an output (under a minute) |
 | `make product-proof` | proves the product registers of the final netlist equal to the RTL, register by register (about 15 minutes at two jobs) |
 
-`.ci/run` runs the landing checks: vectors, model self-check, `make bench`
-at two jobs, the ECO's lock, design, bench and coverage on the patched copy,
-`make mutant-proof`, the flow through global placement with its checks,
+`.ci/run` runs the landing checks: vectors, model self-check, `make
+grade-limits`, `make bench` at two jobs, `make mutant-proof`, the flow through global placement with its checks,
 `make unit` beside it, equivalence and the early sign-off run. After a change that moves the sign-off figures,
-`signoff run signoff/mfnr.toml --record` renews [runs/signoff.csv](runs/signoff.csv).
+`signoff run` of both configurations with `--record` renews [runs/signoff.csv](runs/signoff.csv).
