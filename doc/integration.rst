@@ -411,7 +411,9 @@ Before the first tile:
 
 A reset of one domain alone is specified in :doc:`interface` (section
 Resets). After ``rst_n`` alone the core fetches the committed set again and
-needs no new commit, unless none has been made since ``presetn``. Tiles in
+needs no new commit, unless none has been made since ``presetn``. Before its
+next commit, software waits as the interface gives in Order and conflicts,
+since ``STATUS`` can read ``0x000`` before the fetch starts. Tiles in
 flight are lost, and so are the up to two beats that the input can accept
 between the fall of ``rst_n`` and the internal reset. After ``presetn`` alone
 the core keeps its active and queued sets, so the running strip goes on. The

@@ -163,7 +163,9 @@ below sets ``STATUS.TAG_ERR`` and is processed as if it had been correct:
 - Bits ``16i+15:16i+12`` are 0.
 
 The plane is taken from the first beat of the reference frame and holds for the
-whole tile.
+whole tile. The plane may differ between the tiles of a strip. Each tile uses
+its own plane's noise model, and output block ``(J, I)`` carries the plane of
+tile ``(J+1, I+1)``, the tile that completes it.
 
 ``s_axis_tready`` is low while the core domain is in reset, while no
 configuration is active at the first beat of a strip (see below), and while the
@@ -210,8 +212,11 @@ except while ``presetn`` is in effect, when ``apb_pready`` is low.
    * - 0x04
      - ``STATUS``
      - R, W1C
-     - bit 0 ``BUSY``: a commit is being passed to the core. bit 1 ``QUEUED``: the core holds a queued set.
-       bit 2 ``ACTIVE``: the core has an active set. bit 8 ``TAG_ERR``: an input rule was broken
+     - bit 0 ``BUSY``: a commit is being passed to the core. It is set by the commit write and
+       reads 1 from the next access until the core's acknowledge has returned. It is also 1 while
+       the core fetches the committed set after a core reset. bit 1 ``QUEUED``: the core holds a
+       queued set. bit 2 ``ACTIVE``: the core has an active set, from the first beat of the first
+       strip after ``rst_n`` until the next ``rst_n``. bit 8 ``TAG_ERR``: an input rule was broken
        since the core reset or the last clear (write 1 to clear, from release 1.3.1).
        bit 9 ``COMMIT_ERR``: a commit was written while ``BUSY`` was 1 (write 1 to clear).
      - 0
@@ -236,7 +241,7 @@ except while ``presetn`` is in effect, when ``apb_pready`` is low.
      - noise model of plane 0 to 3. bits 15:0 ``SCALE``, unsigned 8.8. bits 31:16 ``OFFSET``, unsigned
      - 0
 
-``STATUS.BUSY``, ``QUEUED``, ``ACTIVE`` and ``TAG_ERR`` come from the core
+``STATUS.QUEUED``, ``ACTIVE`` and ``TAG_ERR`` come from the core
 domain through synchronizers and lag it by up to three ``pclk`` cycles.
 
 From release 1.3.1, a write to ``STATUS`` with bit 8 set clears ``TAG_ERR``
@@ -263,12 +268,45 @@ the core moves the queued set to its active set and frees the queue. If the
 queue is empty at that point, ``s_axis_tready`` stays low until a set arrives.
 Every strip therefore needs exactly one commit, which software may write at any
 time after the previous strip's set has left the queue (``BUSY`` and ``QUEUED``
-both 0). Because the set changes only at a strip boundary, a commit written
-while the previous strip still runs takes effect exactly at the next strip.
+both 0), and after a core reset as Order and conflicts gives. Because the set
+changes only at a strip boundary, a commit written while the previous strip
+still runs takes effect exactly at the next strip.
 
 A commit written while ``BUSY`` is 1 is dropped and sets ``COMMIT_ERR``.
 ``BUSY`` stays 1 while the queue is full, since the core accepts the transfer
 only into an empty queue.
+
+The transfer crosses each way through a two-stage synchronizer, which takes
+the second or third edge of the receiving clock. Counting from the ``pclk``
+edge that completes a commit write with ``BUSY`` at 0 and the queue empty, or
+from the rise of ``rst_n`` with a set committed since ``presetn`` and none in
+flight, with no other reset in between:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - event
+     - bound
+   * - commit write
+     - the set enters the queue
+     - the 3rd or 4th ``clk`` edge
+   * - commit write
+     - ``QUEUED`` reads 1, unless a strip start has taken the set
+     - a read whose setup phase starts 4 ``clk`` plus 3 ``pclk`` periods later or after
+   * - commit write
+     - ``BUSY`` reads 0
+     - a read whose setup phase starts 8 ``clk`` plus 7 ``pclk`` periods later or after
+   * - ``rst_n`` rises
+     - ``BUSY`` reads 1, until the fetch ends
+     - from a read whose setup phase starts 3 ``clk`` plus 4 ``pclk`` periods later
+   * - ``rst_n`` rises
+     - the fetched set enters the queue; ``s_axis_tready`` rises one ``clk``
+       edge later
+     - at most 7 ``clk`` plus 4 ``pclk`` periods
+   * - ``rst_n`` rises
+     - ``BUSY`` reads 0
+     - a read whose setup phase starts 11 ``clk`` plus 11 ``pclk`` periods later or after
 
 Each tile takes ``N``, the geometry and its plane's noise model from the active
 set at its first reference beat, and keeps them until its last output block has
@@ -295,7 +333,8 @@ bypassed.
        lost. After release the core expects the first tile of a strip. It asks
        the APB side for the committed set and keeps ``s_axis_tready`` low until
        that set has arrived. If no commit has been made since ``presetn``, it
-       waits for one.
+       waits for one. The fetched set reads as ``QUEUED``, with ``ACTIVE`` at 0,
+       until the first beat of the strip.
    * - ``presetn``
      - 4 ``pclk`` cycles
      - Returns the shadow registers and ``COMMIT_ERR`` to their reset values and
@@ -332,6 +371,12 @@ Order and conflicts
   until the queue is empty again (``BUSY`` stays 1).
 - Writes to the shadow registers between a commit and its arrival do not change
   the set in flight.
+- A commit can meet the core's fetch after ``rst_n`` alone. When a set has been
+  committed since ``presetn``, software waits 3 ``clk`` plus 4 ``pclk``
+  periods after ``rst_n`` rises and then for ``BUSY`` = 0 before its next
+  commit. An earlier commit may replace the set that the core fetches (the
+  older set is then not sent), be dropped with ``COMMIT_ERR``, or wait behind
+  it. Until the core's request has crossed, ``STATUS`` can read ``0x000``.
 - A ``TAG_ERR`` clear and a beat that breaks a rule can meet at the edge at
   which the clear takes effect. The flag is then set (release 1.3.1).
 - Input and output are independent. A stalled output stops the input once the

@@ -257,20 +257,24 @@ arithmetic and not a fault of the RTL.
 Strips and overlap-add
 ----------------------
 
-A strip is a band of one plane, at most 128 columns of buffer, processed top to
-bottom. With ``COLS`` and ``ROWS`` from the strip's configuration, tile ``(j, c)``
-covers strip rows ``8j-8`` to ``8j+7`` and strip columns ``8c-8`` to ``8c+7``,
-for ``c = 0..COLS`` and ``j = 0..ROWS``. The strip's output area is block columns
+A strip is a band of a plane, at most 128 columns of buffer, processed top to
+bottom. The plane may differ between the tiles of a strip: each tile uses its
+own plane's noise model, and block ``(J, I)`` carries the plane of tile
+``(J+1, I+1)``. With ``COLS`` and ``ROWS`` from the strip's configuration,
+tile ``(j, c)`` covers strip rows ``8j-8`` to ``8j+7`` and strip columns
+``8c-8`` to ``8c+7``, for ``c = 0..COLS`` and ``j = 0..ROWS``. The strip's output area is block columns
 ``0..COLS-1`` and block rows ``0..ROWS-1`` (8x8 blocks). Strips are placed 120
 columns apart (``COLS = 15``), so the last tile column of one strip and the
 first of the next cover the same plane columns, and every output sample has
 all four of its contributions with no seam.
 
-The output sample at strip row ``y`` and column ``x`` is
-``out(y, x) = sat16(sum of u_t(y - 8j_t + 8, x - 8c_t + 8))`` over the four tiles
-``t`` that cover it. Block ``(J, I)`` is complete, and is sent, once tile
-``(J+1, I+1)`` has been merged. Parts of tiles outside the output area are
-dropped.
+The output sample at strip row ``y`` and column ``x`` of block ``(J, I)`` takes
+``v(j, c) = u_(j,c)(y - 8j + 8, x - 8c + 8)`` from each of the four tiles that
+cover it, as a running sum in the order of the strip-buffer table below, each
+addition limited by ``sat16``:
+``out(y, x) = sat16(sat16(sat16(v(J, I) + v(J, I+1)) + v(J+1, I)) + v(J+1, I+1))``.
+Block ``(J, I)`` is complete, and is sent, once tile ``(J+1, I+1)`` has been
+merged. Parts of tiles outside the output area are dropped.
 
 Strip buffer
 ~~~~~~~~~~~~

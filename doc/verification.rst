@@ -228,19 +228,9 @@ the gate-level check starts them.
 Readings of the interface
 -------------------------
 
-The bench takes these readings where the interface leaves room:
-
-- ``TAG_ERR`` means a rule was broken since the core reset, so a write to
-  ``STATUS`` does not clear it. Only ``COMMIT_ERR`` is write-one-to-clear.
-- An APB access that ``presetn`` holds up is abandoned by the master when the
-  reset ends, as a master in the same reset domain does. The bench does not
-  require it to complete afterwards.
-- "An access in the first cycle after the release" means the setup phase in
-  that cycle. It must then complete in its first access cycle.
-- The refetch after ``rst_n`` has no stated bound, so the bench allows 60
-  ``pclk`` cycles.
-- ``STATUS.ACTIVE`` stays 1 while a strip runs. Whether a set fetched after a
-  core reset shows as ``QUEUED`` or ``ACTIVE`` is not checked.
+The bench takes this reading where the interface leaves room:
+"An access in the first cycle after the release" means the setup phase in
+that cycle. It must then complete in its first access cycle.
 
 Clearing TAG_ERR (release 1.3.1)
 --------------------------------
@@ -473,6 +463,14 @@ Not covered here
   happen by chance in ``nsweep``.
 - Scan shift, the four-state check after reset and the gate-level runs are
   separate checks of the sign-off flow.
+- The transfer bounds of the interface (Configuration) are checked only
+  loosely: after ``rst_n`` the strip must start within 60 ``pclk`` cycles and
+  ``BUSY`` must clear within 100 ``STATUS`` reads (``transfer_resets``). No run
+  checks that a set fetched after a core reset reads as ``QUEUED`` with
+  ``ACTIVE`` at 0. The commits that ``transfer_resets`` places around a core
+  reset carry the set already committed, so a commit in the first cycles after
+  ``rst_n`` rises, where the interface (Order and conflicts) asks software to
+  wait, cannot show which set the core fetched.
 
 Clock-gate mutants of the merge
 -------------------------------
