@@ -8,8 +8,8 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
 # Both resets are held inactive while the chains shift, so that every flop
-# takes its scan input. Timed instead, the bypass would join each reset port
-# to the handshake outputs combinationally, across two 5 ns port budgets.
+# takes its scan input: the test protocol holds rst_n and presetn at 1 during
+# shift.
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports presetn]
 

@@ -34,8 +34,8 @@ commit.
 Figures of the release 1.4 columns come from signoff-1.4 and
 signoff-1.4-1125, on the layout of commit ed071c4; the commits after it
 change documents, run records, the release target, the rehearsal patch,
-the unit bench of the APB registers and a listing option of the DRC
-planning script only. Those of release 1.3.1 come from signoff-1.3.1.
+the unit bench of the APB registers, a listing option of the DRC
+planning script and a comment in the shift-mode constraints only. Those of release 1.3.1 come from signoff-1.3.1.
 
 | target | limit | release 1.3.1 (888.8 ps) | release 1.4 at 800.0 ps | release 1.4 at 888.8 ps | run (1.4) |
 |---|---|---|---|---|---|
